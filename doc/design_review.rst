@@ -1,0 +1,136 @@
+Design review
+=============
+
+The plan was reviewed before design work by engineers who had no part in it
+and who had only the requirements and the plan. Each finding below came with a
+failing case. A second round of cases (S1 to S5) was raised against the plan
+later, with nothing run, and each was checked against the specification.
+The last column names the test or run that covers the finding. The status of
+each test is in the README's table of results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - A full-scale sample (I = Q = -32768) and supply codes of 240 or more
+       put the base cell on the table edge, so clamped neighbours share a bank
+       and one slot owes two read-modify-writes to one bank.
+     - serious
+     - Amplitude and supply are scaled so that the base cell is at most
+       (62, 14) and the top neighbour always exists. The four neighbours always
+       sit in four banks.
+     - bench run ``table_edges``; accumulate pipeline model
+   * - R2
+     - After ``mode_sel`` changes, ``clk_core`` has no edge for several
+       nanoseconds while the upstream and the DAC keep running, so transfers
+       are lost or repeated.
+     - serious
+     - The block sequences the switch: it drops ``s_axis_tready``, drains,
+       switches, and resumes after 32 cycles. The model skips the window.
+     - bench run ``switchover``; switchover simulation with phase widths
+   * - R3
+     - A table write during an update pass reaches the active table only and
+       vanishes at the swap. A register write between passes changes the
+       replayed gradients. A reset in mid-pass leaves the tables different.
+     - serious
+     - Table writes go to both tables and are refused with BUSY during the
+       update and replay passes. Settings are copied at the block start. A
+       reset clears ``adapt_enable``, and the host reloads the table.
+     - table protocol model; bench run ``config_during_passes``
+   * - R4
+     - At the last lag the forward samples near the end of the block need
+       feedback past the captured block, and an out-of-window delay still
+       yields an edge lag.
+     - serious
+     - Only samples 0 to ``N - 1`` (``N = 509 - CORR_LAGS``) are used, whose
+       taps are always captured. A lag at a window edge or below the threshold
+       is rejected and the table is left alone.
+     - bench run ``loop_window``
+   * - R5
+     - ASAP7 scan flops have no reset pin, so a short ``rst_n`` pulse is
+       missed, ``s_axis_tready`` stays high for edges after assertion, and a
+       clock mux reset to off gives no clock.
+     - serious
+     - The four port handshake flops reset asynchronously behind a scan mux.
+       All other flops reset synchronously. The specification states a minimum
+       pulse of 3 cycles. The mux enables are not reset (see S2).
+     - bench run ``reset``; four-state reset simulation
+   * - R6
+     - Port buffer, two muxes of AND and OR gates, a tree and a unit gate level
+       add up to 440 to 520 ps of insertion against 380 ps.
+     - serious
+     - Each mux ends in one SLVT AO22. The budget is 130 ps to the root and
+       250 ps of SLVT tree on M5 to M7, and unit gates sit at leaf level.
+     - insertion and skew script, both modes, after clock tree synthesis
+   * - R7
+     - A 32-bit read returns two words, so back-to-back reads overflow the
+       return path even with ``rsp_axis_tready`` high.
+     - minor
+     - A 16-word response FIFO with a credit counter drops ``s_axis_tready``
+       before it can overflow.
+     - bench run ``rsp_backpressure``
+   * - R8
+     - A swap counted from the update start meets the pass's last writes.
+     - minor
+     - The update pass ends at its last write, and the swap edge is the next
+       edge (``U + 2N + 2``).
+     - accumulate pipeline model; bench run ``swap_boundary``
+   * - R9
+     - With the SRAMs on the ungated tree and the accumulator behind a unit
+       gate, the one-cycle accumulate loop shares no clock below the root and
+       fails with an RVT or ripple adder.
+     - serious
+     - The pair channel registers share their SRAMs' clock leaf with enables
+       instead of a gate, and the adder is a parallel-prefix adder.
+     - accumulate loop path in placed and routed timing at SS
+   * - R10
+     - The block's 3% IR drop adds to the transceiver grid's own drop.
+     - raised as serious, not adopted
+     - The 3% per rail is this block's own target and the block is one flat
+       level. The integration notes state the measured drop.
+     - ``ir`` check of the sign-off run; integration notes
+   * - S1
+     - A gap in the sample stream (a packet beat, or ``s_axis_tvalid`` low)
+       during a capture shifts the feedback against the stored sample numbers,
+       so half the block is compared with the wrong feedback.
+     - serious
+     - The capture restarts whenever stage 10 holds no sample inside the
+       forward window or ``fb_tvalid`` is low inside the feedback window.
+     - bench run ``loop_window`` (gaps in both streams)
+   * - S2
+     - A reset in mode N forced the mux to ``clk_w``, cutting a ``clk_n`` high
+       phase short, and hung the block if ``clk_w`` was stopped.
+     - serious
+     - The mux enables are not reset. While ``rst_n`` is low the mux select
+       follows ``mode_sel`` through the normal break-before-make handshake.
+       Both source clocks must run during reset and switchover.
+     - bench run ``reset`` in mode N; clock mux testbench
+   * - S3
+     - The switchover dropped ``s_axis_tready`` and the output valids at once,
+       so samples already accepted were lost or left at another latency.
+     - serious
+     - The block drains every accepted slot before it drives the mux select,
+       and the output valids are not forced low.
+     - bench run ``switchover``
+   * - S4
+     - ``rsp_axis_tvalid`` stayed high while ``clk_core`` was stopped, so the
+       host took one response word several times.
+     - serious
+     - The switch waits until the response FIFO and the port register are
+       empty, so no word is offered while the clock is stopped.
+     - bench run ``switchover`` with responses outstanding
+   * - S5
+     - Counting the 452 ps output budget from the clock port leaves about 45 ps
+       after 380 ps of insertion.
+     - not a fault here
+     - The port budgets count from the mean clock arrival at the port
+       registers, as the sign-off timing check applies them, so the insertion
+       delay does not eat into the budget. The integration notes give the
+       insertion for the transceiver's clock balancing.
+     - port budgets and port register skew in the sign-off timing check

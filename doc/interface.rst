@@ -1,0 +1,397 @@
+Taranaki-DPD interface
+======================
+
+This is what you see at the ports and registers of ``taranaki_dpd``. It gives
+every rule that a testbench or a host driver needs. Times are in cycles of
+``clk_core``; "edge *t*" is a rising edge of ``clk_core``.
+
+Ports
+-----
+
+Every port is registered at the block boundary.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Timing (mode W, mode N the same fractions)
+     - Meaning
+   * - ``s_axis_tdata``
+     - in
+     - 32
+     - west
+     - input 407 ps (45%)
+     - sample (I in 15:0, Q in 31:16) or packet beat
+   * - ``s_axis_tvalid``, ``s_axis_tuser``, ``s_axis_tlast``
+     - in
+     - 1
+     - west
+     - input 407 ps
+     - beat valid, beat is configuration, last beat of a packet
+   * - ``s_axis_tready``
+     - out
+     - 1
+     - west
+     - output 452 ps (50%)
+     - block accepts a beat
+   * - ``rsp_axis_tdata``
+     - out
+     - 16
+     - west
+     - output 452 ps
+     - response word
+   * - ``rsp_axis_tvalid``, ``rsp_axis_tlast``
+     - out
+     - 1
+     - west
+     - output 452 ps
+     - word valid, last word of a response
+   * - ``rsp_axis_tready``
+     - in
+     - 1
+     - west
+     - input 407 ps
+     - host takes a word
+   * - ``m_axis_tdata``
+     - out
+     - 32
+     - east
+     - output 452 ps (50%)
+     - predistorted sample, I in 15:0, Q in 31:16
+   * - ``m_axis_tvalid``
+     - out
+     - 1
+     - east
+     - output 452 ps
+     - sample valid (the DAC takes every cycle, no back-pressure)
+   * - ``et_code``
+     - out
+     - 8
+     - east
+     - output 452 ps
+     - envelope tracker supply code
+   * - ``et_valid``
+     - out
+     - 1
+     - east
+     - output 452 ps
+     - code valid
+   * - ``fb_tdata``
+     - in
+     - 28
+     - south
+     - input 362 ps (40%)
+     - feedback sample, I in 13:0, Q in 27:14
+   * - ``fb_tvalid``
+     - in
+     - 1
+     - south
+     - input 362 ps
+     - feedback valid
+   * - ``clk_w``, ``clk_n``, ``clk_shift``
+     - in
+     - 1
+     - north
+     -
+     - clocks
+   * - ``rst_n``
+     - in
+     - 1
+     - north
+     - asynchronous
+     - reset, active low
+   * - ``mode_sel``
+     - in
+     - 1
+     - north
+     - asynchronous
+     - 0 selects ``clk_w`` (mode W), 1 selects ``clk_n`` (mode N)
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1
+     - north
+     - ``clk_shift``
+     - scan test controls, 0 in functional modes
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 32
+     - north
+     - ``clk_shift``
+     - scan chains (``scan_out`` is low in RTL; the chains are stitched in layout)
+
+Sample stream
+-------------
+
+A beat with ``s_axis_tuser`` = 0 is a sample, and ``s_axis_tlast`` is ignored
+on it. A sample accepted at edge *t* leaves on ``m_axis`` at edge *t + 17*
+with ``m_axis_tvalid`` high, and its supply code leaves on ``et_code`` at edge
+*t + 17 - ET_OFFSET* with ``et_valid`` high. In a cycle whose slot holds no
+sample, ``m_axis_tvalid`` and ``et_valid`` are low and the data outputs hold
+their previous values. The arithmetic is in the specification.
+
+``s_axis_tready`` is low during reset, during a switchover, and when the
+response FIFO has no room (below). Samples then wait upstream, since the
+sample stream and configuration share one port.
+
+Configuration packets
+---------------------
+
+A packet is one or two beats with ``s_axis_tuser`` = 1; ``s_axis_tlast`` marks
+its last beat. Sample beats may come between the beats of a packet. The first
+beat is the header.
+
+.. list-table:: Header beat
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:28
+     - opcode
+   * - 27:20
+     - tag, returned in the response
+   * - 19:16
+     - zero
+   * - 15:0
+     - address: a register address, or a cell ``(a << 4) | s`` for the table
+
+.. list-table:: Opcodes
+   :header-rows: 1
+
+   * - Opcode
+     - Name
+     - Beats
+     - Action
+   * - 1
+     - REG_WRITE
+     - 2
+     - second beat is the 32-bit value
+   * - 2
+     - REG_READ
+     - 1
+     - response carries the value
+   * - 3
+     - TABLE_WRITE
+     - 2
+     - second beat is the cell, I in 15:0, Q in 31:16, written to both tables
+   * - 4
+     - TABLE_READ
+     - 1
+     - response carries the cell of the active table
+
+A packet takes effect when its last beat has been accepted. A register write
+or read happens when that beat's slot is in stage 8, at edge *t + 8*: every
+sample accepted after the packet sees the new value, every sample accepted
+before it the old one. A table access happens at the slot's stage 11 edge
+*t + 11*, the same edge at which a sample would read the table, so it is
+ordered with the samples in the same way. A read returns the value held just
+before its edge, and a write is seen by every read at a later edge. Packets take
+effect in the order of their last beats.
+
+Responses
+---------
+
+Every packet gets one response on ``rsp_axis``, in packet order. The first word
+is the status word; a successful read adds two data words (bits 15:0, then bits
+31:16). ``rsp_axis_tlast`` is high on the last word.
+
+.. list-table:: Status word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 15:12
+     - status
+   * - 11:8
+     - opcode of the packet (as received)
+   * - 7:0
+     - tag
+
+.. list-table:: Status codes
+   :header-rows: 1
+
+   * - Code
+     - Name
+     - Cause
+   * - 0
+     - OK
+     - done
+   * - 1
+     - BUSY
+     - table write during an update or replay pass; ``COMMAND.start`` while a
+       block runs or while ``CONTROL.adapt_enable`` is 0
+   * - 2
+     - BAD_OPCODE
+     - opcode other than 1 to 4
+   * - 3
+     - BAD_ADDRESS
+     - unmapped register, write to a read-only register, or table address
+       above 1023
+   * - 4
+     - BAD_LENGTH
+     - packet with more or fewer beats than its opcode needs
+
+A packet with a status other than OK changes nothing and returns one word.
+The response words of a packet enter the response FIFO together at the slot's
+stage 13 edge *t + 13*.
+
+Response FIFO and back-pressure
+-------------------------------
+
+The response FIFO holds 16 words. Its head is the ``rsp_axis`` port register:
+at each edge the head word is removed if ``rsp_axis_tvalid`` and
+``rsp_axis_tready`` are both high, then the port register takes the next word
+that was in the FIFO before that edge. A word pushed at edge *e* therefore
+appears on the port at edge *e + 1* at the earliest, so with an empty FIFO and
+``rsp_axis_tready`` high the first response word leaves at edge *t + 14*.
+
+A credit counter, 16 after reset, keeps the FIFO from overflowing (design
+review R7). At each edge it loses 3 when a packet's last beat is accepted, gains
+1 for each word the host takes, and gains 2 when a one-word response is pushed.
+``s_axis_tready`` is loaded at each edge with 1 only if the counter, after that
+edge's changes, is at least 3, the block is out of reset and no switchover is
+in progress. A burst of reads with ``rsp_axis_tready`` low therefore stalls the
+input after five packets, and samples wait with them.
+
+Registers
+---------
+
+Registers are 32 bits wide. Unused bits read as 0 and are ignored on write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x7A4D5001
+     - block identifier
+   * - 0x001
+     - ``CONTROL``
+     - RW
+     - 0
+     - bit 0 ``adapt_enable``; bits 10:8 ``ET_OFFSET`` (0 to 7)
+   * - 0x002
+     - ``COMMAND``
+     - WO
+     -
+     - bit 0 ``start``: writing 1 starts one block; reads return 0
+   * - 0x003
+     - ``COARSE_DELAY``
+     - RW
+     - 16
+     - bits 7:0, cycles from forward stage 10 to the feedback register, less the
+       correlator's lag
+   * - 0x004
+     - ``PEAK_THRESHOLD``
+     - RW
+     - 0
+     - signed threshold for ``C(D) >>> 8``
+   * - 0x005
+     - ``FRAC_STEP``
+     - RW
+     - 4
+     - bits 7:0, fractional delay step in 1/256 sample
+   * - 0x006
+     - ``FB_SCALE``
+     - RW
+     - 0x4000
+     - bits 15:0, feedback gain in 4.12 format
+   * - 0x007
+     - ``STEP_SHIFT``
+     - RW
+     - 24
+     - bits 4:0, gradient shift
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - 0
+     - bit 0 block running; bits 3:1 phase (0 idle, 1 capture, 2 alignment,
+       3 update, 4 replay); bits 7:4 last outcome (0 none, 1 table updated,
+       2 peak at window edge, 3 peak below threshold, 4 abandoned); bit 8
+       active table (0 A, 1 B); bit 9 clock mode (0 W, 1 N)
+   * - 0x009
+     - ``DELAY_ESTIMATE``
+     - RO
+     - 0
+     - bits 15:0 ``tau`` of the last aligned block; bits 23:16 ``D``
+   * - 0x00A
+     - ``PEAK_VALUE``
+     - RO
+     - 0
+     - ``C(D) >>> 8`` of the last aligned block (low 32 bits)
+   * - 0x00B
+     - ``BLOCK_COUNT``
+     - RO
+     - 0
+     - bits 15:0, blocks that updated the table
+   * - 0x00C
+     - ``UPDATE_CYCLES``
+     - RO
+     - 0
+     - cycles from the first update read to the last replay write of the last
+       updated block
+   * - 0x040 to 0x07F
+     - ``SHAPE0`` to ``SHAPE63``
+     - RW
+     - 4 times the index
+     - bits 7:0, shaping table entry
+
+The fields of ``STATUS``, ``DELAY_ESTIMATE``, ``PEAK_VALUE``, ``BLOCK_COUNT``
+and ``UPDATE_CYCLES`` change at the end of the alignment pass (edge
+``E + 1536``) for a rejected lag, and at the block's end (edge ``U + 4N + 6``)
+for an update. ``STATUS.phase`` follows the block as it runs.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - sample read and table write of the same cell
+     - ordered by their stage 11 edges; a sample accepted after the write packet
+       reads the new value
+   * - table write during capture or alignment
+     - written to both tables; the update starts from it
+   * - table write during an update or replay pass
+     - refused with BUSY, nothing written
+   * - table read during a block
+     - reads the table that is active at its stage 11 edge
+   * - register write during a block
+     - the block keeps the values it copied at its start
+   * - ``ET_OFFSET`` change while samples flow
+     - ``et_code`` and ``et_valid`` are unspecified for the 8 cycles after the
+       write's stage 8 edge; change it with the stream idle
+   * - ``COMMAND.start`` while a block runs
+     - BUSY, the running block goes on
+   * - ``CONTROL.adapt_enable`` cleared during a block
+     - the block runs to its end; the enable is checked only at the start
+   * - gap in samples or in ``fb_tvalid`` during a capture
+     - the capture restarts
+   * - ``mode_sel`` change during a block
+     - capture and alignment are abandoned; an update or replay pass finishes
+       first
+   * - packet beat between samples, sample beats between packet beats
+     - allowed; the slot of a packet beat produces no output sample
+
+Reset and switchover at the ports
+---------------------------------
+
+While ``rst_n`` is low, ``s_axis_tready``, ``rsp_axis_tvalid``,
+``m_axis_tvalid`` and ``et_valid`` are low. ``s_axis_tready`` rises at the third
+rising edge after ``rst_n`` rises, and the first beat can be accepted at the
+fourth. Responses owed before the reset are dropped.
+
+When ``mode_sel`` changes, ``s_axis_tready`` falls and the pipeline drains. The
+host should keep ``rsp_axis_tready`` high, because the clock switches only once
+the last response word is taken. ``s_axis_tready`` rises again 32 cycles of the
+new clock after the switch.
