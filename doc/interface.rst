@@ -130,7 +130,9 @@ on it. A sample accepted at edge *t* leaves on ``m_axis`` at edge *t + 17*
 with ``m_axis_tvalid`` high, and its supply code leaves on ``et_code`` at edge
 *t + 17 - ET_OFFSET* with ``et_valid`` high. In a cycle whose slot holds no
 sample, ``m_axis_tvalid`` and ``et_valid`` are low and the data outputs hold
-their previous values. The arithmetic is in the specification.
+their previous values. ``et_code`` is taken from the stage given by the
+``ET_OFFSET`` value held before the edge. The arithmetic is in the
+specification.
 
 ``s_axis_tready`` is low during reset, during a switchover, and when the
 response FIFO has no room (below). Samples then wait upstream, since the
@@ -233,7 +235,9 @@ is the status word; a successful read adds two data words (bits 15:0, then bits
      - BAD_LENGTH
      - packet with more or fewer beats than its opcode needs
 
-A packet with a status other than OK changes nothing and returns one word.
+The decoder checks in this order: opcode, then length, then address, then
+BUSY, and reports the first failure. Header bits 19:16 are ignored. A packet
+with a status other than OK changes nothing and returns one word.
 The response words of a packet enter the response FIFO together at the slot's
 stage 13 edge *t + 13*.
 
@@ -316,7 +320,8 @@ Registers are 32 bits wide. Unused bits read as 0 and are ignored on write.
      - bit 0 block running; bits 3:1 phase (0 idle, 1 capture, 2 alignment,
        3 update, 4 replay); bits 7:4 last outcome (0 none, 1 table updated,
        2 peak at window edge, 3 peak below threshold, 4 abandoned); bit 8
-       active table (0 A, 1 B); bit 9 clock mode (0 W, 1 N)
+       active table (0 A, 1 B); bit 9 clock mode (0 W, 1 N), which follows
+       ``mode_sel`` during reset
    * - 0x009
      - ``DELAY_ESTIMATE``
      - RO
@@ -387,11 +392,18 @@ Reset and switchover at the ports
 ---------------------------------
 
 While ``rst_n`` is low, ``s_axis_tready``, ``rsp_axis_tvalid``,
-``m_axis_tvalid`` and ``et_valid`` are low. ``s_axis_tready`` rises at the third
+``m_axis_tvalid`` and ``et_valid`` are low. The synchronous reset clears the
+data outputs (``m_axis_tdata``, ``et_code``, ``rsp_axis_tdata``,
+``rsp_axis_tlast``) to 0 at the third edge after ``rst_n`` falls. At the
+first two edges after ``rst_n`` falls the data outputs are unspecified.
+``rsp_axis_tdata`` and ``rsp_axis_tlast`` hold their values while
+``rsp_axis_tvalid`` is low. ``s_axis_tready`` rises at the third
 rising edge after ``rst_n`` rises, and the first beat can be accepted at the
 fourth. Responses owed before the reset are dropped.
 
 When ``mode_sel`` changes, ``s_axis_tready`` falls and the pipeline drains. The
 host should keep ``rsp_axis_tready`` high, because the clock switches only once
-the last response word is taken. ``s_axis_tready`` rises again 32 cycles of the
-new clock after the switch.
+the last response word is taken. ``s_axis_tready`` rises again 32
+``clk_core`` edges after the select changes. Any configuration beat, including a
+``STATUS`` poll, leaves an empty sample slot and so restarts a capture in
+progress: poll after the capture has ended.

@@ -252,7 +252,8 @@ Feedback sample *j* is the value loaded into the ``fb`` port register at edge
 
 The capture starts with the first sample accepted after the packet that wrote
 ``COMMAND.start``. It restarts whenever its input is not continuous: if at an
-edge *e* in ``tx0 .. tx0+511`` stage 10 holds no sample, or at an edge *e* in
+edge *e* in ``tx0 .. tx0+511`` stage 10 holds no sample (a configuration slot counts as
+no sample), or at an edge *e* in
 ``tf0 .. tf0+511`` the ``fb`` port register holds ``fb_tvalid`` = 0, both
 captures begin again, and the new ``tx0`` is the first edge after *e* at which
 stage 10 holds a sample. A gap in either stream therefore never misaligns the
@@ -366,11 +367,42 @@ register) completes in one cycle.
    * - block ends, ``STATUS`` and counters updated
      - ``U + 4N + 6``
 
+.. list-table:: ``STATUS`` during a block
+   :header-rows: 1
+
+   * - Field
+     - Value
+     - Loaded at edge
+   * - phase 1 (capture)
+     - running
+     - the START write's stage 8 edge
+   * - phase 2 (alignment)
+     -
+     - ``E``
+   * - phase 3 (update)
+     - lag accepted
+     - ``E + 1536``
+   * - phase 0, outcome 2 or 3, ``DELAY_ESTIMATE``, ``PEAK_VALUE``
+     - lag rejected
+     - ``E + 1536``
+   * - phase 4 (replay), table flag
+     -
+     - ``U + 2N + 1``
+   * - phase 0, outcome 1, counters, ``DELAY_ESTIMATE``, ``PEAK_VALUE``
+     -
+     - ``U + 4N + 6``
+
+The table flag is loaded at edge ``U + 2N + 1``, so the SRAM read edges from
+``U + 2N + 2`` on use the new active table. For a rejected lag
+``DELAY_ESTIMATE`` holds ``D`` and ``tau = 256*D``, since no fractional search
+runs.
+
 The replay applies the same gradients to the new shadow table (the former
 active one), because the gradients depend only on the captured samples and on
 the frozen ``tau``, ``FB_SCALE`` and ``STEP_SHIFT``. After the replay both
 tables are equal again. The block update takes ``4N + 6`` cycles (1978 at 16
-lags, budget 2200), which ``UPDATE_CYCLES`` reports.
+lags, budget 2200), which ``UPDATE_CYCLES`` reports as the count of edges
+from ``U`` to ``U + 4N + 5`` inclusive.
 
 All adaptation settings (``COARSE_DELAY``, ``PEAK_THRESHOLD``, ``FRAC_STEP``,
 ``FB_SCALE``, ``STEP_SHIFT``) are copied when a block starts, so a register
@@ -464,7 +496,7 @@ The block sequences a change of clock mode itself. ``mode_sel`` passes a
 two-flop synchronizer into ``clk_core``. When its output differs from the
 current mode, the block:
 
-#. drops ``s_axis_tready`` at the next edge and accepts nothing more,
+#. drops ``s_axis_tready`` and accepts nothing more,
 #. abandons a capture or alignment in progress (outcome 4), while an update or
    replay pass runs to its end,
 #. waits until every accepted slot has left the pipeline (all samples,
@@ -472,6 +504,24 @@ current mode, the block:
    host has taken the last response word from ``rsp_axis``,
 #. drives the select of ``u_clk_mux_func`` to the new source,
 #. counts 32 ``clk_core`` edges and raises ``s_axis_tready`` again.
+
+.. list-table:: Switchover edges
+   :header-rows: 1
+
+   * - Event
+     - Edge
+   * - ``mode_sel`` first sampled by the synchronizer
+     - *e*
+   * - ``s_axis_tready`` loaded with 0 (a beat can still be accepted at this
+       edge), capture or alignment abandoned
+     - *e + 2*
+   * - select and ``STATUS.mode`` change
+     - the first edge *S* before which stages 0 to 16, the response FIFO and the
+       ``rsp_axis`` port register are empty and no update or replay pass runs
+   * - ``s_axis_tready`` loaded with 1
+     - *S + 32*, counting every ``clk_core`` edge of either source
+
+A capture or alignment that starts during the drain is abandoned at once.
 
 Every accepted sample therefore leaves at the fixed latency, no supply code is
 sent without its sample, and no response word is offered while ``clk_core`` is
