@@ -427,7 +427,7 @@ def case_switchover():
 def case_reset():
     case = Case("reset", "reset in mid-traffic with a block capturing and responses owed, a sample "
                 "offered from the first cycle after release, then a second reset with a read offered "
-                "first", seed=14)
+                "first, then a reset in mode N", seed=14)
     bring_up(case, 4, [(CONTROL, 0x201), (COARSE_DELAY, 20), (SHAPE0 + 10, 99)])
     case.streaming = True
     case.run(200)
@@ -460,6 +460,24 @@ def case_reset():
     case.settle()
     if case.responses[-1]["value"] != ID_VALUE:
         raise RuntimeError("reset: ID read after the second reset failed")
+
+    case.mode_sel = 1
+    case.note("mode_sel set to 1 (N) for a reset in mode N")
+    case.streaming = True
+    case.run_until(lambda: case.model.mode == 1 and case.model.ports.s_axis_tready, 400)
+    case.run(150)
+    case.rsp_ready = 0
+    case.send(case.reg_read(STATUS), case.table_read(20, 3))
+    case.run(20)
+    case.note("third reset in mode N, a sample offered from the first cycle after release")
+    case.reset(keep_offer=True)
+    case.rsp_ready = 1
+    case.run(200)
+    status = case.transact(case.reg_read(STATUS))[0]["value"]
+    if status >> 9 & 1 != 1:
+        raise RuntimeError(f"reset: STATUS 0x{status:X} after the reset in mode N")
+    case.run(100)
+    case.settle()
     return case
 
 
