@@ -787,7 +787,13 @@ def write_readme(cases):
         handle.write("\n".join(lines))
 
 
-def main(names):
+def main(arguments):
+    global CASE_DIRECTORY
+    names = list(arguments)
+    if "--out" in names:
+        index = names.index("--out")
+        CASE_DIRECTORY = names[index + 1]
+        del names[index:index + 2]
     os.makedirs(CASE_DIRECTORY, exist_ok=True)
     start = time.time()
     cases = []

@@ -25,6 +25,7 @@ module amplitude (
   logic signed [15:0] x_i [1:9];
   logic signed [15:0] x_q [1:9];
 
+  logic [31:0]        stage0_square_data;
   logic signed [7:0]  i_high;
   logic [7:0]         i_low;
   logic signed [7:0]  q_high;
@@ -36,13 +37,20 @@ module amplitude (
   logic signed [15:0] stage1_q_cross;
   logic [15:0]        stage1_q_low_square;
 
+  logic [31:0]        row_i;
+  logic [31:0]        row_q;
+  logic [31:0]        row_i_cross;
+  logic [31:0]        row_q_cross;
+  logic [31:0]        first_sum;
+  logic [31:0]        first_carry;
+  logic [31:0]        second_sum;
+  logic [31:0]        second_carry;
   logic [31:0]        power;
   logic [31:3]        stage2_power;
 
   logic [27:0]        scaled_power;
   logic [27:0]        stage3_radicand;
 
-  logic [5:0]         stage6_root;
   logic [13:0]        stage7_xa;
 
   logic [5:0]         amplitude_cell;
@@ -77,6 +85,14 @@ module amplitude (
     stage0_data <= s_axis_tdata;
   end
 
+  // Copy the data for the squares
+  // The copy keeps the multiplier load off the decoder path. The keep
+  // attribute stops synthesis from merging it back into stage0_data.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    stage0_square_data <= s_axis_tdata;
+  end
+
   // Track sample slots through stages 1 to 9
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -96,10 +112,10 @@ module amplitude (
   end
 
   // Stage 1: square the byte halves of I and Q
-  assign i_high = stage0_data[15:8];
-  assign i_low = stage0_data[7:0];
-  assign q_high = stage0_data[31:24];
-  assign q_low = stage0_data[23:16];
+  assign i_high = stage0_square_data[15:8];
+  assign i_low = stage0_square_data[7:0];
+  assign q_high = stage0_square_data[31:24];
+  assign q_low = stage0_square_data[23:16];
 
   always_ff @(posedge clk) begin
     stage1_i_high_square <= 15'(i_high * i_high);
@@ -110,28 +126,48 @@ module amplitude (
     stage1_q_low_square <= q_low * q_low;
   end
 
-  // Stage 2: sum the squares
-  assign power = {1'b0, stage1_i_high_square, stage1_i_low_square}
-               + {1'b0, stage1_q_high_square, stage1_q_low_square}
-               + (32'(stage1_i_cross) << 9)
-               + (32'(stage1_q_cross) << 9);
+  // Stage 2: reduce the four square rows to two
+  assign row_i = {1'b0, stage1_i_high_square, stage1_i_low_square};
+  assign row_q = {1'b0, stage1_q_high_square, stage1_q_low_square};
+  assign row_i_cross = 32'(stage1_i_cross) << 9;
+  assign row_q_cross = 32'(stage1_q_cross) << 9;
+  assign first_sum = row_i ^ row_q ^ row_i_cross;
+  assign first_carry = ((row_i & row_q) | (row_i & row_i_cross) | (row_q & row_i_cross)) << 1;
+  assign second_sum = first_sum ^ first_carry ^ row_q_cross;
+  assign second_carry = ((first_sum & first_carry) | (first_sum & row_q_cross) | (first_carry & row_q_cross)) << 1;
+
+  // Add the two rows
+  prefix_adder #(.WIDTH(32)) u_power_adder (
+    .a         (second_sum),
+    .b         (second_carry),
+    .carry_in  (1'b0),
+    .sum       (power),
+    .carry_out ()
+  );
 
   always_ff @(posedge clk) begin
     stage2_power <= power[31:3];
   end
 
   // Stage 3: scale the power to the amplitude grid
-  assign scaled_power = 28'(stage2_power[31:3] - {5'd0, stage2_power[31:8]});
+  // Both shifted powers are taken modulo 2^28, which holds the difference.
+  prefix_adder #(.WIDTH(28)) u_scale_adder (
+    .a         (stage2_power[30:3]),
+    .b         (~{4'd0, stage2_power[31:8]}),
+    .carry_in  (1'b1),
+    .sum       (scaled_power),
+    .carry_out ()
+  );
 
   always_ff @(posedge clk) begin
     stage3_radicand <= scaled_power;
   end
 
-  // Stages 4 to 7: amplitude
+  // Stages 4 to 7: take the square root
   square_root u_square_root (
     .clk          (clk),
     .radicand     (stage3_radicand),
-    .upper_root   (stage6_root),
+    .upper_root   (amplitude_cell),
     .root         (stage7_xa)
   );
 
@@ -139,7 +175,6 @@ module amplitude (
   // The cell is xa[13:8], which the square root settles in stage 6. The
   // one-hot selects keep the entry fetch off the wide select fanout, while
   // the entries themselves are still read at the stage 8 edge.
-  assign amplitude_cell = stage6_root;
   assign odd_index = amplitude_cell[5:1];
   assign even_index = amplitude_cell[5:1] + {4'd0, amplitude_cell[0]};
 
@@ -150,13 +185,17 @@ module amplitude (
   end
 
   // Stage 8: fetch the two shaping entries around the amplitude
-  always_comb begin
-    even_entry = '0;
-    odd_entry = '0;
-    for (int j = 0; j < 32; j++) begin
-      even_entry = even_entry | (shape_table[16*j +: 8] & {8{stage7_even_select[j]}});
-      odd_entry = odd_entry | (shape_table[16*j+8 +: 8] & {8{stage7_odd_select[j]}});
+  for (genvar b = 0; b < 8; b++) begin : g_entry_bit
+    logic [31:0] even_column;
+    logic [31:0] odd_column;
+
+    for (genvar j = 0; j < 32; j++) begin : g_entry
+      assign even_column[j] = shape_table[16*j + b];
+      assign odd_column[j] = shape_table[16*j + 8 + b];
     end
+
+    assign even_entry[b] = |(even_column & stage7_even_select);
+    assign odd_entry[b] = |(odd_column & stage7_odd_select);
   end
 
   assign entry_low = stage7_cell_odd ? odd_entry : even_entry;

@@ -46,9 +46,12 @@ module block_control #(
 
   localparam int SAMPLES = 509 - CORR_LAGS;
 
-  // Edges counted from the capture end E
+  // Edges counted from the capture end E. An event at edge E + k is decided while block_cycle holds k - 1.
   localparam int UPDATE_START = 1537;
-  localparam int STREAM_LEAD = 48;
+
+  // Request each stream 53 edges ahead of its first read, 40 in alignment and 13 from the stream register to the
+  // pair's delta. The update stream therefore starts before align_done, and its first read is issued undecided.
+  localparam int STREAM_LEAD = 53;
   localparam int UPDATE_STREAM = UPDATE_START - STREAM_LEAD;
   localparam int SWAP = UPDATE_START + 2 * SAMPLES + 1;
   localparam int REPLAY_STREAM = UPDATE_START + 2 * SAMPLES + 4 - STREAM_LEAD;
@@ -136,9 +139,13 @@ module block_control #(
     end else begin
       start_seen <= start;
       arm <= start_seen && !abandoning;
-      abandon <= abandoning || rejecting;
-      stream_start <= (aligning && !abandoning && (block_cycle == 12'(UPDATE_STREAM - 1))) || (updating && (block_cycle == 12'(REPLAY_STREAM - 1)));
       block_cycle <= block_cycle + 12'd1;
+
+      // Stop the stream after a rejected lag as well, because it was requested before the decision.
+      abandon <= abandoning || rejecting;
+
+      // Request the update and replay streams
+      stream_start <= (aligning && !abandoning && (block_cycle == 12'(UPDATE_STREAM - 1))) || (updating && (block_cycle == 12'(REPLAY_STREAM - 1)));
 
       if (start) begin
         running <= 1'b1;
@@ -160,6 +167,7 @@ module block_control #(
         reads_enabled <= 1'b0;
       end
 
+      // Allow pair writes from the first sum on, which follows the undecided first read
       if (pass_begin) begin
         phase <= UPDATE;
         shadow_commit <= 1'b1;

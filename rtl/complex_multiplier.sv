@@ -2,10 +2,10 @@
 
 module complex_multiplier (
   input  logic               clk,
-  input  logic signed [15:0] x_i,
-  input  logic signed [15:0] x_q,
-  input  logic signed [15:0] gain_i,
-  input  logic signed [15:0] gain_q,
+  input  logic [1:0][15:0]   x_i,
+  input  logic [1:0][15:0]   x_q,
+  input  logic [1:0][15:0]   gain_i,
+  input  logic [1:0][15:0]   gain_q,
   output logic signed [18:0] product_i,
   output logic signed [18:0] product_q
 );
@@ -21,16 +21,17 @@ module complex_multiplier (
   logic signed [32:0] sum_q;
 
   // Pair the operands as xI*GI, xQ*GQ, xI*GQ and xQ*GI
-  assign left[0] = x_i;
-  assign right[0] = gain_i;
-  assign left[1] = x_q;
-  assign right[1] = gain_q;
-  assign left[2] = x_i;
-  assign right[2] = gain_q;
-  assign left[3] = x_q;
-  assign right[3] = gain_i;
+  // Each operand arrives as two register copies, one per product.
+  assign left[0] = x_i[0];
+  assign right[0] = gain_i[0];
+  assign left[1] = x_q[0];
+  assign right[1] = gain_q[0];
+  assign left[2] = x_i[1];
+  assign right[2] = gain_q[1];
+  assign left[3] = x_q[1];
+  assign right[3] = gain_i[1];
 
-  // Stage 15: byte products
+  // Stage 15: multiply the byte halves
   always_ff @(posedge clk) begin
     for (int p = 0; p < 4; p++) begin
       stage15_high_high[p] <= 16'($signed(left[p][15:8]) * $signed(right[p][15:8]));

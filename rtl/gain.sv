@@ -32,8 +32,10 @@ module gain (
 );
 
   logic [16:10]       sample_valid;
-  logic signed [15:0] x_i [11:14];
-  logic signed [15:0] x_q [11:14];
+  logic signed [15:0] x_i [11:13];
+  logic signed [15:0] x_q [11:13];
+  logic [1:0][15:0]   stage14_x_i;
+  logic [1:0][15:0]   stage14_x_q;
   logic [7:0]         code [10:16];
 
   logic [11:0]        supply_product;
@@ -50,8 +52,8 @@ module gain (
 
   logic [3:0][12:0]   stage11_weight;
 
-  logic signed [15:0] stage14_gain_i;
-  logic signed [15:0] stage14_gain_q;
+  logic [1:0][15:0]   stage14_gain_i;
+  logic [1:0][15:0]   stage14_gain_q;
   logic signed [18:0] stage16_product_i;
   logic signed [18:0] stage16_product_q;
   logic signed [15:0] saturated_i;
@@ -74,13 +76,23 @@ module gain (
     stage10_x_q <= stage9_x_q;
     x_i[11] <= stage10_x_i;
     x_q[11] <= stage10_x_q;
-    for (int k = 12; k <= 14; k++) begin
+    for (int k = 12; k <= 13; k++) begin
       x_i[k] <= x_i[k-1];
       x_q[k] <= x_q[k-1];
     end
   end
 
-  // Stage 10: supply coordinate and table cell
+  // Register one copy of the sample for each product that uses it
+  // The keep attribute stops synthesis from merging the copies.
+  for (genvar c = 0; c < 2; c++) begin : g_sample_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      stage14_x_i[c] <= x_i[13];
+      stage14_x_q[c] <= x_q[13];
+    end
+  end
+
+  // Stage 10: find the supply coordinate and table cell
   assign supply_product = {stage9_code, 4'd0} - {4'd0, stage9_code};
   assign ys = supply_product[11:4];
   assign amplitude_cell = stage9_xa[13:8];
@@ -143,14 +155,14 @@ module gain (
     end
   end
 
-  // Stage 11: corner weights out of 4096
+  // Stage 11: form the corner weights out of 4096
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
       stage11_weight[k] <= 13'(stage10_amplitude_weight[k/2] * stage10_supply_weight[k%2]);
     end
   end
 
-  // Stages 12 to 14: interpolated gain
+  // Stages 12 to 14: interpolate the gain
   bilinear_interpolator u_bilinear_interpolator (
     .clk       (clk),
     .weight    (stage11_weight),
@@ -159,11 +171,11 @@ module gain (
     .gain_q    (stage14_gain_q)
   );
 
-  // Stages 15 and 16: predistorted sample
+  // Stages 15 and 16: multiply the sample by the gain
   complex_multiplier u_complex_multiplier (
     .clk       (clk),
-    .x_i       (x_i[14]),
-    .x_q       (x_q[14]),
+    .x_i       (stage14_x_i),
+    .x_q       (stage14_x_q),
     .gain_i    (stage14_gain_i),
     .gain_q    (stage14_gain_q),
     .product_i (stage16_product_i),
@@ -238,6 +250,6 @@ module gain (
     end
   end
 
-  assign pipeline_busy = (|sample_valid) | m_axis_tvalid | et_valid;
+  assign pipeline_busy = |sample_valid;
 
 endmodule

@@ -4,10 +4,12 @@ module scatter (
   input  logic               clk,
   input  logic               reset,
   input  logic               d_valid,
-  input  logic signed [17:0] d_i,
-  input  logic signed [17:0] d_q,
-  input  logic [13:0]        d_xa,
-  input  logic [7:0]         d_ys,
+  input  logic signed [17:0] d,
+  input  logic [7:0]         d_weight_a1,
+  input  logic [3:0]         d_weight_s,
+  input  logic [11:0]        d_weight_11,
+  input  logic [5:0]         d_cell_a,
+  input  logic [3:0]         d_cell_s,
   input  logic               reads_enabled,
   output logic               shadow_read,
   output logic [3:0][7:0]    shadow_address,
@@ -15,119 +17,124 @@ module scatter (
   output logic               busy
 );
 
-  logic               valid_5;
-  logic [5:0]         cell_a_5;
-  logic [3:0]         cell_s_5;
-  logic [3:0]         weight_s_5;
+  logic               valid_6;
+  logic               valid_7;
+  logic               valid_8;
+  logic               valid_9;
+  logic [5:0]         cell_a_6;
+  logic [3:0]         cell_s_6;
+  logic [5:0]         cell_a_7;
+  logic [3:0]         cell_s_7;
+  logic [5:0]         cell_a_8;
+  logic [3:0]         cell_s_8;
 
-  logic signed [25:0] da0_i;
-  logic signed [25:0] da1_i;
-  logic signed [25:0] da0_q;
-  logic signed [25:0] da1_q;
+  logic signed [17:0] d_6;
+  logic signed [21:0] m_low;
+  logic signed [21:0] m_high;
+  logic signed [21:0] n_6;
+  logic signed [21:0] c_low;
+  logic signed [21:0] c_middle;
+  logic signed [21:0] c_high;
 
-  logic signed [25:0] da0_i_6;
-  logic signed [25:0] da1_i_6;
-  logic signed [25:0] da0_q_6;
-  logic signed [25:0] da1_q_6;
-  logic signed [29:0] c01_i;
-  logic signed [29:0] c11_i;
-  logic signed [29:0] c01_q;
-  logic signed [29:0] c11_q;
-  logic               parity_a_6;
-  logic               parity_s_6;
+  logic signed [17:0] d_7;
+  logic signed [25:0] m;
+  logic signed [21:0] n_7;
+  logic signed [29:0] c11;
 
-  logic signed [9:0]  weight_a0;
-  logic signed [8:0]  weight_a1;
-  logic signed [4:0]  weight_s1;
+  logic [3:0][18:0]   rounded;
+  logic [3:0][15:0]   corner;
 
-  logic [3:0][15:0]   corner_i;
-  logic [3:0][15:0]   corner_q;
-
-  // Round a weighted step to a cell delta
-  function automatic logic [15:0] round_delta(input logic signed [30:0] product);
-    logic signed [30:0] rounded;
-    rounded = (product + 31'sd2048) >>> 12;
-    if (rounded > 31'sd32767) begin
+  // Clamp a rounded corner to 16 bits
+  function automatic logic [15:0] clamp16(input logic signed [18:0] value);
+    if (value > 19'sd32767) begin
       return 16'h7fff;
-    end else if (rounded < -31'sd32768) begin
+    end else if (value < -19'sd32768) begin
       return 16'h8000;
     end else begin
-      return rounded[15:0];
+      return value[15:0];
     end
   endfunction
 
-  // Split the amplitude weight
-  assign weight_a1 = {1'b0, d_xa[7:0]};
-  assign weight_a0 = 10'sd256 - 10'(weight_a1);
-
-  // Multiply by the amplitude weights
-  always_ff @(posedge clk) begin
-    da0_i <= d_i * weight_a0;
-    da1_i <= d_i * weight_a1;
-    da0_q <= d_q * weight_a0;
-    da1_q <= d_q * weight_a1;
-    cell_a_5 <= d_xa[13:8];
-    cell_s_5 <= d_ys[7:4];
-    weight_s_5 <= d_ys[3:0];
-  end
-
+  // Track the I cycle of each sample
   always_ff @(posedge clk) begin
     if (reset) begin
-      valid_5 <= 1'b0;
+      valid_6 <= 1'b0;
+      valid_7 <= 1'b0;
+      valid_8 <= 1'b0;
+      valid_9 <= 1'b0;
       shadow_read <= 1'b0;
     end else begin
-      valid_5 <= d_valid;
-      shadow_read <= valid_5 && reads_enabled;
+      valid_6 <= d_valid;
+      valid_7 <= valid_6;
+      valid_8 <= valid_7;
+      valid_9 <= valid_8;
+      shadow_read <= valid_8 && reads_enabled;
     end
   end
 
-  // Multiply by the supply weight
-  assign weight_s1 = {1'b0, weight_s_5};
-
+  // Multiply the step by nibbles of wa, ws and wa*ws
   always_ff @(posedge clk) begin
-    c01_i <= da0_i * weight_s1;
-    c11_i <= da1_i * weight_s1;
-    c01_q <= da0_q * weight_s1;
-    c11_q <= da1_q * weight_s1;
-    da0_i_6 <= da0_i;
-    da1_i_6 <= da1_i;
-    da0_q_6 <= da0_q;
-    da1_q_6 <= da1_q;
-    parity_a_6 <= cell_a_5[0];
-    parity_s_6 <= cell_s_5[0];
+    m_low <= d * $signed({1'b0, d_weight_a1[3:0]});
+    m_high <= d * $signed({1'b0, d_weight_a1[7:4]});
+    n_6 <= d * $signed({1'b0, d_weight_s});
+    c_low <= d * $signed({1'b0, d_weight_11[3:0]});
+    c_middle <= d * $signed({1'b0, d_weight_11[7:4]});
+    c_high <= d * $signed({1'b0, d_weight_11[11:8]});
+    d_6 <= d;
+    cell_a_6 <= d_cell_a;
+    cell_s_6 <= d_cell_s;
+  end
+
+  // Join the nibble products
+  always_ff @(posedge clk) begin
+    m <= 26'(m_low) + (26'(m_high) <<< 4);
+    c11 <= 30'(c_low) + (30'(c_middle) <<< 4) + (30'(c_high) <<< 8);
+    n_7 <= n_6;
+    d_7 <= d_6;
+    cell_a_7 <= cell_a_6;
+    cell_s_7 <= cell_s_6;
+  end
+
+  // Weight the corners from d*wa, d*ws and d*wa*ws, because (256 - wa) and (16 - ws) then need no multiplier
+  always_ff @(posedge clk) begin
+    rounded[0] <= 19'(((31'(d_7) <<< 12) - (31'(m) <<< 4) - (31'(n_7) <<< 8) + 31'(c11) + 31'sd2048) >>> 12);
+    rounded[1] <= 19'(((31'(n_7) <<< 8) - 31'(c11) + 31'sd2048) >>> 12);
+    rounded[2] <= 19'(((31'(m) <<< 4) - 31'(c11) + 31'sd2048) >>> 12);
+    rounded[3] <= 19'((31'(c11) + 31'sd2048) >>> 12);
+    cell_a_8 <= cell_a_7;
+    cell_s_8 <= cell_s_7;
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : g_corner
+    assign corner[k] = clamp16(rounded[k]);
   end
 
   // Address the four banks
-  always_ff @(posedge clk) begin
-    for (int bank = 0; bank < 4; bank++) begin
-      logic odd_amplitude;
-      logic odd_supply;
-      odd_amplitude = bank[1];
-      odd_supply = bank[0];
-      shadow_address[bank][7:3] <= cell_a_5[5:1] + 5'(cell_a_5[0] && !odd_amplitude);
-      shadow_address[bank][2:0] <= cell_s_5[3:1] + 3'(cell_s_5[0] && !odd_supply);
+  for (genvar bank = 0; bank < 4; bank++) begin : g_address
+    localparam logic ODD_AMPLITUDE = bank[1];
+    localparam logic ODD_SUPPLY = bank[0];
+
+    always_ff @(posedge clk) begin
+      shadow_address[bank] <= {cell_a_8[5:1] + 5'(cell_a_8[0] && !ODD_AMPLITUDE), cell_s_8[3:1] + 3'(cell_s_8[0] && !ODD_SUPPLY)};
     end
   end
 
-  // Round the four corners, with the (16 - ws) terms taken as 16 times the step less the ws term
-  assign corner_i[0] = round_delta((31'(da0_i_6) <<< 4) - 31'(c01_i));
-  assign corner_i[1] = round_delta(31'(c01_i));
-  assign corner_i[2] = round_delta((31'(da1_i_6) <<< 4) - 31'(c11_i));
-  assign corner_i[3] = round_delta(31'(c11_i));
-  assign corner_q[0] = round_delta((31'(da0_q_6) <<< 4) - 31'(c01_q));
-  assign corner_q[1] = round_delta(31'(c01_q));
-  assign corner_q[2] = round_delta((31'(da1_q_6) <<< 4) - 31'(c11_q));
-  assign corner_q[3] = round_delta(31'(c11_q));
+  // Send each bank the corner whose parities it holds, I first and Q one cycle later
+  for (genvar bank = 0; bank < 4; bank++) begin : g_delta
+    logic [1:0] select;
 
-  // Send each bank the corner whose parities it holds
-  always_ff @(posedge clk) begin
-    for (int bank = 0; bank < 4; bank++) begin
-      logic [1:0] corner;
-      corner = 2'(bank) ^ {parity_a_6, parity_s_6};
-      shadow_delta[bank] <= {corner_q[corner], corner_i[corner]};
+    assign select = 2'(bank) ^ {cell_a_8[0], cell_s_8[0]};
+
+    always_ff @(posedge clk) begin
+      if (valid_8) begin
+        shadow_delta[bank][15:0] <= corner[select];
+      end
+      if (valid_9) begin
+        shadow_delta[bank][31:16] <= corner[select];
+      end
     end
   end
 
-  assign busy = valid_5 || shadow_read;
+  assign busy = d_valid || valid_6 || valid_7 || valid_8 || valid_9;
 
 endmodule

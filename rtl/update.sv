@@ -62,10 +62,12 @@ module update #(
   logic               reads_enabled;
 
   logic               d_valid;
-  logic signed [17:0] d_i;
-  logic signed [17:0] d_q;
-  logic [13:0]        d_xa;
-  logic [7:0]         d_ys;
+  logic signed [17:0] d;
+  logic [7:0]         d_weight_a1;
+  logic [5:0]         d_cell_a;
+  logic [3:0]         d_cell_s;
+  logic [3:0]         d_weight_s;
+  logic [11:0]        d_weight_11;
 
   // Gate the update clock while no block runs and the pipeline is empty
   assign update_clock_enable = reset || control_busy || gradient_busy || scatter_busy;
@@ -133,10 +135,12 @@ module update #(
     .stream_yh_q  (stream_yh_q),
     .step_shift   (step_shift_snapshot),
     .d_valid      (d_valid),
-    .d_i          (d_i),
-    .d_q          (d_q),
-    .d_xa         (d_xa),
-    .d_ys         (d_ys),
+    .d            (d),
+    .d_weight_a1  (d_weight_a1),
+    .d_cell_a     (d_cell_a),
+    .d_cell_s     (d_cell_s),
+    .d_weight_s   (d_weight_s),
+    .d_weight_11  (d_weight_11),
     .busy         (gradient_busy)
   );
 
@@ -144,10 +148,12 @@ module update #(
     .clk            (update_clock),
     .reset          (reset),
     .d_valid        (d_valid),
-    .d_i            (d_i),
-    .d_q            (d_q),
-    .d_xa           (d_xa),
-    .d_ys           (d_ys),
+    .d              (d),
+    .d_weight_a1    (d_weight_a1),
+    .d_cell_a       (d_cell_a),
+    .d_cell_s       (d_cell_s),
+    .d_weight_s     (d_weight_s),
+    .d_weight_11    (d_weight_11),
     .reads_enabled  (reads_enabled),
     .shadow_read    (shadow_read),
     .shadow_address (shadow_address),

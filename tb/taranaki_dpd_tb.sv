@@ -690,8 +690,9 @@ module taranaki_dpd_tb;
       if (!update_cycles_read)
         fail("no REG_READ of UPDATE_CYCLES in the workload");
       $display("FIGURE update_cycles %0d", update_cycles);
-      $display("FIGURE latency_cycles %0d", latency_max);
     end
+    if (samples_out != 0)
+      $display("FIGURE latency_cycles %0d", latency_max);
     if (test_name == "reset" && (traffic_resets[0] == 0 || traffic_resets[1] == 0))
       fail($sformatf("resets in mid-traffic: %0d in mode W and %0d in mode N, at least one in each expected",
                      traffic_resets[0], traffic_resets[1]));

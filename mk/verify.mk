@@ -1,0 +1,68 @@
+# Verification targets
+
+.PHONY: ci model test-model cases cases-check bench mutants coverage clock-mux switchover \
+        reset-x latency early
+
+SIGNOFF_CONFIG := signoff/taranaki_dpd.toml
+
+# Murphi models of the table protocol
+model:
+	@mkdir -p build/formal
+	@for name in table_protocol accumulate_pipeline; do \
+	  echo "[model] $$name"; \
+	  rumur --threads 3 -o build/formal/$$name.c formal/$$name.m && \
+	  cc -O2 -mcx16 -o build/formal/$$name build/formal/$$name.c -lpthread && \
+	  build/formal/$$name || exit 1; \
+	done
+
+# Reference model self-tests
+test-model:
+	python3 -m pytest -q model/test_model.py
+
+# Bench cases from the reference model
+cases:
+	python3 model/generate_cases.py
+
+cases-check:
+	@rm -rf build/cases && mkdir -p build/cases
+	python3 model/generate_cases.py --out build/cases
+	diff -r -q --exclude=README.md tests/cases build/cases
+
+# Sign-off function checks
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff_bench
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff_mutants
+
+coverage:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage --out build/signoff_coverage
+
+# Project checks
+CLOCK_MUX_DIR := build/clock_mux_tb
+clock-mux:
+	@mkdir -p $(CLOCK_MUX_DIR)
+	iverilog -g2012 -o $(CLOCK_MUX_DIR)/icarus.vvp tests/clock_mux_tb.sv rtl/clock_mux.sv
+	vvp -n $(CLOCK_MUX_DIR)/icarus.vvp +offset_ps=311 | tee $(CLOCK_MUX_DIR)/icarus.log
+	tail -n 1 $(CLOCK_MUX_DIR)/icarus.log | grep -q '^PASS'
+	verilator --binary --timing -j 2 --x-assign unique --x-initial unique -Wno-fatal \
+	  --top-module clock_mux_tb -Mdir $(CLOCK_MUX_DIR)/verilator tests/clock_mux_tb.sv rtl/clock_mux.sv
+	$(CLOCK_MUX_DIR)/verilator/Vclock_mux_tb +verilator+rand+reset+2 +verilator+seed+1 +verilator+quiet \
+	  | tee $(CLOCK_MUX_DIR)/verilator.log
+	tail -n 1 $(CLOCK_MUX_DIR)/verilator.log | grep -q '^PASS'
+
+switchover:
+	python3 scripts/run_switchover.py
+
+reset-x:
+	python3 scripts/run_reset_x.py
+
+latency: $(BUILD_DIR)/synth.v
+	python3 scripts/check_latency.py $(BUILD_DIR)/synth.v
+
+# Constraints and taps on the placed database
+early: $(BUILD_DIR)/5_1_global_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/5_1_global_place.odb --out build/signoff_early
+
+# Everything that CI runs
+ci: test-model cases-check bench clock-mux switchover reset-x ci-flow early latency
