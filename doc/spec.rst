@@ -53,7 +53,11 @@ Units
      -
 
 ``CORR_LAGS`` is a parameter of the top (planned 16, accepted 8 to 32). It
-moves the size more than any other choice and is set at the first synthesis.
+moves the size more than any other choice, about 1,360 cells a lag. The block
+is built with 8 lags, the count that brings it nearest the planned size (the
+sizing record in ``runs/`` gives the counts per unit). The correlator then
+accepts lags 1 to 6, so ``COARSE_DELAY`` must place the loop delay within that
+window.
 
 Number formats
 --------------
@@ -270,7 +274,7 @@ predistorter with loop delay compensation", sections II-B and II-C, and the
 paper "Fractional delay compensation in DPD", section 3. The pass and the
 update use forward samples 0 to ``N - 1`` only, where::
 
-   N = 509 - CORR_LAGS                 (493 at 16 lags)
+   N = 509 - CORR_LAGS                 (501 at 8 lags)
 
 For these samples every feedback tap at every lag lies inside the captured
 block (design review R4).
@@ -400,8 +404,8 @@ runs.
 The replay applies the same gradients to the new shadow table (the former
 active one), because the gradients depend only on the captured samples and on
 the frozen ``tau``, ``FB_SCALE`` and ``STEP_SHIFT``. After the replay both
-tables are equal again. The block update takes ``4N + 6`` cycles (1978 at 16
-lags, budget 2200), which ``UPDATE_CYCLES`` reports as the count of edges
+tables are equal again. The block update takes ``4N + 6`` cycles (2010 at 8
+lags and fewer at more lags, budget 2200), which ``UPDATE_CYCLES`` reports as the count of edges
 from ``U`` to ``U + 4N + 5`` inclusive.
 
 All adaptation settings (``COARSE_DELAY``, ``PEAK_THRESHOLD``, ``FRAC_STEP``,

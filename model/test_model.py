@@ -5,7 +5,7 @@ import random
 
 import pytest
 
-from generate_cases import Case, initial_table, most_updated_cells, planned_update
+from generate_cases import CORR_LAGS, Case, initial_table, most_updated_cells, planned_update
 from taranaki_dpd_model import (
     BAD_ADDRESS, BAD_LENGTH, BAD_OPCODE, BUSY, COMMAND, CONTROL, ID, ID_VALUE, OK,
     OUTCOME_ABANDONED, OUTCOME_UPDATED, REG_READ, SHAPE0, STATUS, TABLE_READ, TABLE_WRITE,
@@ -273,7 +273,7 @@ def test_block_timeline(adapted_case):
     assert block.outcome == OUTCOME_UPDATED
     assert u == block.e + 1537
     assert block.end_edge == u + 4 * block.count + 6
-    assert case.model.update_cycles == 4 * 493 + 6 == 1978
+    assert case.model.update_cycles == 4 * case.model.n_update + 6 == 4 * (509 - CORR_LAGS) + 6
     assert case.model.status_value() & 0x1FF == 0x110
 
 

@@ -37,12 +37,12 @@ module align #(
   localparam int SAMPLES = 509 - CORR_LAGS;
   localparam int CORRELATION_TOKENS = 508;
   localparam int TOKEN_START = LAGS;
-  localparam int FIRST_PRODUCT = LAGS + 7;
-  localparam int FLUSH_START = LAGS + 514;
-  localparam int SEARCH_START = LAGS + 554;
+  localparam int CLEAR_CYCLE = LAGS + 5;
+  localparam int LAST_ACTIVE = LAGS + 513;
+  localparam int SEARCH_START = 2 * LAGS + 554;
   localparam int LAST_PASS_CYCLE = 1534;
   localparam int SUB_BLOCK = 32;
-  localparam int DRAIN_CYCLES = 14;
+  localparam int DRAIN_CYCLES = 15;
   localparam int STREAM_WAIT = 24;
 
   localparam logic [3:0] IDLE = 4'd0;
@@ -50,11 +50,11 @@ module align #(
   localparam logic [3:0] SEARCH = 4'd2;
   localparam logic [3:0] DECIDE = 4'd3;
   localparam logic [3:0] PREPARE = 4'd4;
-  localparam logic [3:0] SETUP = 4'd5;
-  localparam logic [3:0] ISSUE = 4'd6;
-  localparam logic [3:0] DRAIN = 4'd7;
-  localparam logic [3:0] MOVE = 4'd8;
-  localparam logic [3:0] CLAMP = 4'd9;
+  localparam logic [3:0] BLOCK_SETUP = 4'd5;
+  localparam logic [3:0] BLOCK_ISSUE = 4'd6;
+  localparam logic [3:0] BLOCK_DRAIN = 4'd7;
+  localparam logic [3:0] TAU_STEP = 4'd8;
+  localparam logic [3:0] TAU_CLAMP = 4'd9;
   localparam logic [3:0] HOLD = 4'd10;
 
   logic               align_clock;
@@ -82,7 +82,7 @@ module align #(
   logic               issue_sample;
   logic               issue_first;
   logic               issue_difference;
-  logic [13:0]        token_sample;
+  logic [14:0]        token_sample;
   logic [7:0]         token_first;
   logic [4:0]         token_difference;
   logic [1:0]         token_half;
@@ -100,7 +100,7 @@ module align #(
   logic signed [14:0] feedback_difference;
   logic signed [14:0] forward_difference;
 
-  logic               correlator_first;
+  logic               correlator_clear;
   logic               correlator_active;
   logic               farrow_mode;
   logic [7:0][17:0]   farrow_multiplicand;
@@ -162,28 +162,30 @@ module align #(
           phase <= PREPARE;
         end
         PREPARE: begin
-          phase <= SETUP;
+          // Track the fraction only for an accepted lag; a rejected one reports 256*D
+          phase <= align_accept ? BLOCK_SETUP : HOLD;
         end
-        SETUP: begin
-          phase <= ISSUE;
+        BLOCK_SETUP: begin
+          phase <= BLOCK_ISSUE;
         end
-        ISSUE: begin
+        BLOCK_ISSUE: begin
           if (token_count == 9'(token_last)) begin
-            phase <= DRAIN;
+            phase <= BLOCK_DRAIN;
           end
         end
-        DRAIN: begin
+        BLOCK_DRAIN: begin
           if (drain_count == 4'(DRAIN_CYCLES - 1)) begin
-            phase <= MOVE;
+            phase <= TAU_STEP;
           end
         end
-        MOVE: begin
-          phase <= CLAMP;
+        TAU_STEP: begin
+          phase <= TAU_CLAMP;
         end
-        CLAMP: begin
-          phase <= final_block ? HOLD : SETUP;
+        TAU_CLAMP: begin
+          phase <= final_block ? HOLD : BLOCK_SETUP;
         end
         HOLD: begin
+          // Wait for the end of the pass at edge E + 1536
         end
         default: begin
           phase <= IDLE;
@@ -209,7 +211,7 @@ module align #(
     end
   end
 
-  // Start a stream 25 cycles after its request
+  // Set up a stream 25 cycles after its request
   // The priming tokens of a stream go out on consecutive cycles, so a replay
   // stream requested 2N + 4 cycles after the update stream never meets its
   // last tokens.
@@ -263,7 +265,7 @@ module align #(
       issue_sample = token_count < 9'(SAMPLES);
       issue_first = token_count == 9'd0;
       issue_difference = token_count != 9'd0;
-    end else if (phase == ISSUE) begin
+    end else if (phase == BLOCK_ISSUE) begin
       issue = 1'b1;
       issue_sample = token_count >= 9'd3;
       issue_first = token_count == 9'd3;
@@ -283,7 +285,7 @@ module align #(
       feedback_arriving <= 1'b0;
     end else begin
       feedback_read_enable <= issue;
-      token_sample <= {token_sample[12:0], issue && issue_sample};
+      token_sample <= {token_sample[13:0], issue && issue_sample};
       token_first <= {token_first[6:0], issue && issue_first};
       token_difference <= {token_difference[3:0], issue && issue_difference};
       feedback_arriving <= feedback_read_enable;
@@ -311,7 +313,7 @@ module align #(
       token_count <= '0;
     end else if (phase == SEARCH) begin
       token_count <= token_count + 9'd1;
-    end else if (phase == SETUP) begin
+    end else if (phase == BLOCK_SETUP) begin
       token_count <= '0;
       next_feedback <= 9'(block_feedback_start);
     end else if (issue) begin
@@ -323,38 +325,35 @@ module align #(
   always_ff @(posedge align_clock) begin
     if (phase == IDLE) begin
       block_start <= '0;
-    end else if (phase == CLAMP) begin
+    end else if (phase == TAU_CLAMP) begin
       block_start <= block_start + 9'(SUB_BLOCK);
     end
   end
 
   // Size each sub-block of 32 samples, the last one shorter
   always_ff @(posedge align_clock) begin
-    if (phase == SETUP) begin
+    if (phase == BLOCK_SETUP) begin
       final_block <= block_remaining <= 9'(SUB_BLOCK);
       token_last <= (block_remaining < 9'(SUB_BLOCK)) ? 6'(block_remaining + 9'd2) : 6'(SUB_BLOCK + 2);
     end
   end
 
   always_ff @(posedge align_clock) begin
-    if (phase == DRAIN) begin
+    if (phase == BLOCK_DRAIN) begin
       drain_count <= drain_count + 4'd1;
     end else begin
       drain_count <= '0;
     end
   end
 
-  // Issue forward reads at the tap of the running mode
+  // Issue forward reads so that x(m-2) meets y(m), or x(n) meets yh(n)
   always_comb begin
     if (phase == CORRELATE) begin
       forward_tap = token_sample[1];
       forward_tap_first = token_first[1];
-    end else if (stream_mode) begin
+    end else begin
       forward_tap = token_sample[7];
       forward_tap_first = token_first[7];
-    end else begin
-      forward_tap = token_sample[6];
-      forward_tap_first = token_first[6];
     end
   end
 
@@ -406,20 +405,41 @@ module align #(
   assign feedback_difference = token_difference[4] ? 15'(magnitude) - 15'(magnitude_previous) : 15'd0;
   assign forward_difference = (token_difference[4] && token_sample[4]) ? 15'(forward_word[45:32]) - 15'(forward_previous) : 15'd0;
 
-  // Accumulate from the first product, then resolve the carries
-  assign correlator_first = (phase == CORRELATE) && (pass_cycle == 11'(FIRST_PRODUCT));
-  assign correlator_active = (phase == CORRELATE) && (pass_cycle < 11'(FLUSH_START));
-  assign farrow_mode = (phase != CORRELATE) && (phase != SEARCH) && (phase != DECIDE);
+  // Clear the lags before dy(3) reaches them and resolve the carries after dy(509)
+  // Lag k acts k cycles after lag 0, so the last lag is resolved 40 cycles
+  // after LAST_ACTIVE + LAGS. Outside the flush and the search active stays
+  // high, as the Farrow products need it.
+  always_ff @(posedge align_clock) begin
+    if (stop) begin
+      correlator_clear <= 1'b0;
+      correlator_active <= 1'b0;
+      farrow_mode <= 1'b1;
+    end else begin
+      correlator_clear <= (phase == CORRELATE) && (pass_cycle == 11'(CLEAR_CYCLE - 1));
+      if (phase == CORRELATE) begin
+        correlator_active <= pass_cycle < 11'(LAST_ACTIVE);
+      end else begin
+        correlator_active <= (phase != SEARCH) && (phase != DECIDE);
+      end
+      if ((phase == IDLE) && capture_done) begin
+        farrow_mode <= 1'b0;
+      end else if (phase == DECIDE) begin
+        farrow_mode <= 1'b1;
+      end
+    end
+  end
+
   assign search_enable = (phase == SEARCH) && (token_count < 9'(LAGS));
   assign decide = phase == DECIDE;
 
   correlator #(
-    .LAGS (LAGS)
+    .LAGS  (LAGS),
+    .STEPS (LAST_ACTIVE - CLEAR_CYCLE)
   ) u_correlator (
     .clk                 (align_clock),
     .feedback_difference (feedback_difference),
     .forward_difference  (forward_difference),
-    .first               (correlator_first),
+    .clear               (correlator_clear),
     .active              (correlator_active),
     .farrow_mode         (farrow_mode),
     .farrow_multiplicand (farrow_multiplicand),
@@ -465,22 +485,23 @@ module align #(
 
   // Count gradient signs over the sub-block
   always_ff @(posedge align_clock) begin
-    if ((phase == PREPARE) || (phase == CLAMP)) begin
+    if ((phase == PREPARE) || (phase == TAU_CLAMP)) begin
       sign_sum <= '0;
-    end else if (token_sample[13] && !stream_mode) begin
+    end else if (token_sample[14] && !stream_mode) begin
       sign_sum <= sign_sum + 7'(gradient_positive) - 7'(gradient_negative);
     end
   end
 
-  // Step tau against the sign sum and clamp it to 256*D - 255 .. 256*D + 255
+  // Step tau against the sign sum
   always_ff @(posedge align_clock) begin
-    if (reset) begin
-      tau <= '0;
-    end else if (phase == PREPARE) begin
-      tau <= {lag, 8'd0};
+    if (phase == PREPARE) begin
       tau_low <= signed'({lag, 8'd0}) - 16'sd255;
       tau_high <= {lag, 8'hFF};
-    end else if (phase == MOVE) begin
+    end
+  end
+
+  always_ff @(posedge align_clock) begin
+    if (phase == TAU_STEP) begin
       if (sign_sum > 7'sd0) begin
         tau_moved <= signed'(tau) - signed'({8'd0, frac_step});
       end else if (sign_sum < 7'sd0) begin
@@ -488,7 +509,16 @@ module align #(
       end else begin
         tau_moved <= tau;
       end
-    end else if (phase == CLAMP) begin
+    end
+  end
+
+  // Start tau at 256*D and clamp it to 256*D - 255 .. 256*D + 255
+  always_ff @(posedge align_clock) begin
+    if (reset) begin
+      tau <= '0;
+    end else if (phase == PREPARE) begin
+      tau <= {lag, 8'd0};
+    end else if (phase == TAU_CLAMP) begin
       if (tau_moved < tau_low) begin
         tau <= tau_low;
       end else if (tau_moved > tau_high) begin

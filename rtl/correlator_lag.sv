@@ -2,13 +2,15 @@
 
 module correlator_lag #(
   parameter int MULTIPLICAND_WIDTH = 15,
-  parameter int MULTIPLIER_WIDTH = 15
+  parameter int MULTIPLIER_WIDTH = 15,
+  parameter int STEPS = 508
 ) (
   input  logic                                 clk,
   input  logic signed [MULTIPLICAND_WIDTH-1:0] multiplicand,
   input  logic signed [MULTIPLIER_WIDTH-1:0]   multiplier,
-  input  logic                                 first,
+  input  logic                                 clear,
   input  logic                                 active,
+  input  logic                                 product_mode,
   output logic [39:0]                          sum,
   output logic [39:0]                          carry
 );
@@ -17,26 +19,35 @@ module correlator_lag #(
   localparam int DIGITS = 8;
   localparam int PARTIAL_WIDTH = MULTIPLICAND_WIDTH + 1;
 
-  // Sum of the sign corrections of the eight partial products
-  function automatic logic [WIDTH-1:0] sign_correction();
+  // Weight added by the inverted sign bits of one set of partial products
+  function automatic logic [WIDTH-1:0] sign_offset();
     logic [WIDTH-1:0] value;
     value = '0;
     for (int digit = 0; digit < DIGITS; digit++) begin
-      value = value - (WIDTH'(1) << (PARTIAL_WIDTH - 1 + 2 * digit));
+      value = value + (WIDTH'(1) << (PARTIAL_WIDTH - 1 + 2 * digit));
     end
     return value;
   endfunction
 
-  localparam logic [WIDTH-1:0] SIGN_CORRECTION = sign_correction();
+  // Start values that pay back the sign offsets of one product or of STEPS products
+  // STEPS must equal the number of updates with active high after a clear, or
+  // the resolved sum is off by a multiple of the offset.
+  localparam logic [WIDTH-1:0] PRODUCT_START = WIDTH'(0) - sign_offset();
+  localparam logic [WIDTH-1:0] ACCUMULATE_START = WIDTH'(0) - WIDTH'(STEPS) * sign_offset();
 
   logic [2*DIGITS-1:0]      multiplier_bits;
   logic [PARTIAL_WIDTH-1:0] single_multiple;
   logic [PARTIAL_WIDTH-1:0] double_multiple;
-  logic [WIDTH-1:0]         rows [0:11];
-  logic [WIDTH-1:0]         level1 [0:7];
-  logic [WIDTH-1:0]         level2 [0:5];
-  logic [WIDTH-1:0]         level3 [0:3];
-  logic [WIDTH-1:0]         level4 [0:2];
+  logic [WIDTH-1:0]         rows [0:8];
+  logic [WIDTH-1:0]         level1 [0:5];
+  logic [WIDTH-1:0]         level2 [0:3];
+  logic [WIDTH-1:0]         level3 [0:2];
+  logic [WIDTH-1:0]         product_sum;
+  logic [WIDTH-1:0]         product_carry;
+  logic [WIDTH-1:0]         previous_sum;
+  logic [WIDTH-1:0]         previous_carry;
+  logic [WIDTH-1:0]         merged_sum;
+  logic [WIDTH-1:0]         merged_carry;
   logic [WIDTH-1:0]         sum_next;
   logic [WIDTH-1:0]         carry_next;
 
@@ -45,9 +56,10 @@ module correlator_lag #(
   assign double_multiple = {multiplicand, 1'b0};
 
   // Select radix-4 Booth partial products
-  // The partial product's sign bit is inverted and the inversions are paid
-  // back by one constant row. With active low and a zero multiplier every row
-  // is zero, so the accumulator only resolves its carries.
+  // Each partial product keeps its sign bit inverted, which makes the row
+  // non-negative and adds a fixed weight that the start value pays back. With
+  // active low and a zero multiplier every row is zero, so the accumulator
+  // only resolves its carries.
   always_comb begin
     rows[8] = '0;
     for (int digit = 0; digit < DIGITS; digit++) begin
@@ -68,14 +80,11 @@ module correlator_lag #(
       rows[digit] = WIDTH'(partial) << (2 * digit);
       rows[8][2*digit] = high;
     end
-    rows[9] = active ? SIGN_CORRECTION : '0;
-    rows[10] = first ? '0 : sum;
-    rows[11] = first ? '0 : carry;
   end
 
-  // Reduce twelve rows to two with full adders
+  // Reduce the nine product rows to two with full adders
   always_comb begin
-    for (int group = 0; group < 4; group++) begin
+    for (int group = 0; group < 3; group++) begin
       level1[2*group] = rows[3*group] ^ rows[3*group+1] ^ rows[3*group+2];
       level1[2*group+1] = ((rows[3*group] & rows[3*group+1]) | (rows[3*group] & rows[3*group+2]) | (rows[3*group+1] & rows[3*group+2])) << 1;
     end
@@ -84,26 +93,32 @@ module correlator_lag #(
       level2[2*group] = level1[3*group] ^ level1[3*group+1] ^ level1[3*group+2];
       level2[2*group+1] = ((level1[3*group] & level1[3*group+1]) | (level1[3*group] & level1[3*group+2]) | (level1[3*group+1] & level1[3*group+2])) << 1;
     end
-    level2[4] = level1[6];
-    level2[5] = level1[7];
 
-    for (int group = 0; group < 2; group++) begin
-      level3[2*group] = level2[3*group] ^ level2[3*group+1] ^ level2[3*group+2];
-      level3[2*group+1] = ((level2[3*group] & level2[3*group+1]) | (level2[3*group] & level2[3*group+2]) | (level2[3*group+1] & level2[3*group+2])) << 1;
-    end
+    level3[0] = level2[0] ^ level2[1] ^ level2[2];
+    level3[1] = ((level2[0] & level2[1]) | (level2[0] & level2[2]) | (level2[1] & level2[2])) << 1;
+    level3[2] = level2[3];
 
-    level4[0] = level3[0] ^ level3[1] ^ level3[2];
-    level4[1] = ((level3[0] & level3[1]) | (level3[0] & level3[2]) | (level3[1] & level3[2])) << 1;
-    level4[2] = level3[3];
-
-    sum_next = level4[0] ^ level4[1] ^ level4[2];
-    carry_next = ((level4[0] & level4[1]) | (level4[0] & level4[2]) | (level4[1] & level4[2])) << 1;
+    product_sum = level3[0] ^ level3[1] ^ level3[2];
+    product_carry = ((level3[0] & level3[1]) | (level3[0] & level3[2]) | (level3[1] & level3[2])) << 1;
   end
 
-  // Keep the accumulator in carry-save form
+  // Add the product to the carry-save accumulator, or to nothing for a single product
+  assign previous_sum = product_mode ? PRODUCT_START : sum;
+  assign previous_carry = product_mode ? '0 : carry;
+
+  assign merged_sum = product_sum ^ product_carry ^ previous_sum;
+  assign merged_carry = ((product_sum & product_carry) | (product_sum & previous_sum) | (product_carry & previous_sum)) << 1;
+  assign sum_next = merged_sum ^ merged_carry ^ previous_carry;
+  assign carry_next = ((merged_sum & merged_carry) | (merged_sum & previous_carry) | (merged_carry & previous_carry)) << 1;
+
   always_ff @(posedge clk) begin
-    sum <= sum_next;
-    carry <= carry_next;
+    if (clear) begin
+      sum <= ACCUMULATE_START;
+      carry <= '0;
+    end else begin
+      sum <= sum_next;
+      carry <= carry_next;
+    end
   end
 
 endmodule

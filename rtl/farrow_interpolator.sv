@@ -1,4 +1,4 @@
-// Farrow interpolator and slope error
+// Farrow interpolator and gradient sign
 
 module farrow_interpolator (
   input  logic                 clk,
@@ -22,22 +22,24 @@ module farrow_interpolator (
 
   logic [15:0]             fraction_square;
   logic [7:0]              fraction_delayed;
-  logic [16:0]             coefficient_next;
+  logic [16:0]             coefficient_after;
   logic signed [13:0]      coefficient_outer;
 
+  logic [1:0][14:0]        difference_next;
+  logic [1:0][15:0]        curvature_next;
   logic [1:0][14:0]        difference;
-  logic [1:0][15:0]        curvature;
   logic [1:0][13:0]        center;
   logic [1:0][13:0]        center_delayed;
   logic [1:0][15:0]        sum_upper;
   logic [1:0][15:0]        carry_upper;
   logic [1:0]              carry_lower;
-  logic [1:0][15:0]        unscaled;
+  logic [1:0][15:0]        unscaled_next;
   logic [1:0][19:0]        scaled_sum_upper;
   logic [1:0][19:0]        scaled_carry_upper;
   logic [1:0]              scaled_carry_lower;
   logic [1:0][19:0]        scaled;
-  logic [1:0][16:0]        error;
+  logic [1:0][15:0]        saturated;
+  logic [1:0][16:0]        error_next;
   logic [6:0][1:0][14:0]   slope;
   logic [15:0]             gradient_sum_upper;
   logic [15:0]             gradient_carry_upper;
@@ -58,35 +60,42 @@ module farrow_interpolator (
   always_ff @(posedge clk) begin
     fraction_square <= fraction * fraction;
     fraction_delayed <= fraction;
-    coefficient_next <= {1'b0, fraction_delayed, 8'd0} + {2'd0, fraction_delayed, 7'd0} - {2'd0, fraction_square[15:1]};
-    coefficient_outer <= 14'((signed'({1'b0, fraction_square}) - signed'({1'b0, fraction_delayed, 8'd0})) >>> 1);
   end
+
+  assign coefficient_after = {1'b0, fraction_delayed, 8'd0} + {2'd0, fraction_delayed, 7'd0} - {2'd0, fraction_square[15:1]};
+  assign coefficient_outer = 14'((signed'({1'b0, fraction_square}) - signed'({1'b0, fraction_delayed, 8'd0})) >>> 1);
 
   // Form the tap differences
   // u*65536 = 65536*y(m) + c1*(y(m+1) - y(m)) + cm*(y(m-1) + y(m+2) - 2*y(m)),
   // so two multiplies per channel give the four-tap sum exactly.
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int channel = 0; channel < 2; channel++) begin
-      difference[channel] <= 15'(signed'(tap_after[channel])) - 15'(signed'(tap_center[channel]));
-      curvature[channel] <= 16'(signed'(tap_before[channel])) + 16'(signed'(feedback_sample[channel])) - 16'(signed'({tap_center[channel], 1'b0}));
-      center[channel] <= tap_center[channel];
+      difference_next[channel] = 15'(signed'(tap_after[channel])) - 15'(signed'(tap_center[channel]));
+      curvature_next[channel] = 16'(signed'(tap_before[channel])) + 16'(signed'(feedback_sample[channel])) - 16'(signed'({tap_center[channel], 1'b0}));
     end
+  end
+
+  always_ff @(posedge clk) begin
+    difference <= difference_next;
+    center <= tap_center;
   end
 
   always_ff @(posedge clk) begin
     center_delayed <= center;
   end
 
-  // Multiply the taps by c1 and cm
+  // Hand each multiply its operands one cycle ahead
+  // The operands are registered in the correlator lags, which serve as the
+  // stage registers of the taps, of u and of the error.
   always_comb begin
     for (int channel = 0; channel < 2; channel++) begin
-      multiplicand[channel] = {1'b0, coefficient_next};
-      multiplier[channel] = 16'(signed'(difference[channel]));
+      multiplicand[channel] = {1'b0, coefficient_after};
+      multiplier[channel] = 16'(signed'(difference_next[channel]));
       multiplicand[channel+2] = 18'(coefficient_outer);
-      multiplier[channel+2] = curvature[channel];
+      multiplier[channel+2] = curvature_next[channel];
       multiplicand[channel+4] = {2'd0, fb_scale};
-      multiplier[channel+4] = unscaled[channel];
-      multiplicand[channel+6] = 18'(signed'(error[channel]));
+      multiplier[channel+4] = unscaled_next[channel];
+      multiplicand[channel+6] = 18'(signed'(error_next[channel]));
       multiplier[channel+6] = 16'(signed'(slope[6][channel]));
     end
   end
@@ -98,8 +107,6 @@ module farrow_interpolator (
       logic [31:0] first_carry;
       logic [31:0] second_sum;
       logic [31:0] second_carry;
-      logic [31:0] third_sum;
-      logic [31:0] third_carry;
       logic [31:0] final_sum;
       logic [31:0] final_carry;
       logic [31:0] centered;
@@ -109,10 +116,8 @@ module farrow_interpolator (
       first_carry = ((product_sum[channel] & product_carry[channel]) | (product_sum[channel] & product_sum[channel+2]) | (product_carry[channel] & product_sum[channel+2])) << 1;
       second_sum = first_sum ^ first_carry ^ product_carry[channel+2];
       second_carry = ((first_sum & first_carry) | (first_sum & product_carry[channel+2]) | (first_carry & product_carry[channel+2])) << 1;
-      third_sum = second_sum ^ second_carry ^ centered;
-      third_carry = ((second_sum & second_carry) | (second_sum & centered) | (second_carry & centered)) << 1;
-      final_sum = third_sum;
-      final_carry = third_carry;
+      final_sum = second_sum ^ second_carry ^ centered;
+      final_carry = ((second_sum & second_carry) | (second_sum & centered) | (second_carry & centered)) << 1;
       lower = {1'b0, final_sum[15:0]} + {1'b0, final_carry[15:0]};
       sum_upper[channel] <= final_sum[31:16];
       carry_upper[channel] <= final_carry[31:16];
@@ -120,9 +125,9 @@ module farrow_interpolator (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int channel = 0; channel < 2; channel++) begin
-      unscaled[channel] <= sum_upper[channel] + carry_upper[channel] + 16'(carry_lower[channel]);
+      unscaled_next[channel] = sum_upper[channel] + carry_upper[channel] + 16'(carry_lower[channel]);
     end
   end
 
@@ -147,25 +152,33 @@ module farrow_interpolator (
     end
   end
 
-  // Saturate yh and subtract the forward sample
-  always_ff @(posedge clk) begin
+  // Saturate yh
+  always_comb begin
     for (int channel = 0; channel < 2; channel++) begin
       logic [19:0] value;
-      logic [15:0] saturated;
       value = scaled[channel];
       if ((value[19:15] == 5'b00000) || (value[19:15] == 5'b11111)) begin
-        saturated = value[15:0];
+        saturated[channel] = value[15:0];
       end else if (value[19]) begin
-        saturated = 16'h8000;
+        saturated[channel] = 16'h8000;
       end else begin
-        saturated = 16'h7FFF;
+        saturated[channel] = 16'h7FFF;
       end
-      interpolated[channel] <= saturated;
-      error[channel] <= 17'(signed'(saturated)) - 17'(signed'(forward_sample[channel]));
     end
   end
 
-  // Carry the slope y(m+1) - y(m) to the error stage
+  always_ff @(posedge clk) begin
+    interpolated <= saturated;
+  end
+
+  // Subtract the forward sample, which arrives with yh
+  always_comb begin
+    for (int channel = 0; channel < 2; channel++) begin
+      error_next[channel] = 17'(signed'(interpolated[channel])) - 17'(signed'(forward_sample[channel]));
+    end
+  end
+
+  // Carry the slope y(m+1) - y(m) towards the error stage
   always_ff @(posedge clk) begin
     slope[0] <= difference;
     for (int stage = 1; stage < 7; stage++) begin

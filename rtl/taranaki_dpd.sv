@@ -1,7 +1,7 @@
 // Taranaki-DPD top
 
 module taranaki_dpd #(
-  parameter int CORR_LAGS = 16
+  parameter int CORR_LAGS = 8
 ) (
   input  logic [31:0] s_axis_tdata,
   input  logic        s_axis_tvalid,
