@@ -25,6 +25,7 @@
     "rtl/saturating_adder.sv",
     "rtl/scatter.sv",
     "rtl/square_root.sv",
+    "rtl/square_root_digit.sv",
     "rtl/square_root_step.sv",
     "rtl/sram_256x32.sv",
     "rtl/sram_256x64.sv",
