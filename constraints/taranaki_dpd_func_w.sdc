@@ -32,7 +32,7 @@ budget_ports clk_core 407 362 452
 set tester [list -clock clk_core]
 source $constraints/north.tcl
 
-# Cut the scan ports. With scan_en at 0 every SI pin is ignored, and the value
-# that the last flop of a chain shows on scan_out is never sampled.
-set_false_path -from [get_ports {scan_in[*]}]
+# Cut the paths to scan_out. The last flop of each chain also drives scan_out,
+# and the tester samples it only in mode shift. scan_in needs no exception,
+# because the case analysis on scan_en already blocks every SI pin.
 set_false_path -to [get_ports {scan_out[*]}]

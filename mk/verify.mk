@@ -1,6 +1,6 @@
 # Verification targets
 
-.PHONY: ci model test-model cases cases-check bench mutants coverage clock-mux switchover \
+.PHONY: ci model test-model cases cases-check bench function clock-mux switchover \
         reset-x latency early
 
 SIGNOFF_CONFIG := signoff/taranaki_dpd.toml
@@ -32,11 +32,8 @@ cases-check:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff_bench
 
-mutants:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff_mutants
-
-coverage:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage --out build/signoff_coverage
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_function
 
 # Project checks
 CLOCK_MUX_DIR := build/clock_mux_tb
@@ -65,4 +62,4 @@ early: $(BUILD_DIR)/5_1_global_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/5_1_global_place.odb --out build/signoff_early
 
 # Everything that CI runs
-ci: test-model cases-check bench clock-mux switchover reset-x ci-flow early latency
+ci: test-model cases-check function clock-mux switchover reset-x ci-flow early latency

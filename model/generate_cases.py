@@ -392,7 +392,8 @@ def case_mode_n():
 
 def case_switchover():
     case = Case("switchover", "mode W to N and back under a full stream, with a capture abandoned by the "
-                "first switch and a response in flight during the second drain", seed=13)
+                "first switch and a response in flight during the second drain, then W to N again with "
+                "one sample accepted at the edge that drops s_axis_tready", seed=13)
     bring_up(case, 3, [(CONTROL, 0x201)])
     case.streaming = True
     case.run(200)
@@ -421,6 +422,21 @@ def case_switchover():
     if status >> 9 & 1 != 0:
         raise RuntimeError(f"switchover: STATUS 0x{status:X} after the second switch")
     case.run(100)
+    case.settle()
+
+    # Offer one sample at the last edge that accepts a beat, with stages 1 to 16 empty
+    first_sampled = case.model.edge + 20
+    case.streaming = True
+    case.sample_gate = lambda edge: edge == first_sampled + 2
+    case.run_to_edge(first_sampled - 1)
+    case.mode_sel = 1
+    case.note("mode_sel set to 1 (N), one sample to be accepted as s_axis_tready falls")
+    case.run_to_edge(first_sampled + 2)
+    if case.model.accepted is None or case.model.accepted.config:
+        raise RuntimeError("switchover: no sample accepted at the edge that drops s_axis_tready")
+    case.run_until(lambda: case.model.mode == 1 and case.model.ports.s_axis_tready, 400)
+    case.sample_gate = None
+    case.run(200)
     case.settle()
     return case
 
@@ -537,8 +553,8 @@ def case_table_edges():
 def case_config_phases():
     case = Case("config_phases", "decoder errors, ordering of register and table writes against samples, "
                 "then writes and reads in capture, alignment, update and replay with their BUSY answers, "
-                "a table write at the last edge of the BUSY window and a start at the block's end edge",
-                seed=16)
+                "a table write at the last edge of the BUSY window and a start at the block's end edge, "
+                "then a reset with the update unit idle", seed=16)
     bring_up(case, 6, [(FRAC_STEP, 8), (STEP_SHIFT, 18)])
     case.streaming = True
     case.run(100)
@@ -552,10 +568,12 @@ def case_config_phases():
         case.raw_packet(REG_READ, ID, [0], "REG_READ with two beats"),
         case.raw_packet(TABLE_WRITE, 5, [1, 2], "TABLE_WRITE with three beats"),
         case.raw_packet(TABLE_READ, 5, [0], "TABLE_READ with two beats"),
+        case.raw_packet(REG_WRITE, COMMAND, [1, 1], "REG_WRITE COMMAND start with three beats"),
         case.reg_read(0x00D), case.reg_read(0x03F), case.reg_read(0x080),
         case.reg_write(ID, 1), case.reg_write(STATUS, 1), case.reg_write(UPDATE_CYCLES, 1),
+        case.raw_packet(REG_WRITE, 0x400 | COMMAND, [1], "REG_WRITE COMMAND start at address 0x402"),
         case.reg_read(COMMAND), case.reg_write(COMMAND, 1))
-    planned = [BAD_OPCODE] * 3 + [BAD_LENGTH] * 4 + [BAD_ADDRESS] * 6 + [OK, BUSY]
+    planned = [BAD_OPCODE] * 3 + [BAD_LENGTH] * 5 + [BAD_ADDRESS] * 7 + [OK, BUSY]
     for response, status in zip(responses, planned):
         case.expect_status(response, status)
 
@@ -609,6 +627,14 @@ def case_config_phases():
         raise RuntimeError(f"config_phases: boundary statuses {statuses}")
     read_results(case)
     case.transact(case.table_read(*cell), case.table_read(*second), case.table_read(10, 2))
+    case.run(50)
+
+    # Reset with the update unit idle, which clears the block results
+    case.note("rst_n falls with the update unit idle after the block")
+    case.reset()
+    values = [response["value"] for response in read_results(case)]
+    if any(values):
+        raise RuntimeError(f"config_phases: block results {values} after the reset")
     case.run(50)
     case.settle()
     return case
@@ -720,6 +746,21 @@ def case_swap_boundary():
     return case
 
 
+def case_shift_clock():
+    case = Case("shift_clock", "played by the switchover run after its own case, with test_mode high so "
+                "that clk_shift clocks the core: table load, register writes and reads, and a sample stream "
+                "with reads between samples", seed=20)
+    bring_up(case, 10, [(CONTROL, 0x200), (SHAPE0 + 20, 150)])
+    case.streaming = True
+    case.run(150)
+    responses = case.transact(case.reg_read(CONTROL), case.reg_read(SHAPE0 + 20), case.table_read(25, 6))
+    if [response["value"] for response in responses[:2]] != [0x200, 150]:
+        raise RuntimeError("shift_clock: register reads failed")
+    case.run(100)
+    case.settle()
+    return case
+
+
 CASES = (
     case_workload,
     case_mode_n,
@@ -730,6 +771,7 @@ CASES = (
     case_loop_delay,
     case_backpressure,
     case_swap_boundary,
+    case_shift_clock,
 )
 
 

@@ -74,7 +74,13 @@ module register_file (
         shape_table[8*entry +: 8] <= 8'(4 * entry);
       end
     end else if (write_enable && write_index[6]) begin
-      shape_table[8*write_index[5:0] +: 8] <= write_data[7:0];
+      // Decode the entry in a loop. Yosys turns a variable part-select on the
+      // left into a select with a negative base, which Verilator misreads.
+      for (int entry = 0; entry < 64; entry++) begin
+        if (write_index[5:0] == 6'(entry)) begin
+          shape_table[8*entry +: 8] <= write_data[7:0];
+        end
+      end
     end
   end
 

@@ -115,7 +115,9 @@ module taranaki_dpd_tb;
 
   // Run state
   string test_name;
+  string case_file;
   int case_cycles;
+  real watchdog_deadline;
   int cycle;
   bit active_mode;
   int window_count;
@@ -185,7 +187,7 @@ module taranaki_dpd_tb;
 
   // Report a failure and stop
   task automatic fail(string reason);
-    $display("BENCH FAIL test %s cycle %0d: %s", test_name, cycle, reason);
+    $display("BENCH FAIL test %s case %s cycle %0d: %s", test_name, case_file, cycle, reason);
     $finish;
 
     // Park the caller, since $finish ends the run only after this time step
@@ -223,7 +225,9 @@ module taranaki_dpd_tb;
   endfunction
 
   task automatic wait_falling(bit mode);
-    if (mode)
+    if (test_mode)
+      @(negedge clk_shift);
+    else if (mode)
       @(negedge clk_n);
     else
       @(negedge clk_w);
@@ -624,13 +628,14 @@ module taranaki_dpd_tb;
   endfunction
 
   // Read the case files
-  task automatic load_case();
+  task automatic load_case(string name);
     string stimulus_file;
     string expected_file;
     int expected_cycles;
 
-    stimulus_file = {"tests/cases/", case_name(test_name), ".stimulus.hex"};
-    expected_file = {"tests/cases/", case_name(test_name), ".expected.hex"};
+    case_file = name;
+    stimulus_file = {"tests/cases/", name, ".stimulus.hex"};
+    expected_file = {"tests/cases/", name, ".expected.hex"};
     for (int index = 0; index < MAX_CYCLES; index++) begin
       stimulus_words[index] = {1'b1, STIMULUS_BITS'(0)};
       expected_words[index] = {1'b1, EXPECTED_BITS'(0)};
@@ -648,7 +653,7 @@ module taranaki_dpd_tb;
       fail({"no records in ", stimulus_file});
     if (expected_cycles != case_cycles)
       fail($sformatf("%s has %0d records, %s has %0d", stimulus_file, case_cycles, expected_file, expected_cycles));
-    $display("[0] case %s: %0d cycles", case_name(test_name), case_cycles);
+    $display("[0] case %s: %0d cycles", name, case_cycles);
   endtask
 
   // Start the clocks
@@ -663,27 +668,32 @@ module taranaki_dpd_tb;
     join_none
   endtask
 
+  // Give the loaded case its time on the slowest clock that runs it
+  task automatic arm_watchdog(real period);
+    watchdog_deadline = $realtime + (case_cycles + 4 * WINDOW_LIMIT) * period * 1.5 + 1000.0;
+  endtask
+
   // Stop a run that hangs
   task automatic start_watchdog();
-    real limit_ns;
-
-    limit_ns = (case_cycles + 4 * WINDOW_LIMIT) * period_n * 1.5 + 1000.0;
     fork
-      begin
-        #(limit_ns);
-        fail($sformatf("watchdog expired after %0.1f ns", limit_ns));
+      forever begin
+        #(1000.0);
+        if ($realtime > watchdog_deadline)
+          fail($sformatf("watchdog expired at %0.1f ns", $realtime));
       end
     join_none
   endtask
 
-  // Print the run summary
-  task automatic report();
+  // Print the case summary, and the figures after the run's own case
+  task automatic report(bit figures);
     if (accepted_cycles.size() != 0)
       fail($sformatf("%0d samples still owed at the end of the case", accepted_cycles.size()));
     if (packets_owed.size() != 0 || response_words != 0)
       fail($sformatf("%0d responses still owed at the end of the case", packets_owed.size()));
     $display("[%0d] samples in %0d, out %0d, packets %0d, responses %0d, resets %0d, switchovers %0d",
              cycle, samples_accepted, samples_out, packets_accepted, responses_done, resets_done, window_count);
+    if (!figures)
+      return;
     if (test_name == "workload") begin
       $display("FIGURE stream_samples %0d", stream_best_accepted);
       $display("FIGURE stream_cycles %0d", stream_best_length);
@@ -698,16 +708,8 @@ module taranaki_dpd_tb;
                      traffic_resets[0], traffic_resets[1]));
   endtask
 
-  // Run one case
-  initial begin
-    period_w = 0.9042245;
-    period_n = 1.3563368;
-    period_shift = 5.0;
-    if ($value$plusargs("period_ns=%f", period_w))
-      $display("[0] clk_w period %0.6f ns", period_w);
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
-
+  // Clear the counters of one case
+  task automatic clear_run_state();
     cycle = 0;
     window_count = 0;
     edges_since_release = 0;
@@ -728,29 +730,10 @@ module taranaki_dpd_tb;
     update_cycles_read = 1'b0;
     update_cycles = 32'h0;
     forget_in_flight();
+  endtask
 
-    test_mode = 1'b0;
-    scan_en = 1'b0;
-    scan_in = 32'h0;
-
-    load_case();
-
-    // Raise rst_n for a moment so that its first fall is an event
-    stimulus = stimulus_t'(stimulus_words[0][STIMULUS_BITS-1:0]);
-    drive(stimulus);
-    rst_n = 1'b1;
-    active_mode = stimulus.mode_sel;
-    previous_seen = '0;
-    start_clocks();
-    start_watchdog();
-    #0.001;
-    rst_n = 1'b0;
-
-    // Hold reset until both clock muxes have settled
-    // The enables of the muxes are not reset and settle only after three falling edges of every source,
-    // clk_shift included, so the case's own reset starts after five clk_shift periods.
-    repeat (PREROLL_SHIFT_EDGES)
-      @(negedge clk_shift);
+  // Compare the loaded case record by record
+  task automatic replay_case();
     wait_falling(active_mode);
     drive(stimulus);
 
@@ -776,8 +759,70 @@ module taranaki_dpd_tb;
       if (cycle % 2000 == 1999)
         $display("[%0d] %0d samples out, %0d responses", cycle + 1, samples_out, responses_done);
     end
+  endtask
 
-    report();
+  // Play the shift_clock case with clk_shift clocking the core through the test mux
+  task automatic play_shift_clock();
+    $display("[%0d] test_mode rises, case shift_clock follows on clk_shift", cycle);
+    rst_n = 1'b0;
+    test_mode = 1'b1;
+    clear_run_state();
+    load_case("shift_clock");
+    arm_watchdog(period_shift);
+    stimulus = stimulus_t'(stimulus_words[0][STIMULUS_BITS-1:0]);
+    active_mode = stimulus.mode_sel;
+    previous_seen = '0;
+
+    // Hold reset while the test mux settles on clk_shift
+    repeat (PREROLL_SHIFT_EDGES)
+      @(negedge clk_shift);
+
+    replay_case();
+    report(1'b0);
+  endtask
+
+  // Run one case
+  initial begin
+    period_w = 0.9042245;
+    period_n = 1.3563368;
+    period_shift = 5.0;
+    if ($value$plusargs("period_ns=%f", period_w))
+      $display("[0] clk_w period %0.6f ns", period_w);
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+
+    clear_run_state();
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = 32'h0;
+
+    load_case(case_name(test_name));
+
+    // Raise rst_n for a moment so that its first fall is an event
+    stimulus = stimulus_t'(stimulus_words[0][STIMULUS_BITS-1:0]);
+    drive(stimulus);
+    rst_n = 1'b1;
+    active_mode = stimulus.mode_sel;
+    previous_seen = '0;
+    start_clocks();
+    arm_watchdog(period_n);
+    start_watchdog();
+    #0.001;
+    rst_n = 1'b0;
+
+    // Hold reset until both clock muxes have settled
+    // The enables of the muxes are not reset and settle only after three falling edges of every source,
+    // clk_shift included, so the case's own reset starts after five clk_shift periods.
+    repeat (PREROLL_SHIFT_EDGES)
+      @(negedge clk_shift);
+
+    replay_case();
+    report(1'b1);
+
+    // Run the core on clk_shift after the clock switch case
+    if (test_name == "switchover")
+      play_shift_clock();
+
     $display("BENCH PASS");
     $finish;
   end

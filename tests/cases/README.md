@@ -47,10 +47,11 @@ that changes `ET_OFFSET`, so the cases change it only with the stream idle.
 | --- | --- | --- |
 | `workload` | 7921 | table load, OFDM stream at one sample per cycle, one adaptation block with the loop delay inside the window, stream unbroken through update and replay |
 | `mode_n` | 5343 | the workload stream on clk_n: STATUS.mode reads 1, ET_OFFSET 7 and 0, reads between samples and gaps in the stream |
-| `switchover` | 4378 | mode W to N and back under a full stream, with a capture abandoned by the first switch and a response in flight during the second drain |
+| `switchover` | 4641 | mode W to N and back under a full stream, with a capture abandoned by the first switch and a response in flight during the second drain, then W to N again with one sample accepted at the edge that drops s_axis_tready |
 | `reset` | 4762 | reset in mid-traffic with a block capturing and responses owed, a sample offered from the first cycle after release, then a second reset with a read offered first, then a reset in mode N |
 | `table_edges` | 3902 | full-scale samples (I and Q at -32768 and +32767), extreme cells at the table corners, SHAPE entries for codes 240 to 255, cell 1023 and address 1024 |
-| `config_phases` | 7818 | decoder errors, ordering of register and table writes against samples, then writes and reads in capture, alignment, update and replay with their BUSY answers, a table write at the last edge of the BUSY window and a start at the block's end edge |
+| `config_phases` | 7915 | decoder errors, ordering of register and table writes against samples, then writes and reads in capture, alignment, update and replay with their BUSY answers, a table write at the last edge of the BUSY window and a start at the block's end edge, then a reset with the update unit idle |
 | `loop_delay` | 12578 | four blocks rejected by the lag rules: peak at the first lag, peak at the last lag, loop delay beyond the window, and a peak below PEAK_THRESHOLD; gaps in samples and in fb_tvalid restart the last capture |
 | `backpressure` | 3579 | a burst of reads with rsp_axis_tready low stalls s_axis after five packets while samples wait, then reads under a random rsp_axis_tready pattern |
 | `swap_boundary` | 7479 | samples straddling the swap edge U+2N+2, table reads of one cell at U+2N+1 and U+2N+2, a table write at U, a table write just after the block and a start right after its end |
+| `shift_clock` | 3405 | played by the switchover run after its own case, with test_mode high so that clk_shift clocks the core: table load, register writes and reads, and a sample stream with reads between samples |
