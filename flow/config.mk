@@ -12,18 +12,27 @@ export FAST_CORNER    := FF
 KIT_SETTINGS := DESIGN_NAME PLATFORM_DIR SITE MACRO_MASTERS LOGIC_VT EXTRA_VT SLOW_CORNER FAST_CORNER
 
 # Synthesis
-export CORR_LAGS       ?=
-export SYNTH_UNITS     := u_amplitude u_gain u_pair_0 u_pair_1 u_pair_2 u_pair_3 \
-                          u_capture u_align u_update u_config u_switch
-export SYNTH_PERIOD_PS := 904.2245
-export SYNTH_DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
-export ABC_DRIVER      := BUFx2_ASAP7_75t_L
-export ABC_LOAD_FF     := 3.898
-export TIE_HIGH        := TIEHIx1_ASAP7_75t_L H
-export TIE_LOW         := TIELOx1_ASAP7_75t_L L
-export PASS_BUFFER     := BUFx2_ASAP7_75t_L A Y
-SYNTH_SETTINGS := CORR_LAGS SYNTH_UNITS SYNTH_PERIOD_PS SYNTH_DONT_USE ABC_DRIVER ABC_LOAD_FF \
-                  TIE_HIGH TIE_LOW PASS_BUFFER
+export CORR_LAGS         ?=
+export SYNTH_UNITS       := u_amplitude u_gain u_pair_0 u_pair_1 u_pair_2 u_pair_3 \
+                            u_capture u_align u_update u_config u_switch
+export SYNTH_ARITHMETIC  := complex_multiplier bilinear_interpolator gradient scatter \
+                            correlator_lag farrow_interpolator square_root
+# The clk_w period less uncertainty (27), clock-to-output (62) and setup (25),
+# divided by the 5% derate and less 70 ps for placed wires
+export ABC_DELAY_PS      := 680
+export SYNTH_LOOP_UNITS  := u_pair_0 u_pair_1 u_pair_2 u_pair_3
+export LOOP_VT           := LVT SLVT
+# The accumulate loop's 507 ps after the SRAM read, divided by the 5% derate
+# and less 60 ps for placed wires
+export ABC_LOOP_DELAY_PS := 420
+export SYNTH_DONT_USE    := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+export ABC_DRIVER        := BUFx2_ASAP7_75t_L
+export ABC_LOAD_FF       := 3.898
+export TIE_HIGH          := TIEHIx1_ASAP7_75t_L H
+export TIE_LOW           := TIELOx1_ASAP7_75t_L L
+export PASS_BUFFER       := BUFx2_ASAP7_75t_L A Y
+SYNTH_SETTINGS := CORR_LAGS SYNTH_UNITS SYNTH_ARITHMETIC ABC_DELAY_PS SYNTH_LOOP_UNITS LOOP_VT \
+                  ABC_LOOP_DELAY_PS SYNTH_DONT_USE ABC_DRIVER ABC_LOAD_FF TIE_HIGH TIE_LOW PASS_BUFFER
 
 # Floorplan
 export CORE_UTILIZATION   := 54
@@ -55,9 +64,16 @@ export V8_CUT_PITCH    := 0.114
 PDN_SETTINGS := POWER_PIN_LAYER M7_STRAP M8_STRAP M9_STRAP MACRO_M5_STRAP V6_CUT_PITCH V8_CUT_PITCH
 
 # Scan
-export SCAN_ENABLE_PORT := scan_en
-export SCAN_SKIP        := u_clk_mux_*
-SCAN_SETTINGS := SCAN_FLOP SCAN_ENABLE_PORT SCAN_SKIP TIE_LOW
+export SCAN_ENABLE_PORT   := scan_en
+export SCAN_SKIP          := u_clk_mux_*
+export SCAN_CHAINS        := 32
+export SCAN_MAX_FLOPS     := 400
+export SCAN_SYNCHRONIZERS := u_reset_sync u_switch.u_mode_sync
+export SCAN_MUX           := AO22x1_ASAP7_75t_L
+export SCAN_INVERTER      := INVx1_ASAP7_75t_L
+export SCAN_PORT_BUFFER   := BUFx2_ASAP7_75t_L
+SCAN_SETTINGS := SCAN_FLOP SCAN_ENABLE_PORT SCAN_SKIP TIE_LOW SCAN_CHAINS SCAN_MAX_FLOPS \
+                 SCAN_SYNCHRONIZERS SCAN_MUX SCAN_INVERTER SCAN_PORT_BUFFER
 
 # Placement and routing layers
 export MIN_ROUTING_LAYER := M2
@@ -72,3 +88,8 @@ export SLEW_MARGIN       := 20
 export CAP_MARGIN        := 20
 PLACE_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER M8_RESISTANCE M9_RESISTANCE \
                   PLACE_DENSITY PLACE_DONT_USE SLEW_MARGIN CAP_MARGIN
+
+# Setup repair
+# Repair past zero by about the local skew that the clock tree adds
+export PLACE_SETUP_MARGIN := 20
+REPAIR_SETTINGS := PLACE_SETUP_MARGIN

@@ -52,6 +52,22 @@ foreach unit $::env(SYNTH_UNITS) {
   setattr -mod -set keep_hierarchy 1 $found
 }
 
+# Keep the arithmetic blocks apart through mapping, so that each gets an ABC
+# run of its own and no slow path elsewhere relaxes its adder trees
+set arithmetic_modules {}
+foreach name $::env(SYNTH_ARITHMETIC) {
+  set found [string trim [tee -q -s result.string select -list-mod "$name\$*"]]
+  if {$found eq ""} {
+    puts "WARNING: no module found for arithmetic block $name"
+    continue
+  }
+  foreach module [split $found "\n"] {
+    lappend arithmetic_modules [string trim $module]
+    setattr -mod -set keep_hierarchy 1 [string trim $module]
+  }
+}
+puts "\[synth\] [llength $arithmetic_modules] arithmetic modules mapped apart"
+
 # Map generic logic with parallel-prefix carry chains
 set prefix_map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 synth -top $top -flatten -run :fine
@@ -60,7 +76,7 @@ chformal -remove
 delete t:\$print
 
 # Name every register bit after its RTL signal
-foreach module [dict values $unit_modules] {
+foreach module [concat [dict values $unit_modules] $arithmetic_modules] {
   splitnets -ports $module
 }
 splitnets $top
@@ -79,19 +95,47 @@ dfflibmap -liberty $seq_lib {*}$dont_use
 opt
 setundef -zero
 
-# Map logic cells for delay
+# Map logic cells to a delay target
+# ABC reads a script file as it stands, so the target is written into the file.
 set constraints $build/abc.constr
 set handle [open $constraints w]
 puts $handle "set_driving_cell $::env(ABC_DRIVER)"
 puts $handle "set_load $::env(ABC_LOAD_FF)"
 close $handle
-set liberty_args {}
-foreach lib $logic_libs {
-  lappend liberty_args -liberty $lib
+
+proc map_for_delay {name delay vts args} {
+  global build lib_dir corner constraints dont_use
+  set script $build/abc_$name.script
+  set handle [open $script w]
+  puts $handle "strash\ndch\nmap -D $delay\ntopo\nbuffer\nupsize -D $delay\ndnsize -D $delay\nstime -p"
+  close $handle
+  set liberty_args {}
+  foreach vt $vts {
+    foreach lib [vt_libs $lib_dir $vt $corner] {
+      lappend liberty_args -liberty $lib
+    }
+  }
+  abc -script $script {*}$liberty_args {*}$dont_use -constr $constraints {*}$args
 }
-abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$liberty_args {*}$dont_use \
-  -constr $constraints -D $::env(SYNTH_PERIOD_PS)
+
+# Map the table pairs first, for their accumulate loop. ABC starts it at zero,
+# where the SRAM read has already taken about 240 ps.
+set loop_modules {}
+foreach unit $::env(SYNTH_LOOP_UNITS) {
+  lappend loop_modules [dict get $unit_modules $unit]
+}
+map_for_delay loop $::env(ABC_LOOP_DELAY_PS) $::env(LOOP_VT) {*}$loop_modules
+
+# Map the rest, which leaves the table pairs alone as they hold no generic gates
+map_for_delay logic $::env(ABC_DELAY_PS) $::env(LOGIC_VT)
 splitnets
+opt_clean -purge
+
+# Merge the arithmetic blocks into their units
+foreach module $arithmetic_modules {
+  setattr -mod -unset keep_hierarchy $module
+}
+flatten
 opt_clean -purge
 
 # Count cells of each top-level unit

@@ -1,11 +1,13 @@
 """Floorplan and scan checks"""
 
+import os
 import re
 import sys
 
 import odb
 
 MAX_CHAIN_FLOPS = 400
+MAX_SLVT_PCT = 32
 UTILIZATION_TOLERANCE = 1.5
 ASPECT_TOLERANCE = 0.02
 TURNED = ("R90", "R270", "MXR90", "MYR90")
@@ -226,46 +228,101 @@ for net in block.getNets():
             break
 check(high_signal == 0, f"{high_signal} signal nets above {highest}")
 
-# Scan chains, once stitched
-si_loads = {}
-scan_flops = []
-for inst in block.getInsts():
-    if inst.getMaster().getName().startswith("SDFH"):
-        scan_flops.append(inst)
-stitched = [flop for flop in scan_flops
-            if flop.findITerm("SI").getNet() is not None
-            and not flop.findITerm("SI").getNet().getName().endswith("_tie")]
-print(f"INFO {len(scan_flops)} scan flops, {len(stitched)} with a stitched scan input")
-if stitched:
-    lengths = {}
-    for bterm in block.getBTerms():
-        if not re.match(r"scan_in\[\d+\]$", bterm.getName()) or bterm.getNet() is None:
+# Scan chains, from the stitching report and as traced in the netlist
+def read_chains(path):
+    chains, muxes = {}, {}
+    for line in open(path):
+        fields = line.split()
+        if not fields or fields[0].startswith("#"):
             continue
-        count, net, seen = 0, bterm.getNet(), set()
-        while net is not None and net.getName() not in seen:
-            seen.add(net.getName())
-            following = None
-            for iterm in net.getITerms():
-                if not iterm.isInputSignal():
-                    continue
-                inst = iterm.getInst()
-                master = inst.getMaster().getName()
-                if iterm.getMTerm().getName() == "SI":
-                    count += 1
-                    following = inst.findITerm("QN").getNet()
-                    break
-                if master.startswith(("BUF", "INV", "DLL", "DHL", "HB")):
-                    output = [term for term in inst.getITerms() if term.isOutputSignal()]
-                    following = output[0].getNet() if output else None
-            net = following
-        lengths[bterm.getName()] = count
-    longest = max(lengths.values()) if lengths else 0
-    check(lengths and longest <= MAX_CHAIN_FLOPS,
-          f"{len(lengths)} chains, longest {longest} flops (limit {MAX_CHAIN_FLOPS})")
-    check(sum(lengths.values()) == len(scan_flops),
-          f"chains hold {sum(lengths.values())} of {len(scan_flops)} scan flops")
-else:
-    print("INFO scan chains not stitched yet: chain length not checked")
+        if fields[0] == "chain":
+            chains[int(fields[1])] = {"in": fields[2], "out": fields[3], "count": int(fields[4]),
+                                      "clock": fields[5], "flops": []}
+        elif fields[0] == "flop":
+            chains[int(fields[1])]["flops"].append(fields[2])
+        elif fields[0] == "scan_mux":
+            muxes[fields[1]] = fields[2]
+    return chains, muxes
+
+
+def scan_loads(net, muxes):
+    """Scan inputs and output ports that a net reaches through buffers alone."""
+    found, nets, seen = [], [net], set()
+    while nets:
+        net = nets.pop()
+        if net is None or net.getName() in seen:
+            continue
+        seen.add(net.getName())
+        found += [("port", bterm.getName()) for bterm in net.getBTerms() if bterm.getName().startswith("scan_out")]
+        for iterm in net.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            inst, pin = iterm.getInst(), iterm.getMTerm().getName()
+            master = inst.getMaster().getName()
+            if pin == "SI":
+                found.append(("flop", inst))
+            elif inst.getName() in muxes and pin == "B1":
+                data = [term.getInst() for term in inst.findITerm("Y").getNet().getITerms()
+                        if term.isInputSignal() and term.getMTerm().getName() == "D"]
+                found += [("flop", flop) for flop in data]
+            elif master.startswith(("BUF", "HB")):
+                nets.append(inst.findITerm("Y").getNet())
+    return found
+
+
+def trace_chain(block, port, muxes, limit):
+    flops, net = [], block.findBTerm(port).getNet()
+    while len(flops) <= limit:
+        loads = scan_loads(net, muxes)
+        if len(loads) != 1:
+            return flops, f"{len(loads)} scan loads after {flops[-1] if flops else port}"
+        kind, target = loads[0]
+        if kind == "port":
+            return flops, target
+        flops.append(target.getName())
+        net = target.findITerm("QN").getNet()
+    return flops, "no end"
+
+
+report_path = build + "/reports/scan_chains.rpt"
+flop_names = sorted(inst.getName() for inst in block.getInsts()
+                    if inst.getMaster().getName().startswith(("SDF", "DFF"))
+                    and not re.match(settings["SCAN_SKIP"].replace("*", ".*"), inst.getName()))
+try:
+    chains, muxes = read_chains(report_path)
+except OSError as error:
+    chains, muxes = {}, {}
+    check(False, f"scan chain report readable ({error})")
+check(bool(chains) or not os.path.exists(report_path), f"{report_path} lists chains")
+if chains:
+    longest = max(len(chain["flops"]) for chain in chains.values())
+    check(len(chains) == int(settings["SCAN_CHAINS"]), f"{len(chains)} scan chains ({settings['SCAN_CHAINS']} expected)")
+    check(longest <= MAX_CHAIN_FLOPS, f"longest chain {longest} flops (limit {MAX_CHAIN_FLOPS})")
+    for index, chain in sorted(chains.items()):
+        if len(chain["flops"]) > MAX_CHAIN_FLOPS or len(chain["flops"]) != chain["count"]:
+            check(False, f"chain {index}: {len(chain['flops'])} flops listed, {chain['count']} in its header"
+                         f", limit {MAX_CHAIN_FLOPS}")
+    listed = sorted(name for chain in chains.values() for name in chain["flops"])
+    check(listed == flop_names, f"chains hold {len(listed)} flops, {len(set(listed))} distinct, "
+                                f"of {len(flop_names)} clk_core flops")
+    first_stages = [prefix + ".first_stage" for prefix in settings["SCAN_SYNCHRONIZERS"].split()]
+    ends = [chain["flops"][-1] for chain in chains.values() if chain["flops"]]
+    check(not [name for name in ends if name.startswith(tuple(first_stages))],
+          "no chain ends on a synchronizer's first stage")
+    mismatched = []
+    for index, chain in sorted(chains.items()):
+        traced, end = trace_chain(block, chain["in"], muxes, MAX_CHAIN_FLOPS + 1)
+        if traced != chain["flops"] or end != chain["out"]:
+            mismatched.append(f"chain {index} traced {len(traced)} flops to {end}")
+    check(not mismatched, "netlist chains match the report" + (f" ({'; '.join(mismatched[:3])})" if mismatched else ""))
+    print(f"INFO {len(chains)} chains, {len(listed)} flops, longest {longest}, {len(muxes)} scan muxes")
+
+# Share of the extra threshold flavour among the cells
+cells = [inst for inst in block.getInsts()
+         if not inst.getMaster().isBlock() and inst.getMaster().getType() != "CORE_WELLTAP"]
+extra = [inst for inst in cells if inst.getMaster().getName().endswith("_ASAP7_75t_SL")]
+share = 100.0 * len(extra) / len(cells)
+check(share <= MAX_SLVT_PCT, f"SLVT {share:.1f}% of {len(cells)} cells (limit {MAX_SLVT_PCT}%)")
 
 print(f"floorplan checks: {len(failures)} failed")
 sys.exit(1 if failures else 0)

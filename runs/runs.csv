@@ -1,0 +1,6 @@
+run,date,tree,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cells,note
+01_baseline,2026-12-20,972a4a7,5_3_detail_place,-95.6,-7903.5,-14.0,0.10,0,15340,78545,stock ABC speed script and no timing repair; u_gain multiplier and interpolator paths
+02_delay_synthesis,2026-12-20,working tree on f759587,5_3_detail_place,-58.7,-265.9,-9.9,0.0998,0,14587,73231,ABC mapped to 680 ps with arithmetic apart; repair after both placements; four lockup SI paths mistimed in the flow SDC; functional worst -4.7
+03_domain_chains,2026-12-20,working tree on f759587,5_3_detail_place,-4.7,-41.8,-9.9,0.0998,0,14587,73231,chains kept inside one clock domain; mirroring lost in the last legalization; accumulate loop +66.6
+04_loop_target,2026-12-20,working tree on f759587,5_3_detail_place,0.0,0.0,-10.0,0.0988,0,14598,73523,table pairs mapped to 420 ps in LVT and SLVT; accumulate loop +161.4; SLVT 0.4%; ci-flow 7m49s at 6 threads
+05_setup_margin,2026-12-20,working tree on f759587,5_3_detail_place,20.0,0.0,-10.0,0.0988,0,14610,73651,setup repair to a 20 ps margin after both placements; accumulate loop +161.4; SLVT 1.1%
