@@ -1,0 +1,73 @@
+Project checks and their failure tests
+======================================
+
+The project writes these checks for what the ``signoff`` command does not
+judge. Each was run on the design and was also seen to fail once on a bad
+input, as listed. CI runs every one marked "CI".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 34 8
+
+   * - Check
+     - What it holds
+     - Bad input and what it printed
+     - Where
+   * - ``make clock-mux``
+     - ``clock_mux`` alone, from unknown and random starts, in Icarus and
+       Verilator: no phase under 452.1 ps, break-before-make
+     - an enable flop on the rising edge: ``FAIL: clock_mux_tb, 180 errors``
+       in both simulators; no break-before-make: 45 and 51 errors
+     - CI
+   * - ``make switchover``
+     - the switchover case with ``clk_core`` probed: every phase at least
+       452 ps, windows of 32 edges, all records equal, latency 17
+     - one flipped bit in a copied expected file: "m_axis_tdata differ"; a
+       netlist with the AO22's A2 tied high: 235 phases of 226 ps; the RTL
+       before commit bfe3f4e: windows of 33 edges
+     - CI (RTL)
+   * - ``make reset-x``
+     - four-state Icarus run from all-unknown state: no output unknown after
+       reset, first beat accepted at the fourth edge, modes W and N
+     - ``reset_sync`` output stuck low in a scratch copy: 119 errors
+     - CI
+   * - ``make latency``
+     - the bench's ``workload`` and ``mode_n`` runs on a gate netlist, latency
+       at most 17 in both modes
+     - a bench that printed no mode N figure, and a missing netlist: both FAIL
+     - CI (synthesized netlist)
+   * - ``make cases-check``
+     - the committed cases equal a fresh run of the generator
+     - a case file with one changed digit: ``diff`` reports it and exits 1
+     - CI
+   * - ``scripts/flow_checks.tcl``
+     - on the placed database: every constraint matches an object, no
+       unconstrained endpoint or unclocked register, macros placed legally,
+       every supply pin connected
+     - the flow SDC plus a false path to ``u_gain.no_such_register_reg/D``:
+       ``FAIL: constraint matches nothing: [WARNING STA-0363] ...``, 2 failures
+     - CI
+   * - ``scripts/check_floorplan.py``
+     - starting utilization, aspect, macro halos, keep-outs and orientation,
+       pin sides, routing layers, 32 chains of at most 400 flops traced in the
+       netlist, no chain ending on a synchronizer's first stage, SLVT at most
+       32%
+     - a chain of 401 flops, a chain ending on
+       ``u_reset_sync.first_stage_reg``, a missing chain report, and a
+       database with half the cells in SLVT (44.8%): each FAIL, in
+       ``05_setup_margin.rst``
+     - CI
+   * - ``make model``
+     - the two Murphi models: no lost update, tables equal after replay,
+       ordered or refused writes, reload after reset, no deadlock
+     - 23 broken variants (no bypass, late swap, short BUSY window and
+       others), each with its counterexample
+     - outside CI
+   * - ``model/test_model.py``
+     - the reference model against the specification's formulas
+     - ``test_wrong_expectation_is_caught`` flips one bit and expects the
+       comparison to fail
+     - CI
+
+Not run yet: the scan shift simulation through every chain, and the
+insertion and skew report on a built tree of the current placement.
