@@ -100,7 +100,7 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   set inverter [odb::dbInst_create $block $inverter_master scan_enable_inverter_$index]
   set mux [odb::dbInst_create $block $mux_master scan_mux_$index]
   set enable_low [odb::dbNet_create $block scan_enable_low_$index]
-  set mux_output [odb::dbNet_create $block scan_mux_$index]
+  set mux_output [odb::dbNet_create $block scan_mux_output_$index]
   [$inverter findITerm A] connect $scan_enable
   [$inverter findITerm Y] connect $enable_low
   set data [[$inst findITerm D] getNet]

@@ -1,7 +1,7 @@
 # Verification targets
 
 .PHONY: ci model test-model cases cases-check bench function clock-mux switchover \
-        reset-x latency early
+        reset-x scan-shift latency early
 
 SIGNOFF_CONFIG := signoff/taranaki_dpd.toml
 
@@ -53,6 +53,9 @@ switchover:
 
 reset-x:
 	python3 scripts/run_reset_x.py
+
+scan-shift: $(BUILD_DIR)/5_3_detail_place.odb
+	python3 scripts/run_scan_shift.py $(BUILD_DIR)/5_3_detail_place.odb --report $(REPORT_DIR)/scan_chains.rpt
 
 latency: $(BUILD_DIR)/synth.v
 	python3 scripts/check_latency.py $(BUILD_DIR)/synth.v
