@@ -57,6 +57,14 @@ input, as listed. CI runs every one marked "CI".
        database with half the cells in SLVT (44.8%): each FAIL, in
        ``05_setup_margin.rst``
      - CI
+   * - ``make scan-shift``
+     - the detailed-placed netlist in test mode: every chain traced from
+       ``scan_in`` to ``scan_out`` and shifted with 662 cycles of pattern, each
+       showing its reported length as delay with the expected inversion
+     - a netlist with two SI pins swapped between chains 5 and 6: "6 problems
+       on chains 5 6"; a report with chain 17 one flop too long: "2 problems
+       on chains 17"
+     - CI
    * - ``make model``
      - the two Murphi models: no lost update, tables equal after replay,
        ordered or refused writes, reload after reset, no deadlock
@@ -69,5 +77,5 @@ input, as listed. CI runs every one marked "CI".
        comparison to fail
      - CI
 
-Not run yet: the scan shift simulation through every chain, and the
-insertion and skew report on a built tree of the current placement.
+Not run yet on the current placement: the insertion and skew report, which
+needs a built clock tree.

@@ -33,7 +33,7 @@ the latest measured figure and the run that made it. Open items are listed in
 | Cells | about 50,000 placed | 73,651 placed, with `CORR_LAGS` = 8 | `runs/sizing.rst`, `runs/05_setup_margin.rst` |
 | SLVT share | at most 32% | 1.1% placed | `runs/05_setup_margin.rst` |
 | Outline | 1.5:1, 54% at start | core 197.9 x 132.8 um (1.49:1), 54.0% at start, 55.6% placed | `make check-floorplan` on run 05 |
-| Scan chains | at most 400 flops | 32 chains, 7,862 flops, longest 267 | `runs/05_setup_margin.rst` |
+| Scan chains | at most 400 flops | 32 chains, 7,862 flops, longest 267, all shifted in simulation | `runs/05_setup_margin.rst`, `make scan-shift` |
 | Coverage | 90% lines and branches | 99.1% lines, 98.1% branches | `make function` |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | `make function` |
 | Insertion delay, W and N | at most 380 ps | not measured on the current placement | |
@@ -87,8 +87,8 @@ block off, and no full run has been made yet. What stands open:
 - The placed block has 73,651 cells against about 50,000 in the
   requirements. Every unit came out above the plan's estimate, and
   `CORR_LAGS` is already at its minimum of 8 (`runs/sizing.rst`).
-- Insertion delay and skew are not measured on the current placement, and
-  the scan shift simulation through every chain is not written yet.
+- Insertion delay and skew are not measured on the current placement. The
+  scan shift simulation runs on the placed netlist, not yet on a routed one.
 - Two control mutants survive. Both change a reset value that is never read
   (`settle_count` in `switch_control`, `forward_valid` in `table_pair`).
 - The clock mux enables are not reset, so all three clocks must run while
