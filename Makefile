@@ -122,3 +122,4 @@ clean-flow:
 	rm -rf $(BUILD_DIR)
 
 include mk/verify.mk
+include mk/backend.mk

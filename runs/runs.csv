@@ -4,3 +4,5 @@ run,date,tree,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cells,n
 03_domain_chains,2026-12-20,working tree on f759587,5_3_detail_place,-4.7,-41.8,-9.9,0.0998,0,14587,73231,chains kept inside one clock domain; mirroring lost in the last legalization; accumulate loop +66.6
 04_loop_target,2026-12-20,working tree on f759587,5_3_detail_place,0.0,0.0,-10.0,0.0988,0,14598,73523,table pairs mapped to 420 ps in LVT and SLVT; accumulate loop +161.4; SLVT 0.4%; ci-flow 7m49s at 6 threads
 05_setup_margin,2026-12-20,working tree on f759587,5_3_detail_place,20.0,0.0,-10.0,0.0988,0,14610,73651,setup repair to a 20 ps margin after both placements; accumulate loop +161.4; SLVT 1.1%
+06_global_route_trial,2026-12-20,972a4a7 placement with the working-tree back end,7_1_global_route,-24.8,-54.8,10.0,0,,15506,80688,tree variant 3 on the run 01 placement; insertion 332.0 ps and skew 65.9 ps at SS; 469 mm of wire; detailed route not finished
+10_clock_tree,2026-12-20,working tree on 8794f99,6_cts,8.2,0.0,6.3,,,,75861,tree variant 4 on the run 05 placement; insertion 305.7 ps and skew 41.6 ps at SS (estimated parasitics); 1494 hold buffers; SLVT 2.5%

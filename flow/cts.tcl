@@ -1,0 +1,376 @@
+# Clock tree
+source flow/common.tcl
+source flow/backend.tcl
+
+load_stage 5_3_detail_place.odb
+read_constraints
+set_clock_parasitics
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+proc um {value} {
+  global dbu
+  return [expr {double($value) / $dbu}]
+}
+
+proc centre {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc is_register {master} {
+  return [expr {[$master findMTerm CLK] ne "NULL" || [$master isBlock]}]
+}
+
+# Buffer each clock port just below its pin
+set core_top [um [[$block getCoreArea] yMax]]
+foreach port $::env(CLOCK_PORTS) {
+  lassign [centre [[$block findBTerm $port] getBBox]] x y
+  insert_buffer -net $port -buffer_cell $::env(CLOCK_PORT_BUFFER) \
+    -location [list [um $x] [expr {$core_top - 0.5}]] \
+    -buffer_name ${port}_buffer -net_name ${port}_buffered
+
+  # Give the buffer and its net plain names, as insert_buffer numbers them
+  set buffer [[lindex [[$block findNet $port] getITerms] 0] getInst]
+  $buffer rename ${port}_buffer
+  set buffered [[$buffer findITerm Y] getNet]
+  $buffered rename ${port}_buffered
+  $buffered setSigType CLOCK
+}
+puts "\[flow\] buffered clock ports $::env(CLOCK_PORTS)"
+
+# Trace each SRAM's read data to the registers that capture it
+set root [$block findNet $::env(CLOCK_ROOT_NET)]
+set srams {}
+set captures {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  lappend srams $inst
+  set frontier {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend frontier [$iterm getNet]
+    }
+  }
+  set seen {}
+  set reached {}
+  while {[llength $frontier] > 0} {
+    set net [lindex $frontier end]
+    set frontier [lrange $frontier 0 end-1]
+    if {[dict exists $seen [$net getId]] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    dict set seen [$net getId] 1
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set cell [$load getInst]
+      if {[is_register [$cell getMaster]]} {
+        dict set reached [$cell getName] 1
+        continue
+      }
+      foreach output [$cell getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend frontier [$output getNet]
+        }
+      }
+    }
+  }
+  dict set captures [$inst getName] [dict keys $reached]
+}
+
+# Disconnect the SRAM clock pins, so that the tree builder leaves them off a macro tree
+foreach sram $srams {
+  set pin [$sram findITerm clk]
+  if {[$pin getNet] ne $root} {
+    error "[$sram getName] is clocked by [[$pin getNet] getName], not by $::env(CLOCK_ROOT_NET)"
+  }
+  $pin disconnect
+}
+puts "\[flow\] disconnected [llength $srams] SRAM clock pins"
+
+# Move the unit clock gates' registers onto the root net. The tree is built
+# for all registers alike, and the gates come back at its leaves.
+set gates {}
+set gate_of {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match ICG* [$master getName]]} {
+    continue
+  }
+  set name [$inst getName]
+  if {[[$inst findITerm CLK] getNet] ne $root} {
+    error "clock gate $name is not on $::env(CLOCK_ROOT_NET)"
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  dict set gates $name [dict create \
+    enable [[$inst findITerm ENA] getNet] \
+    scan [[$inst findITerm SE] getNet] \
+    net [$gated getName] \
+    count 0]
+  set sinks {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  foreach iterm $sinks {
+    if {![is_register [[$iterm getInst] getMaster]]} {
+      error "clock gate $name drives [[$iterm getInst] getName], which is no register"
+    }
+    dict set gate_of [[$iterm getInst] getName] $name
+    $iterm disconnect
+    $iterm connect $root
+  }
+  puts "\[flow\] [llength $sinks] registers of $name moved to $::env(CLOCK_ROOT_NET)"
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $gated
+}
+
+# Build the tree from the test mux output
+clock_tree_synthesis -clk_nets $::env(CLOCK_ROOT_NET) \
+  -root_buf $::env(CLOCK_ROOT_BUFFER) \
+  -buf_list $::env(CLOCK_BUFFERS) \
+  -sink_clustering_enable \
+  -sink_clustering_size $::env(CLOCK_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CLOCK_CLUSTER_DIAMETER) \
+  -apply_ndr none \
+  -repair_clock_nets
+
+# Group the gated registers by the leaf net that the tree gave them
+set leaves {}
+dict for {name gate} $gate_of {
+  set net [[[$block findInst $name] findITerm CLK] getNet]
+  dict lappend leaves [$net getName] $name
+}
+
+# Put a clock gate at each leaf in place of the leaf buffer. Where a leaf
+# also holds registers of another unit or free ones, the gate takes its
+# own registers beside the leaf buffer, on the same parent net.
+dict for {leaf_name members} $leaves {
+  set leaf [$block findNet $leaf_name]
+  set driver [driver_of $leaf]
+  set buffer [$driver getInst]
+  set parent $leaf
+  if {[string match BUF* [[$buffer getMaster] getName]]} {
+    set parent [[$buffer findITerm A] getNet]
+  }
+  set loads 0
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  set groups {}
+  foreach name $members {
+    dict lappend groups [dict get $gate_of $name] $name
+  }
+  dict for {gate_name group} $groups {
+    set gate [dict get $gates $gate_name]
+    set index [dict get $gate count]
+    dict set gates $gate_name count [expr {$index + 1}]
+    set clone [odb::dbInst_create $block [$db findMaster $::env(CLOCK_GATE_CELL)] ${gate_name}_leaf_$index]
+    [$clone findITerm ENA] connect [dict get $gate enable]
+    [$clone findITerm SE] connect [dict get $gate scan]
+    if {[llength $group] == $loads && $parent ne $leaf} {
+      lassign [$buffer getLocation] x y
+      $clone setLocation $x $y
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm Y] disconnect
+      odb::dbInst_destroy $buffer
+      [$clone findITerm CLK] connect $parent
+      [$clone findITerm GCLK] connect $leaf
+    } else {
+      set gated [odb::dbNet_create $block [dict get $gate net]_leaf_$index]
+      $gated setSigType CLOCK
+      set sum_x 0
+      set sum_y 0
+      foreach name $group {
+        set inst [$block findInst $name]
+        lassign [$inst getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+        set pin [$inst findITerm CLK]
+        $pin disconnect
+        $pin connect $gated
+      }
+      $clone setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      [$clone findITerm CLK] connect $parent
+      [$clone findITerm GCLK] connect $gated
+      incr loads -[llength $group]
+    }
+    $clone setPlacementStatus PLACED
+  }
+}
+dict for {gate_name gate} $gates {
+  puts "\[flow\] $gate_name: [dict get $gate count] leaf gates"
+}
+
+# Find the free leaf nets, which drive registers and hang on no clock gate
+set free_leaves {}
+set visit [list $root]
+while {[llength $visit] > 0} {
+  set net [lindex $visit end]
+  set visit [lrange $visit 0 end-1]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[string match BUF* [$master getName]]} {
+      set output [[[$iterm getInst] findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend visit $output
+      }
+    } elseif {[is_register $master] && ![string match ICG* [$master getName]]} {
+      dict set free_leaves [$net getName] 1
+    }
+  }
+}
+
+# Group the SRAMs by the free leaf that clocks most of their capture
+# registers, or else by the nearest free leaf
+set sram_groups {}
+foreach sram $srams {
+  set name [$sram getName]
+  set votes {}
+  foreach register [dict get $captures $name] {
+    set net [[[$block findInst $register] findITerm CLK] getNet]
+    if {$net ne "NULL" && [dict exists $free_leaves [$net getName]]} {
+      dict incr votes [$net getName]
+    }
+  }
+  set best ""
+  set best_count 0
+  dict for {net_name count} $votes {
+    if {$count > $best_count} {
+      set best $net_name
+      set best_count $count
+    }
+  }
+  if {$best eq ""} {
+    lassign [[$sram findITerm clk] getAvgXY] found x y
+    set nearest 1e30
+    foreach net_name [dict keys $free_leaves] {
+      lassign [[[driver_of [$block findNet $net_name]] getInst] getLocation] leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$distance < $nearest} {
+        set nearest $distance
+        set best $net_name
+      }
+    }
+  }
+  dict lappend sram_groups $best $name
+}
+
+# Give each SRAM a leaf buffer of its own on the parent of that leaf, and
+# move onto it the nearest of the free registers that capture its read data,
+# so that the accumulate loop launches and captures on one net. An SRAM clock
+# pin (25 fF) loads like forty flops, so it weighs forty in placing the buffer.
+set sram_weight 40
+set index 0
+dict for {leaf_name names} $sram_groups {
+  set parent [[[[driver_of [$block findNet $leaf_name]] getInst] findITerm A] getNet]
+  set candidates {}
+  foreach name $names {
+    foreach register [dict get $captures $name] {
+      set net [[[$block findInst $register] findITerm CLK] getNet]
+      if {$net ne "NULL" && [dict exists $free_leaves [$net getName]]} {
+        dict set candidates $register 1
+      }
+    }
+  }
+  foreach name $names {
+    lassign [[[$block findInst $name] findITerm clk] getAvgXY] found pin_x pin_y
+    set ranked {}
+    foreach register [dict keys $candidates] {
+      lassign [[$block findInst $register] getLocation] x y
+      lappend ranked [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $register]
+    }
+    set chosen [lrange [lsort -real -index 0 $ranked] 0 [expr {$::env(CLOCK_CLUSTER_SIZE) - 1}]]
+
+    set buffer [odb::dbInst_create $block [$db findMaster $::env(CLOCK_SRAM_BUFFER)] clkbuf_sram_$index]
+    set leaf [odb::dbNet_create $block clknet_sram_$index]
+    $leaf setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $leaf
+    [[$block findInst $name] findITerm clk] connect $leaf
+    set sum_x [expr {$sram_weight * $pin_x}]
+    set sum_y [expr {$sram_weight * $pin_y}]
+    foreach entry $chosen {
+      set register [lindex $entry 1]
+      dict unset candidates $register
+      set inst [$block findInst $register]
+      set pin [$inst findITerm CLK]
+      $pin disconnect
+      $pin connect $leaf
+      lassign [$inst getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set weight [expr {$sram_weight + [llength $chosen]}]
+    $buffer setLocation [expr {$sum_x / $weight}] [expr {$sum_y / $weight}]
+    $buffer setPlacementStatus PLACED
+    puts "\[flow\] clknet_sram_$index from [$parent getName]: $name and [llength $chosen] registers"
+    incr index
+  }
+}
+
+# Remove leaf buffers left without loads
+foreach net_name [dict keys $free_leaves] {
+  set net [$block findNet $net_name]
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads == 0} {
+    set buffer [[driver_of $net] getInst]
+    puts "\[flow\] removed empty leaf [$buffer getName]"
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm Y] disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+  }
+}
+
+# Legalize the tree and the leaf gates
+global_connect
+detailed_placement
+check_placement -verbose
+
+# Derive the core clocks, propagate them and repair against the built tree
+read_tree_constraints
+estimate_parasitics -placement
+report_clock_latency -clocks {clk_core_w clk_core_n clk_shift}
+summarize_stage 6_1_cts_tree
+
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+global_connect
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Give every clock net double width and spacing on M5 to M7
+set clock_layers [string map {- :} $::env(CLOCK_LAYERS)]
+create_ndr -name $::env(CLOCK_NDR) -width [list $clock_layers *2] -spacing [list $clock_layers *2]
+assign_ndr -ndr $::env(CLOCK_NDR) -all_clocks
+
+estimate_parasitics -placement
+summarize_stage 6_cts
+write_stage 6_cts.odb

@@ -1,0 +1,41 @@
+# Global route
+source flow/common.tcl
+source flow/backend.tcl
+
+load_stage 6_cts.odb
+read_tree_constraints
+
+# Route signals on M2 to M7 and leave M8 and M9 to the grid
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_ADJUSTMENT)
+pin_access
+set congestion $::env(REPORT_DIR)/7_1_congestion.rpt
+if {[catch {global_route -congestion_report_file $congestion -verbose} message]} {
+  write_db $::env(BUILD_DIR)/7_1_global_route_failed.odb
+  error "global route left overflow, see $congestion: $message"
+}
+
+# Repair slew and capacitance on the routed estimates
+estimate_parasitics -global_routing
+summarize_stage 7_1_global_route_start
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion
+
+# Repair setup, then hold, at both corners
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion
+global_connect
+check_placement -verbose
+
+# Protect long nets from antenna charge
+check_antennas -report_file $::env(REPORT_DIR)/7_1_antennas.rpt
+
+estimate_parasitics -global_routing
+summarize_stage 7_1_global_route
+write_guides $::env(BUILD_DIR)/route.guide
+write_stage 7_1_global_route.odb

@@ -1,0 +1,112 @@
+# Clock tree, routing, ECO and finishing
+
+.PHONY: cts global_route detail_route eco finish gds route-picture clock-report cell-check signoff
+
+# Clock tree
+export CLOCK_PORTS            := clk_w clk_n clk_shift
+export CLOCK_PORT_BUFFER      := BUFx8_ASAP7_75t_SL
+export CLOCK_ROOT_NET         := clk
+export CLOCK_ROOT_BUFFER      := BUFx16f_ASAP7_75t_SL
+export CLOCK_BUFFERS          := BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+export CLOCK_GATE_CELL        := ICGx5_ASAP7_75t_SL
+export CLOCK_SRAM_BUFFER      := BUFx16f_ASAP7_75t_SL
+export CLOCK_CLUSTER_SIZE     := 24
+export CLOCK_CLUSTER_DIAMETER := 30
+export CLOCK_WIRE_LAYER       := M5
+export CLOCK_LAYERS           := M5-M7
+export CLOCK_NDR              := clock_double
+export SETUP_MARGIN           := 10
+export HOLD_MARGIN            := 10
+CTS_SETTINGS := CLOCK_PORTS CLOCK_PORT_BUFFER CLOCK_ROOT_NET CLOCK_ROOT_BUFFER CLOCK_BUFFERS \
+                CLOCK_GATE_CELL CLOCK_SRAM_BUFFER CLOCK_CLUSTER_SIZE CLOCK_CLUSTER_DIAMETER \
+                CLOCK_WIRE_LAYER CLOCK_LAYERS CLOCK_NDR \
+                SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN CAP_MARGIN
+
+# Global route
+export ROUTE_ADJUSTMENT       := 0.25
+export ROUTE_MAX_OVERFLOW     := 0
+GLOBAL_ROUTE_SETTINGS := ROUTE_ADJUSTMENT ROUTE_MAX_OVERFLOW SETUP_MARGIN HOLD_MARGIN
+
+# Detailed route
+export ROUTE_END_ITERATION    := 64
+export ANTENNA_ITERATIONS     := 3
+DETAIL_ROUTE_SETTINGS := ROUTE_END_ITERATION ANTENNA_ITERATIONS
+
+# ECO
+export ECO_SETUP_MARGIN       := 0
+export ECO_HOLD_MARGIN        := 5
+ECO_SETTINGS := ECO_SETUP_MARGIN ECO_HOLD_MARGIN
+
+# Finish
+export FILL_CELLS             := FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+export RC_CORNERS             := SS TT FF
+export GDS_EMPTY_CELLS        := fakeram.*
+FINISH_SETTINGS := FILL_CELLS RC_CORNERS GDS_EMPTY_CELLS
+
+# Stage runtime and peak memory
+TIMED = /usr/bin/time -a -o $(LOG_DIR)/stage_times.log -f '$(notdir $@) %e s %M kB'
+
+$(BUILD_DIR)/cts.hash: $(BUILD_DIR)/detail_place.hash FORCE
+	$(call stage_hash,$< flow/cts.tcl flow/backend.tcl flow/common.tcl $(FLOW_SDC) $(CONSTRAINT_FILES),$(call settings,$(CTS_SETTINGS)))
+
+$(BUILD_DIR)/global_route.hash: $(BUILD_DIR)/cts.hash FORCE
+	$(call stage_hash,$< flow/global_route.tcl flow/backend.tcl,$(call settings,$(GLOBAL_ROUTE_SETTINGS)))
+
+$(BUILD_DIR)/detail_route.hash: $(BUILD_DIR)/global_route.hash FORCE
+	$(call stage_hash,$< flow/detail_route.tcl flow/backend.tcl,$(call settings,$(DETAIL_ROUTE_SETTINGS)))
+
+$(BUILD_DIR)/eco.hash: $(BUILD_DIR)/detail_route.hash FORCE
+	$(call stage_hash,$< flow/eco.tcl flow/backend.tcl,$(call settings,$(ECO_SETTINGS)))
+
+$(BUILD_DIR)/finish.hash: $(BUILD_DIR)/eco.hash FORCE
+	$(call stage_hash,$< flow/finish.tcl flow/backend.tcl scripts/stream_gds.py,$(call settings,$(FINISH_SETTINGS)))
+
+# Stages
+$(BUILD_DIR)/6_cts.odb: $(BUILD_DIR)/cts.hash | $(BUILD_DIR)/5_3_detail_place.odb
+	$(TIMED) $(OPENROAD_RUN) -log $(LOG_DIR)/6_cts.log flow/cts.tcl
+
+$(BUILD_DIR)/7_1_global_route.odb: $(BUILD_DIR)/global_route.hash | $(BUILD_DIR)/6_cts.odb
+	$(TIMED) $(OPENROAD_RUN) -log $(LOG_DIR)/7_1_global_route.log flow/global_route.tcl
+
+$(BUILD_DIR)/7_2_detail_route.odb: $(BUILD_DIR)/detail_route.hash | $(BUILD_DIR)/7_1_global_route.odb
+	$(TIMED) $(OPENROAD_RUN) -log $(LOG_DIR)/7_2_detail_route.log flow/detail_route.tcl
+
+$(BUILD_DIR)/8_eco.odb: $(BUILD_DIR)/eco.hash | $(BUILD_DIR)/7_2_detail_route.odb
+	$(TIMED) $(OPENROAD_RUN) -log $(LOG_DIR)/8_eco.log flow/eco.tcl
+
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/finish.hash | $(BUILD_DIR)/8_eco.odb
+	$(TIMED) $(OPENROAD_RUN) -log $(LOG_DIR)/9_finish.log flow/finish.tcl
+
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb
+	$(TIMED) klayout -b -zz -rd in_def=$(BUILD_DIR)/final.def -rd out=$@ \
+	  -rd platform=$(PLATFORM_DIR) -rd vts="$(LOGIC_VT) $(EXTRA_VT)" -rd macros="$(MACRO_MASTERS)" \
+	  -rd empty="$(GDS_EMPTY_CELLS)" -r scripts/stream_gds.py 2>&1 | tee $(LOG_DIR)/9_gds.log
+	@test -s $@ && ! grep -q '^ERROR' $(LOG_DIR)/9_gds.log
+
+cts: $(BUILD_DIR)/6_cts.odb
+global_route: $(BUILD_DIR)/7_1_global_route.odb
+detail_route: $(BUILD_DIR)/7_2_detail_route.odb
+eco: $(BUILD_DIR)/8_eco.odb
+finish: $(BUILD_DIR)/final.odb
+gds: $(BUILD_DIR)/final.gds
+
+# Layout picture of the routed database
+ROUTED_PICTURE_WIDTH ?= 700
+export ROUTED_PICTURE_WIDTH
+route-picture: $(BUILD_DIR)/final.odb
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit \
+	  -log $(LOG_DIR)/route_picture.log scripts/routed_picture.tcl
+
+# Own checks: insertion and skew, SLVT share and utilization
+clock-report: $(BUILD_DIR)/final.odb
+	python3 scripts/clock_report.py --build $(BUILD_DIR) --database final.odb --spef final.spef
+
+cell-check: $(BUILD_DIR)/final.odb
+	$(OPENROAD) -python -no_splash -exit scripts/check_cells.py $(BUILD_DIR) final.odb flow/config.mk
+
+# Full sign-off on the flow's own build, then the own checks
+signoff: $(BUILD_DIR)/final.gds
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff_full || status=1; \
+	$(MAKE) clock-report cell-check || status=1; \
+	exit $$status

@@ -36,11 +36,11 @@ the latest measured figure and the run that made it. Open items are listed in
 | Scan chains | at most 400 flops | 32 chains, 7,862 flops, longest 267, all shifted in simulation | `runs/05_setup_margin.rst`, `make scan-shift` |
 | Coverage | 90% lines and branches | 99.1% lines, 98.1% branches | `make function` |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | `make function` |
-| Insertion delay, W and N | at most 380 ps | not measured on the current placement | |
-| Skew within `clk_core`, W and N | at most 80 ps | not measured on the current placement | |
-| Setup and hold, all modes, extracted | no negative slack | not run | |
+| Insertion delay, W and N | at most 380 ps | 305.7 ps at SS in W after the tree, estimated parasitics (98.2 port to root, 207.5 tree) | `runs/10_clock_tree.rst` |
+| Skew within `clk_core`, W and N | at most 80 ps | 41.6 ps at SS in W, estimated parasitics | `runs/10_clock_tree.rst` |
+| Setup and hold, all modes, extracted | no negative slack | after the tree (flow SDC, estimated): setup +8.2 ps at SS, hold +6.3 ps at FF; extracted sign-off timing not run | `runs/10_clock_tree.rst` |
 | Static IR drop | at most 3% a rail | not run | |
-| Routing | M2 to M7, M8 and M9 power only | layers checked at placement; not routed | `make check-floorplan` |
+| Routing | M2 to M7, M8 and M9 power only | global route of an earlier placement: no overflow, M7 unused; detailed routing not finished | `runs/06_global_route_trial.rst` |
 
 ## Documents
 
@@ -80,14 +80,17 @@ Thread counts are pinned by `THREADS` (default 8). Build products go to
 Only a `SIGNOFF PASS` from `signoff run signoff/taranaki_dpd.toml` signs the
 block off, and no full run has been made yet. What stands open:
 
-- The flow ends at detailed placement. Clock tree, routing, the ECO stage,
-  GDS and the full sign-off run in all three modes are being built, so the
-  timing, layout and deck checks have not run. They are listed in
-  `signoff/pending`.
+- The flow that CI and `make place` run ends at detailed placement. The
+  clock tree has been built on the current placement and global routing has
+  run on an earlier one, but detailed routing, the ECO stage, GDS and the
+  full sign-off run in all three modes have not finished, so the timing,
+  layout and deck checks have not run. They are listed in
+  `signoff/pending`. The back-end scripts (`flow/cts.tcl` and later,
+  `mk/backend.mk`) are in the repository with that status.
 - The placed block has 73,651 cells against about 50,000 in the
   requirements. Every unit came out above the plan's estimate, and
   `CORR_LAGS` is already at its minimum of 8 (`runs/sizing.rst`).
-- Insertion delay and skew are not measured on the current placement. The
+- Insertion delay and skew are measured with estimated parasitics only. The
   scan shift simulation runs on the placed netlist, not yet on a routed one.
 - Two control mutants survive. Both change a reset value that is never read
   (`settle_count` in `switch_control`, `forward_valid` in `table_pair`).
