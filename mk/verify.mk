@@ -64,5 +64,6 @@ latency: $(BUILD_DIR)/synth.v
 early: $(BUILD_DIR)/5_1_global_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/5_1_global_place.odb --out build/signoff_early
 
-# Everything that CI runs
+# Everything that CI runs. scan-shift needs the detailed-placed database, so
+# it stays outside CI, which stops at global placement.
 ci: test-model cases-check function clock-mux switchover reset-x ci-flow early latency

@@ -64,7 +64,7 @@ input, as listed. CI runs every one marked "CI".
      - a netlist with two SI pins swapped between chains 5 and 6: "6 problems
        on chains 5 6"; a report with chain 17 one flop too long: "2 problems
        on chains 17"
-     - CI
+     - outside CI, which stops at global placement
    * - ``make model``
      - the two Murphi models: no lost update, tables equal after replay,
        ordered or refused writes, reload after reset, no deadlock
