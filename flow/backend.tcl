@@ -65,8 +65,8 @@ proc summarize_stage {stage} {
     regexp {_ASAP7_75t_(\w+)$} [$master getName] -> flavour
     dict incr flavours $flavour
   }
-  puts $handle [format "cells %d cell_area_um2 %.1f utilization_pct %.1f" \
-    $cells $cell_area [expr {100.0 * $used_area / $core_area}]]
+  puts $handle [format "cells %d cell_area_um2 %.1f design_area_um2 %.1f utilization_pct %.1f" \
+    $cells $cell_area $used_area [expr {100.0 * $used_area / $core_area}]]
   dict for {flavour count} $flavours {
     puts $handle [format "vt_%s_pct %.1f" $flavour [expr {100.0 * $count / $cells}]]
   }

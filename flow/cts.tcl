@@ -299,7 +299,7 @@ dict for {leaf_name names} $sram_groups {
       lassign [[$block findInst $register] getLocation] x y
       lappend ranked [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $register]
     }
-    set chosen [lrange [lsort -real -index 0 $ranked] 0 [expr {$::env(CLOCK_CLUSTER_SIZE) - 1}]]
+    set chosen [lrange [lsort -real -index 0 $ranked] 0 [expr {$::env(CLOCK_SRAM_REGISTERS) - 1}]]
 
     set buffer [odb::dbInst_create $block [$db findMaster $::env(CLOCK_SRAM_BUFFER)] clkbuf_sram_$index]
     set leaf [odb::dbNet_create $block clknet_sram_$index]
@@ -365,11 +365,6 @@ global_connect
 detailed_placement
 optimize_mirroring
 check_placement -verbose
-
-# Give every clock net double width and spacing on M5 to M7
-set clock_layers [string map {- :} $::env(CLOCK_LAYERS)]
-create_ndr -name $::env(CLOCK_NDR) -width [list $clock_layers *2] -spacing [list $clock_layers *2]
-assign_ndr -ndr $::env(CLOCK_NDR) -all_clocks
 
 estimate_parasitics -placement
 summarize_stage 6_cts

@@ -9,23 +9,24 @@ export CLOCK_ROOT_NET         := clk
 export CLOCK_ROOT_BUFFER      := BUFx16f_ASAP7_75t_SL
 export CLOCK_BUFFERS          := BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 export CLOCK_GATE_CELL        := ICGx5_ASAP7_75t_SL
-export CLOCK_SRAM_BUFFER      := BUFx16f_ASAP7_75t_SL
+export CLOCK_SRAM_BUFFER      := BUFx24_ASAP7_75t_SL
+export CLOCK_SRAM_REGISTERS   := 16
 export CLOCK_CLUSTER_SIZE     := 24
 export CLOCK_CLUSTER_DIAMETER := 30
 export CLOCK_WIRE_LAYER       := M5
 export CLOCK_LAYERS           := M5-M7
-export CLOCK_NDR              := clock_double
+export CLOCK_NDR              := clock_double_spacing
 export SETUP_MARGIN           := 10
 export HOLD_MARGIN            := 10
 CTS_SETTINGS := CLOCK_PORTS CLOCK_PORT_BUFFER CLOCK_ROOT_NET CLOCK_ROOT_BUFFER CLOCK_BUFFERS \
-                CLOCK_GATE_CELL CLOCK_SRAM_BUFFER CLOCK_CLUSTER_SIZE CLOCK_CLUSTER_DIAMETER \
-                CLOCK_WIRE_LAYER CLOCK_LAYERS CLOCK_NDR \
+                CLOCK_GATE_CELL CLOCK_SRAM_BUFFER CLOCK_SRAM_REGISTERS CLOCK_CLUSTER_SIZE CLOCK_CLUSTER_DIAMETER \
+                CLOCK_WIRE_LAYER CLOCK_LAYERS \
                 SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN CAP_MARGIN
 
 # Global route
-export ROUTE_ADJUSTMENT       := 0.25
-export ROUTE_MAX_OVERFLOW     := 0
-GLOBAL_ROUTE_SETTINGS := ROUTE_ADJUSTMENT ROUTE_MAX_OVERFLOW SETUP_MARGIN HOLD_MARGIN
+export ROUTE_ADJUSTMENTS      := M2 0.5 M3 0.4 M4 0.2 M5 0.2 M6 0.2 M7 0.2
+export ROUTE_CRITICAL_NETS    := 10
+GLOBAL_ROUTE_SETTINGS := CLOCK_NDR CLOCK_LAYERS ROUTE_ADJUSTMENTS ROUTE_CRITICAL_NETS SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN CAP_MARGIN
 
 # Detailed route
 export ROUTE_END_ITERATION    := 64
@@ -38,7 +39,8 @@ export ECO_HOLD_MARGIN        := 5
 ECO_SETTINGS := ECO_SETUP_MARGIN ECO_HOLD_MARGIN
 
 # Finish
-export FILL_CELLS             := FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+export FILL_CELLS             := FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
+                                 FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 export RC_CORNERS             := SS TT FF
 export GDS_EMPTY_CELLS        := fakeram.*
 FINISH_SETTINGS := FILL_CELLS RC_CORNERS GDS_EMPTY_CELLS
@@ -90,12 +92,13 @@ eco: $(BUILD_DIR)/8_eco.odb
 finish: $(BUILD_DIR)/final.odb
 gds: $(BUILD_DIR)/final.gds
 
-# Layout picture of the routed database
-ROUTED_PICTURE_WIDTH ?= 700
+# Layout picture of the routed database, reduced to 64 colours to stay small
+ROUTED_PICTURE_WIDTH ?= 900
 export ROUTED_PICTURE_WIDTH
 route-picture: $(BUILD_DIR)/final.odb
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit \
 	  -log $(LOG_DIR)/route_picture.log scripts/routed_picture.tcl
+	convert $(BUILD_DIR)/layout_routed.png -colors 64 PNG8:$(BUILD_DIR)/layout_routed.png
 
 # Own checks: insertion and skew, SLVT share and utilization
 clock-report: $(BUILD_DIR)/final.odb

@@ -6,3 +6,5 @@ run,date,tree,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cells,n
 05_setup_margin,2026-12-20,working tree on f759587,5_3_detail_place,20.0,0.0,-10.0,0.0988,0,14610,73651,setup repair to a 20 ps margin after both placements; accumulate loop +161.4; SLVT 1.1%
 06_global_route_trial,2026-12-20,972a4a7 placement with the working-tree back end,7_1_global_route,-24.8,-54.8,10.0,0,,15506,80688,tree variant 3 on the run 01 placement; insertion 332.0 ps and skew 65.9 ps at SS; 469 mm of wire; detailed route not finished
 10_clock_tree,2026-12-20,working tree on 8794f99,6_cts,8.2,0.0,6.3,,,,75861,tree variant 4 on the run 05 placement; insertion 305.7 ps and skew 41.6 ps at SS (estimated parasitics); 1494 hold buffers; SLVT 2.5%
+12_sram_leaf,2026-12-20,working tree on 7331d33,6_cts,4.9,0.0,8.6,,,14915,75970,placement 05; SRAM leaves on BUFx24 with the 16 nearest capture registers; worst clock pin slew at TT 64.2 to 54.9 ps; insertion 305.7 ps and skew 41.6 ps at SS on estimates
+11_clock_rule,2026-12-20,working tree on 7331d33,7_2_detail_route stopped,-24.8,-54.8,10.0,0,402,15668,80688,placement 01; double-width clock rule left 393 Rect Only markers on M5 after 19 iterations; WNS from global route
