@@ -8,7 +8,7 @@ SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
-THREADS ?= 8
+THREADS ?= 12
 export THREADS
 
 RTL_DIR ?= rtl

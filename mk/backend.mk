@@ -1,6 +1,7 @@
 # Clock tree, routing, ECO and finishing
 
-.PHONY: cts global_route detail_route eco finish gds route-picture clock-report cell-check signoff
+.PHONY: cts global_route detail_route eco finish gds route-picture clock-report cell-check signoff \
+        switchover-final latency-final scan-shift-final final-checks
 
 # Clock tree
 export CLOCK_PORTS            := clk_w clk_n clk_shift
@@ -107,9 +108,24 @@ clock-report: $(BUILD_DIR)/final.odb
 cell-check: $(BUILD_DIR)/final.odb
 	$(OPENROAD) -python -no_splash -exit scripts/check_cells.py $(BUILD_DIR) final.odb flow/config.mk
 
-# Full sign-off on the flow's own build, then the own checks
+# Own checks on the final netlist and database
+switchover-final: $(BUILD_DIR)/final.odb
+	python3 scripts/run_switchover.py --netlist $(BUILD_DIR)/final.v
+
+latency-final: $(BUILD_DIR)/final.odb
+	python3 scripts/check_latency.py $(BUILD_DIR)/final.v
+
+scan-shift-final: $(BUILD_DIR)/final.odb
+	python3 scripts/run_scan_shift.py $(BUILD_DIR)/final.odb --report $(REPORT_DIR)/scan_chains.rpt
+
+final-checks: clock-report cell-check switchover-final latency-final scan-shift-final
+
+# Full sign-off on the flow's own build, recorded in runs/signoff.csv, then
+# the own checks; every part runs even when an earlier one fails
 signoff: $(BUILD_DIR)/final.gds
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff_full || status=1; \
-	$(MAKE) clock-report cell-check || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff_full --record -j $(THREADS) || status=1; \
+	for check in clock-report cell-check switchover-final latency-final scan-shift-final; do \
+	  $(MAKE) $$check || { echo "[signoff] $$check failed"; status=1; }; \
+	done; \
 	exit $$status
