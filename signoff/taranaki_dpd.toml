@@ -84,7 +84,7 @@ reason = "rst_n is sampled by a two-flop synchronizer whose output is the synchr
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
-to = ["s_axis_tready*", "rsp_axis_tvalid*", "m_axis_tvalid*", "et_valid*"]
+to = ["u_config.s_axis_tready*", "u_config.u_response_fifo.rsp_axis_tvalid*", "u_gain.m_axis_tvalid*", "u_gain.et_valid*"]
 reason = "The four port handshake flops clear asynchronously, so that no port accepts or offers a transfer while the core is in reset. Their release is asynchronous, and it lands while the synchronized reset still holds the core for two more edges."
 
 [[crossing]]
