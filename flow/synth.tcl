@@ -39,6 +39,13 @@ read_slang {*}$slang_args {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $::env(DESIGN_NAME)
 
+# Map register arrays to flops word by word. Left to synth, memory_share
+# packs the correlator's per-lag arrays into two wide words, so the flops
+# lose their lag index and no longer match the RTL's names.
+yosys proc
+memory_collect
+memory_map
+
 # Keep the top-level units apart until they are counted
 set top $::env(DESIGN_NAME)
 set unit_modules {}
