@@ -42,6 +42,7 @@ module align #(
   localparam int SEARCH_START = 2 * LAGS + 554;
   localparam int LAST_PASS_CYCLE = 1534;
   localparam int SUB_BLOCK = 32;
+  localparam int LAST_SUB_BLOCK = SAMPLES - SUB_BLOCK * ((SAMPLES - 1) / SUB_BLOCK);
   localparam int DRAIN_CYCLES = 15;
   localparam int STREAM_WAIT = 24;
 
@@ -334,9 +335,10 @@ module align #(
   always_ff @(posedge align_clock) begin
     if (phase == BLOCK_SETUP) begin
       final_block <= block_remaining <= 9'(SUB_BLOCK);
-      token_last <= (block_remaining < 9'(SUB_BLOCK)) ? 6'(block_remaining + 9'd2) : 6'(SUB_BLOCK + 2);
     end
   end
+
+  assign token_last = final_block ? 6'(LAST_SUB_BLOCK + 2) : 6'(SUB_BLOCK + 2);
 
   always_ff @(posedge align_clock) begin
     if (phase == BLOCK_DRAIN) begin
@@ -492,13 +494,11 @@ module align #(
     end
   end
 
+  // Bound tau to 256*D - 255 .. 256*D + 255, whose low bytes are constant
+  assign tau_low = signed'({lag - 8'd1, 8'h01});
+  assign tau_high = {lag, 8'hFF};
+
   // Step tau against the sign sum
-  always_ff @(posedge align_clock) begin
-    if (phase == PREPARE) begin
-      tau_low <= signed'({lag, 8'd0}) - 16'sd255;
-      tau_high <= {lag, 8'hFF};
-    end
-  end
 
   always_ff @(posedge align_clock) begin
     if (phase == TAU_STEP) begin
