@@ -123,3 +123,4 @@ clean-flow:
 
 include mk/verify.mk
 include mk/backend.mk
+include mk/handoff.mk

@@ -125,7 +125,7 @@ final-checks: clock-report cell-check switchover-final latency-final scan-shift-
 signoff: $(BUILD_DIR)/final.gds
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff_full --record -j $(THREADS) || status=1; \
-	for check in clock-report cell-check switchover-final latency-final scan-shift-final; do \
+	for check in clock-report cell-check switchover-final latency-final scan-shift-final handoff; do \
 	  $(MAKE) $$check || { echo "[signoff] $$check failed"; status=1; }; \
 	done; \
 	exit $$status
