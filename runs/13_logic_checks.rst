@@ -46,7 +46,13 @@ random cycles never reach the alignment passes::
 The RTL now derives the bounds from ``lag``, which holds from the decision to
 the end of the pass, and ``token_last`` from ``final_block``. The bench
 passes unchanged. This is the last RTL change before the freeze
-(``runs/rtl_freeze.rst``).
+(``runs/rtl_freeze.rst``). On the floorplan of commit 9120d6a the check
+then passed, with equiv and size::
+
+  PASS  rtl          7 of 7 items passed, 486 s
+        note: not a full proof: 105 of 24570 compare points rest on 20000
+        random cycles (u_gain.u_bilinear_interpolator.gain_i[0], ...)
+  figures: synth_cells=73026
 
 .. list-table::
    :header-rows: 1
@@ -60,3 +66,6 @@ passes unchanged. This is the last RTL change before the freeze
    * - floorplan, arrays mapped by word
      - 11 of 11 (toml fixed, on the clock tree database)
      - 14 registers differ
+   * - floorplan of 9120d6a, bounds without flops
+     - not run
+     - 7 of 7 passed

@@ -66,13 +66,17 @@ they lie under `$FLOW_HOME/platforms/asap7`.
 | --- | --- |
 | `make ci` | what CI runs (about 18 minutes): model tests, the case currency check, `signoff --only lock,design,bench,coverage,mutants`, the clock mux, switchover and four-state reset checks, the flow through global placement and scan stitching with its gates and the floorplan and scan check, `signoff --early` on the placed database, and the netlist latency check |
 | `make place` | synthesis, floorplan, power grid, scan swap, global placement, design repair and detailed placement, one checkpoint per stage |
+| `make gds` | the rest of the flow from the placed database: clock tree, global route, detailed route with antenna repair, the timing ECO, fill and the final database, parasitics and GDS |
+| `make signoff` | `make gds`, then `signoff run signoff/taranaki_dpd.toml` recorded in `runs/signoff.csv`, then the own checks on the final layout and the hand-off views |
+| `make final-checks` | insertion and skew per mode and corner, SLVT share and utilization, switchover, latency and scan shift on the final netlist |
+| `make handoff` | LEF abstract, a Liberty timing model for each functional mode at SS and FF, netlist, SPEF and one SDC per mode, in `build/flow/handoff/` |
 | `make model` | the two Murphi models of the table protocol (outside CI) |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make function` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make switchover`, `make reset-x`, `make latency` | the project's own switchover, four-state reset and netlist latency checks |
 | `make cases` | regenerates `tests/cases` from the reference model |
 
-Thread counts are pinned by `THREADS` (default 8). Build products go to
+Thread counts are pinned by `THREADS` (default 12; CI uses 8). Build products go to
 `build/`, which you can make a link to a cache folder.
 
 ## Open items
