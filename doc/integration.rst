@@ -72,3 +72,29 @@ In mode ``shift`` (``test_mode`` and ``scan_en`` high) the 32 chains run from
 ``scan_in[k]`` to ``scan_out[k]`` on ``clk_shift``. The chains are stitched by
 location and hold at most 400 flops each. The scan flops have an inverted
 output, so a chain inverts when it has an odd number of flops.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views for the top into ``build/flow/handoff/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``taranaki_dpd.lef``
+     - abstract with pins and obstructions on M1 to M9
+   * - ``taranaki_dpd_func_w_ss.lib``, ``_func_w_ff.lib``, ``_func_n_ss.lib``, ``_func_n_ff.lib``
+     - timing models of the two functional modes at SS and FF
+   * - ``taranaki_dpd_func_w.sdc``, ``taranaki_dpd_func_n.sdc``
+     - the block's constraints in each mode, as timed on the built tree
+   * - ``taranaki_dpd.v``, ``taranaki_dpd.spef``
+     - final netlist and extracted parasitics
+
+Each timing model is written with one corner loaded and without port
+drivers, so add your own driver at each input. The arcs are referenced to
+``clk_w`` in mode W and ``clk_n`` in mode N, since ``clk_core`` is a
+combinational copy of the selected source. The models keep clock-to-output
+arcs on ``scan_out``; cut ``scan_out`` in the functional modes at the top, as
+the block's own SDCs do.
