@@ -28,11 +28,17 @@ source $constraints/clock_mux.tcl
 source $constraints/ports.tcl
 budget_ports clk_core 611 543 679
 
-# Reference the scan ports to the core clock, as clk_shift clocks no flop here
-set tester [list -clock clk_core]
+# Reference the scan ports to the core clock at the tree's mean arrival, as
+# clk_shift clocks no flop here
+set tester [at_mean_arrival clk_core]
 source $constraints/north.tcl
 
 # Cut the paths to scan_out. The last flop of each chain also drives scan_out,
-# and the tester samples it only in mode shift. scan_in needs no exception,
-# because the case analysis on scan_en already blocks every SI pin.
+# and the tester samples it only in mode shift.
 set_false_path -to [get_ports {scan_out[*]}]
+
+# Cut the paths from scan_in. Case analysis on scan_en does not remove the
+# setup and hold checks at SI pins, but every scan flop's SE pin and every
+# scan mux select is scan_en through buffers (checked by make scan-shift),
+# so with scan_en at 0 no SI value is ever captured.
+set_false_path -from [get_ports {scan_in[*]}]

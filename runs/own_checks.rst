@@ -65,6 +65,13 @@ input, as listed. CI runs every one marked "CI".
        on chains 5 6"; a report with chain 17 one flop too long: "2 problems
        on chains 17"
      - outside CI, which stops at global placement
+   * - scan enable, in ``make scan-shift``
+     - every SE pin and scan mux select is on ``scan_en`` or a buffer of it,
+       which the cut from ``scan_in`` in the functional SDCs rests on
+     - the routed netlist of the first full flow with one SE pin moved to
+       ``test_mode``: "u_align.align_done_reg/SE is on test_mode, not on
+       scan_en or a buffer of it", FAIL (the good netlist: 7862 of 7862)
+     - outside CI, in ``make signoff``
    * - ``make model``
      - the two Murphi models: no lost update, tables equal after replay,
        ordered or refused writes, reload after reset, no deadlock

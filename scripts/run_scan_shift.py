@@ -134,6 +134,29 @@ def next_stages(net, instances, loads, muxes):
     return found
 
 
+# Check that scan_en alone selects every scan input, through buffers only
+def enable_problems(instances, loads, muxes):
+    enable_nets = set()
+    queue = deque(["scan_en"])
+    while queue:
+        net = queue.popleft()
+        if net in enable_nets:
+            continue
+        enable_nets.add(net)
+        for name, pin in loads.get(net, ()):
+            cell, pins = instances[name]
+            if pin == "A" and "Y" in pins and BUFFER.match(cell):
+                queue.append(pins["Y"])
+    selects = [(name, "SE") for name, (cell, _) in instances.items() if cell.startswith("SDF")]
+    selects += [(mux, "B2") for mux in muxes]
+    problems = []
+    for name, pin in selects:
+        net = instances[name][1].get(pin) if name in instances else None
+        if net not in enable_nets:
+            problems.append(f"scan enable: {name}/{pin} is on {net}, not on scan_en or a buffer of it")
+    return problems, len(selects)
+
+
 # Follow one chain from its input port to an output port
 def trace_chain(k, instances, loads, muxes):
     net = f"scan_in[{k}]"
@@ -259,8 +282,11 @@ def scan_shift(arguments):
     instances, loads = read_instances(text)
     say(f"{netlist.name}: {len(instances)} instances")
 
+    # Check the scan enable, which the functional modes' cut from scan_in rests on
+    problems, selects = enable_problems(instances, loads, muxes)
+    say(f"scan enable: {selects - len(problems)} of {selects} scan selects on scan_en through buffers")
+
     # Trace each chain in the netlist
-    problems = []
     traces = {}
     expected = {}
     for k in sorted(chains):
