@@ -106,3 +106,11 @@ name = "fakeram7_256x32"
 
 [[macro]]
 name = "fakeram_256x64"
+
+# Outline, 1.5:1 with the long side east-west. The core snaps to whole rows
+# and sites, which leaves it within 2% of the ratio.
+[[goal]]
+figure = "core_aspect"
+value = "core_width_um / core_height_um"
+min = 1.47
+max = 1.53
