@@ -33,6 +33,10 @@ Back end
      - 76,594 cells, 57.0% utilization without fill
      - 4 min
 
+The whole ``make signoff`` took 4 h 04 min wall time with a peak of 15.4 GB
+(``/usr/bin/time -v``), of which the sign-off run took 28 min and the own
+checks on the final netlist 22 min.
+
 Detailed routing converged in seven iterations, where the trial of run 11
 stalled on Rect Only markers with the double-width clock rule.
 
@@ -90,4 +94,7 @@ Clock report (``make clock-report``, extracted parasitics)::
 Own checks on the final netlist: SLVT 4.0% of 76,594 cells, utilization
 54.0% at the start and 57.0% at the end, and the switchover simulation
 passed (shortest ``clk_core`` phase 452.112 ps, windows of 32 edges, latency
-17 to 17 cycles, Verilator build 515 s).
+17 to 17 cycles, Verilator build 515 s), the latency check passed (17
+cycles in modes W and N), and the scan shift passed through all 32 chains
+(7,862 flops, longest 267, 1,525 buffers and no inverter on the chain
+paths).

@@ -8,3 +8,8 @@ run,date,tree,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cells,n
 10_clock_tree,2026-12-20,working tree on 8794f99,6_cts,8.2,0.0,6.3,,,,75861,tree variant 4 on the run 05 placement; insertion 305.7 ps and skew 41.6 ps at SS (estimated parasitics); 1494 hold buffers; SLVT 2.5%
 12_sram_leaf,2026-12-20,working tree on 7331d33,6_cts,4.9,0.0,8.6,,,14915,75970,placement 05; SRAM leaves on BUFx24 with the 16 nearest capture registers; worst clock pin slew at TT 64.2 to 54.9 ps; insertion 305.7 ps and skew 41.6 ps at SS on estimates
 11_clock_rule,2026-12-20,working tree on 7331d33,7_2_detail_route stopped,-24.8,-54.8,10.0,0,402,15668,80688,placement 01; double-width clock rule left 393 Rect Only markers on M5 after 19 iterations; WNS from global route
+14_first_full_run,2026-12-20,6a9b675 clean clone,6_cts,4.9,0.0,8.6,,,14915,75970,flow SDC with estimated parasitics; 24 min
+14_first_full_run,2026-12-20,6a9b675 clean clone,7_1_global_route,9.1,0.0,10.0,0,,14968,76574,445 mm of wire; 50 min
+14_first_full_run,2026-12-20,6a9b675 clean clone,7_2_detail_route,17.8,0.0,-4.1,0,0,14968,76574,extracted; seven iterations to 0 violations; 52 min; 13.4 GB
+14_first_full_run,2026-12-20,6a9b675 clean clone,8_eco,17.8,0.0,5.0,0,0,14970,76594,20 cells changed and 40 nets rerouted; 35 min
+14_first_full_run,2026-12-20,6a9b675 clean clone,signoff,-1107.7,,-157.9,0,0,14970,76594,all misses on scan_in to SI in the functional modes; IR 1.58%; insertion 288.1 ps and skew 44.9 ps at SS in W

@@ -10,37 +10,60 @@ feedback samples. It is one flat hard block, `taranaki_dpd`, in ASAP7 with
 eleven SRAM macros, clocked at 1105.92 MHz (mode W) or 737.28 MHz (mode N) at
 SS, 0.63 V, 100 C.
 
-![Placed layout](runs/layout.png)
+![Routed layout](runs/layout_routed.png)
 
-The picture shows the placed block of run 05: the eight table banks as four
-mirrored pairs north of centre, the three capture macros on the south edge,
+The picture shows the routed block of run 14: the eight table banks as four
+mirrored pairs across the middle, the three capture macros on the south edge,
 the forward path in the north band and the clock muxes in the centre gap.
-`runs/layout_density.png` is its placement density map.
+`runs/layout.png` and `runs/layout_density.png` show the placement of run 05.
 
 The design is **not signed off**. The table below gives each target against
-the latest measured figure and the run that made it. Open items are listed in
-`signoff/pending` and under [Open items](#open-items).
+the latest measured figure and the run that made it. Open items are listed
+under [Open items](#open-items).
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Clock at SS, mode W | 904.2 ps | placed, ideal clocks: worst setup slack +20.0 ps, TNS 0 | `runs/05_setup_margin.rst` |
-| Clock at SS, mode N | 1356.3 ps | placed, ideal clocks: +263.9 ps | `runs/05_setup_margin.rst` |
-| Accumulate loop | one cycle | +161.4 ps at placement (SRAM typical view, estimate) | `runs/05_setup_margin.rst` |
+| Setup, mode W | no negative slack at 904.2 ps | +17.8 ps at SS, extracted, 5% OCV | run 14 layout, timed with the SDCs of a24b215 |
+| Setup, mode N | no negative slack at 1356.3 ps | +91.5 ps at SS | same |
+| Setup, mode shift | no negative slack at 5 ns | +151.7 ps at SS | same |
+| Hold, every mode | no negative slack | W and N +1.9 ps at FF; shift -0.7 ps at FF on one port path | same |
 | Throughput | 1 sample a cycle | 1.0 (4,183 samples in 4,183 cycles) | bench run `workload` |
 | Block update | at most 2200 cycles | 2010 | bench run `workload` |
-| Latency, port register to port register | at most 17 cycles | 17 in every bench run (RTL) | bench, all runs |
-| Switchover | no `clk_core` phase under 452 ps, bit-exact | shortest phase 452.1 ps, windows of 32 edges, all records equal (RTL) | `make switchover` |
-| Cells | about 50,000 placed | 73,651 placed, with `CORR_LAGS` = 8 | `runs/sizing.rst`, `runs/05_setup_margin.rst` |
-| SLVT share | at most 32% | 1.1% placed | `runs/05_setup_margin.rst` |
-| Outline | 1.5:1, 54% at start | core 197.9 x 132.8 um (1.49:1), 54.0% at start, 55.6% placed | `make check-floorplan` on run 05 |
-| Scan chains | at most 400 flops | 32 chains, 7,862 flops, longest 267, all shifted in simulation | `runs/05_setup_margin.rst`, `make scan-shift` |
-| Coverage | 90% lines and branches | 99.1% lines, 98.1% branches | `make function` |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | `make function` |
-| Insertion delay, W and N | at most 380 ps | 305.7 ps at SS in W after the tree, estimated parasitics (98.2 port to root, 207.5 tree) | `runs/10_clock_tree.rst` |
-| Skew within `clk_core`, W and N | at most 80 ps | 41.6 ps at SS in W, estimated parasitics | `runs/10_clock_tree.rst` |
-| Setup and hold, all modes, extracted | no negative slack | after the tree (flow SDC, estimated): setup +8.2 ps at SS, hold +6.3 ps at FF; extracted sign-off timing not run | `runs/10_clock_tree.rst` |
-| Static IR drop | at most 3% a rail | not run | |
-| Routing | M2 to M7, M8 and M9 power only | global route of an earlier placement: no overflow, M7 unused; detailed routing not finished | `runs/06_global_route_trial.rst` |
+| Latency, port register to port register | at most 17 cycles | 17 in both modes on the RTL and on the final netlist | bench; `make latency-final`, run 14 |
+| Switchover | no `clk_core` phase under 452 ps, bit-exact | shortest phase 452.112 ps, windows of 32 edges, all records equal at latency 17, on the RTL and on the final netlist | `make switchover`; `make switchover-final`, run 14 |
+| Insertion delay, W and N | at most 380 ps | 288.1 ps in W and 286.2 ps in N at SS (90.1 port to root, 198.0 tree) | `make clock-report`, run 14 |
+| Skew within `clk_core`, W and N | at most 80 ps | 44.9 ps in W and 44.8 ps in N at SS | `make clock-report`, run 14 |
+| Static IR drop | at most 3% a rail | 1.58% (11.0 mV), SRAM power as stated (estimate) | sign-off, run 14 |
+| Routing | M1 to M7, M8 and M9 power only | 337.7 mm of signal wire on M2 to M7 (199 um on M7), none on M8 or M9, no router violation | sign-off, run 14 |
+| Cells | about 50,000 placed | 76,594 placed, with `CORR_LAGS` = 8 | `runs/sizing.rst`, run 14 |
+| SLVT share | at most 32% | 4.0% | `make cell-check`, run 14 |
+| Outline | 1.5:1, 54% at start | core 197.9 x 132.8 um (1.49:1), 54.0% at start, 57.0% at the end | `make cell-check`, run 14 |
+| Scan chains | at most 400 flops | 32 chains, 7,862 flops, longest 267, all shifted on the final netlist | `make scan-shift-final`, run 14 |
+| Coverage | 90% lines and branches | 99.1% lines, 98.0% branches | `make function` on the frozen RTL |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 | `make function` on the frozen RTL |
+
+Run 14 is ``runs/14_first_full_run.rst``. Its own sign-off run failed rtl,
+crossings, slack and sdc; each cause has been mended since and the mended
+checks were rerun as the table says (``runs/13_logic_checks.rst``).
+
+Worst paths of run 14's layout with the current SDCs, from the sign-off
+timing reports:
+
+| Mode | Setup at SS | Hold at FF |
+| --- | --- | --- |
+| func_w | +17.8 ps, `u_amplitude.stage9_code[1]_reg` to `u_gain.bank_address[17]_reg` (table address) | +1.9 ps, `s_axis_tuser` to `u_amplitude.stage0_user_reg` |
+| func_n | +91.5 ps, `rst_n` to `u_clk_mux_func.request_b_reg` (452 ps max delay) | +1.9 ps, `s_axis_tuser` to `u_amplitude.stage0_user_reg` |
+| shift | +151.7 ps, `rst_n` to `u_clk_mux_func.request_b_reg` | -0.7 ps, `s_axis_tuser` to `u_amplitude.stage0_user_reg` |
+
+```
+Startpoint: u_amplitude.stage9_code[1]_reg (rising edge-triggered flip-flop clocked by clk_core)
+Endpoint: u_gain.bank_address[17]_reg (rising edge-triggered flip-flop clocked by clk_core)
+   0.2738 ^ u_amplitude.stage9_code[1]_reg/CLK (SDFHx1_ASAP7_75t_L)
+   0.4005 ^ u_amplitude.stage9_code[1]_reg/QN (SDFHx1_ASAP7_75t_L)
+   1.0763 ^ u_gain.bank_address[17]_reg/D (SDFHx1_ASAP7_75t_L)
+   1.0941   data required time
+   0.0178   slack (MET)
+```
 
 ## Documents
 
@@ -76,29 +99,38 @@ they lie under `$FLOW_HOME/platforms/asap7`.
 | `make switchover`, `make reset-x`, `make latency` | the project's own switchover, four-state reset and netlist latency checks |
 | `make cases` | regenerates `tests/cases` from the reference model |
 
+`make signoff` from a clean clone took 4 h 04 min at 12 threads, with a peak
+of 15.4 GB in the ECO's detailed route (run 14, stage times in its record).
 Thread counts are pinned by `THREADS` (default 12; CI uses 8). Build products go to
 `build/`, which you can make a link to a cache folder.
 
 ## Open items
 
 Only a `SIGNOFF PASS` from `signoff run signoff/taranaki_dpd.toml` signs the
-block off, and no full run has been made yet. What stands open:
+block off. What stands open:
 
-- The flow that CI and `make place` run ends at detailed placement. The
-  clock tree has been built on the current placement and global routing has
-  run on an earlier one, but detailed routing, the ECO stage, GDS and the
-  full sign-off run in all three modes have not finished, so the timing,
-  layout and deck checks have not run. They are listed in
-  `signoff/pending`. The back-end scripts (`flow/cts.tcl` and later,
-  `mk/backend.mk`) are in the repository with that status.
-- The placed block has 73,651 cells against about 50,000 in the
+- No full `make signoff` on the current commit has given a verdict yet. The
+  last complete one, run 14 on commit 6a9b675, ended in SIGNOFF FAIL on rtl,
+  crossings, slack and sdc, as described above, with every other check
+  passing.
+- Hold in mode shift at FF misses by 0.7 ps on run 14's layout, from
+  `s_axis_tuser` to `u_amplitude.stage0_user_reg`. The ECO stage repairs
+  hold on the flow SDC alone, whose port reference differs from the shift
+  SDC's by a few picoseconds.
+- The block has 76,594 placed cells against about 50,000 in the
   requirements. Every unit came out above the plan's estimate, and
   `CORR_LAGS` is already at its minimum of 8 (`runs/sizing.rst`).
-- Insertion delay and skew are measured with estimated parasitics only. The
-  scan shift simulation runs on the placed netlist, not yet on a routed one.
+- The SRAMs have a typical timing view only, so every path through them, the
+  accumulate loop among them, and their share of power and IR drop are
+  estimates.
 - Two control mutants survive. Both change a reset value that is never read
   (`settle_count` in `switch_control`, `forward_valid` in `table_pair`).
 - The clock mux enables are not reset, so all three clocks must run while
   `rst_n` is low at power-up (`doc/integration.rst`).
 - The block is one flat level, so the sign-off checks of hardened levels and
   flat timing across levels do not apply.
+
+## RTL freeze
+
+The RTL is frozen at commit 4f3daa8 (`runs/rtl_freeze.rst`). A later RTL
+change needs a reason from a report, a review finding or a failing test.
