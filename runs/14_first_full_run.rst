@@ -35,7 +35,7 @@ Back end
 
 The whole ``make signoff`` took 4 h 04 min wall time with a peak of 15.4 GB
 (``/usr/bin/time -v``), of which the sign-off run took 28 min and the own
-checks on the final netlist 22 min.
+checks on the final netlist 25 min.
 
 Detailed routing converged in seven iterations, where the trial of run 11
 stalled on Rect Only markers with the double-width clock rule.
