@@ -13,3 +13,8 @@ run,date,tree,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cells,n
 14_first_full_run,2026-12-20,6a9b675 clean clone,7_2_detail_route,17.8,0.0,-4.1,0,0,14968,76574,extracted; seven iterations to 0 violations; 52 min; 13.4 GB
 14_first_full_run,2026-12-20,6a9b675 clean clone,8_eco,17.8,0.0,5.0,0,0,14970,76594,20 cells changed and 40 nets rerouted; 35 min
 14_first_full_run,2026-12-20,6a9b675 clean clone,signoff,-1107.7,,-157.9,0,0,14970,76594,all misses on scan_in to SI in the functional modes; IR 1.58%; insertion 288.1 ps and skew 44.9 ps at SS in W
+15_release_run,2026-12-20,9120d6a clean clone,6_cts,1.9,0.0,-0.7,,,14926,76275,flow SDC with estimated parasitics; 25 min
+15_release_run,2026-12-20,9120d6a clean clone,7_1_global_route,7.2,0.0,9.8,0,,14984,76952,56 min
+15_release_run,2026-12-20,9120d6a clean clone,7_2_detail_route,22.2,0.0,-6.5,0,0,14984,76952,extracted; 56 min; 13.5 GB
+15_release_run,2026-12-20,9120d6a clean clone,8_eco,22.2,0.0,3.2,0,0,14985,76966,14 cells changed and 28 nets rerouted; 34 min
+15_release_run,2026-12-20,9120d6a with 9412a69 sign-off files,signoff,22.2,0.0,3.2,0,0,14985,76966,26 checks pass; clocks fails on slew 67.5 ps at TT on one SRAM leaf; IR 1.51%

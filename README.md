@@ -12,58 +12,52 @@ SS, 0.63 V, 100 C.
 
 ![Routed layout](runs/layout_routed.png)
 
-The picture shows the routed block of run 14: the eight table banks as four
+The picture shows the routed block of run 15: the eight table banks as four
 mirrored pairs across the middle, the three capture macros on the south edge,
 the forward path in the north band and the clock muxes in the centre gap.
 `runs/layout.png` and `runs/layout_density.png` show the placement of run 05.
 
-The design is **not signed off**. The table below gives each target against
-the latest measured figure and the run that made it. Open items are listed
-under [Open items](#open-items).
+The design is **not signed off**. Run 15, a full `make signoff` from a clean
+clone of commit 9120d6a with the sign-off configuration, mode SDCs and
+pending list of commit 9412a69, passed 26 checks and failed one: clock slew
+at TT on one SRAM leaf. The table gives each target against the figure of
+that run unless it names another.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Setup, mode W | no negative slack at 904.2 ps | +17.8 ps at SS, extracted, 5% OCV | run 14 layout, timed with the SDCs of a24b215 |
-| Setup, mode N | no negative slack at 1356.3 ps | +91.5 ps at SS | same |
-| Setup, mode shift | no negative slack at 5 ns | +151.7 ps at SS | same |
-| Hold, every mode | no negative slack | W and N +1.9 ps at FF; shift -0.7 ps at FF on one port path | same |
+| Setup, mode W | no negative slack at 904.2 ps | +22.2 ps at SS, extracted, 5% OCV | sign-off, run 15 |
+| Setup, mode N | no negative slack at 1356.3 ps | +112.8 ps at SS | sign-off, run 15 |
+| Setup, mode shift | no negative slack at 5 ns | +168.4 ps at SS | sign-off, run 15 |
+| Hold, every mode | no negative slack | +3.2 ps at FF in every mode | sign-off, run 15 |
 | Throughput | 1 sample a cycle | 1.0 (4,183 samples in 4,183 cycles) | bench run `workload` |
 | Block update | at most 2200 cycles | 2010 | bench run `workload` |
 | Latency, port register to port register | at most 17 cycles | 17 in both modes on the RTL and on the final netlist | bench; `make latency-final`, run 14 |
 | Switchover | no `clk_core` phase under 452 ps, bit-exact | shortest phase 452.112 ps, windows of 32 edges, all records equal at latency 17, on the RTL and on the final netlist | `make switchover`; `make switchover-final`, run 14 |
 | Insertion delay, W and N | at most 380 ps | 288.1 ps in W and 286.2 ps in N at SS (90.1 port to root, 198.0 tree) | `make clock-report`, run 14 |
 | Skew within `clk_core`, W and N | at most 80 ps | 44.9 ps in W and 44.8 ps in N at SS | `make clock-report`, run 14 |
-| Static IR drop | at most 3% a rail | 1.58% (11.0 mV), SRAM power as stated (estimate) | sign-off, run 14 |
-| Routing | M1 to M7, M8 and M9 power only | 337.7 mm of signal wire on M2 to M7 (199 um on M7), none on M8 or M9, no router violation | sign-off, run 14 |
-| Cells | about 50,000 placed | 76,594 placed, with `CORR_LAGS` = 8 | `runs/sizing.rst`, run 14 |
-| SLVT share | at most 32% | 4.0% | `make cell-check`, run 14 |
-| Outline | 1.5:1, 54% at start | core 197.9 x 132.8 um (1.49:1), 54.0% at start, 57.0% at the end | `make cell-check`, run 14 |
+| Clock slew at registers, TT | at most 60 ps | 67.5 ps on 7 of 7,840 pins, all on one SRAM leaf (open) | sign-off, run 15 |
+| Static IR drop | at most 3% a rail | 1.51% (10.6 mV), SRAM power as stated (estimate) | sign-off, run 15 |
+| Routing | M1 to M7, M8 and M9 power only | 338.1 mm of signal wire on M2 to M7 (213 um on M7), none on M8 or M9, no router violation | sign-off, run 15 |
+| DRC and LVS | no class of error beyond a stock block's | 0 violations (30,256 markers in 15 classes that stock blocks break); LVS by wire trace, 7 of 7 | sign-off, run 15 |
+| Cells | about 50,000 placed | 76,966 placed, with `CORR_LAGS` = 8 | sign-off, run 15 |
+| SLVT share | at most 32% | 4.2% | flow summary, run 15 |
+| Outline | 1.5:1, 54% at start | core 197.9 x 132.8 um (1.489:1), 54.0% at start, 57.0% at the end | sign-off goal and `make cell-check` |
 | Scan chains | at most 400 flops | 32 chains, 7,862 flops, longest 267, all shifted on the final netlist | `make scan-shift-final`, run 14 |
-| Coverage | 90% lines and branches | 99.1% lines, 98.0% branches | `make function` on the frozen RTL |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 | `make function` on the frozen RTL |
+| Coverage | 90% lines and branches | 99.1% lines, 98.0% branches | sign-off, run 15 |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 | sign-off, run 15 |
 
-Run 14 is ``runs/14_first_full_run.rst``. Its own sign-off run failed rtl,
-crossings, slack and sdc; each cause has been mended since and the mended
-checks were rerun as the table says (``runs/13_logic_checks.rst``).
+Runs 14 and 15 are recorded in `runs/14_first_full_run.rst` and
+`runs/15_release_run.rst`. The own checks of run 15 on its final netlist
+were still running when these figures were written; the figures above that
+name run 14 come from the same flow scripts on the layout before it.
 
-Worst paths of run 14's layout with the current SDCs, from the sign-off
-timing reports:
+Worst paths of run 15, from the sign-off timing reports:
 
 | Mode | Setup at SS | Hold at FF |
 | --- | --- | --- |
-| func_w | +17.8 ps, `u_amplitude.stage9_code[1]_reg` to `u_gain.bank_address[17]_reg` (table address) | +1.9 ps, `s_axis_tuser` to `u_amplitude.stage0_user_reg` |
-| func_n | +91.5 ps, `rst_n` to `u_clk_mux_func.request_b_reg` (452 ps max delay) | +1.9 ps, `s_axis_tuser` to `u_amplitude.stage0_user_reg` |
-| shift | +151.7 ps, `rst_n` to `u_clk_mux_func.request_b_reg` | -0.7 ps, `s_axis_tuser` to `u_amplitude.stage0_user_reg` |
-
-```
-Startpoint: u_amplitude.stage9_code[1]_reg (rising edge-triggered flip-flop clocked by clk_core)
-Endpoint: u_gain.bank_address[17]_reg (rising edge-triggered flip-flop clocked by clk_core)
-   0.2738 ^ u_amplitude.stage9_code[1]_reg/CLK (SDFHx1_ASAP7_75t_L)
-   0.4005 ^ u_amplitude.stage9_code[1]_reg/QN (SDFHx1_ASAP7_75t_L)
-   1.0763 ^ u_gain.bank_address[17]_reg/D (SDFHx1_ASAP7_75t_L)
-   1.0941   data required time
-   0.0178   slack (MET)
-```
+| func_w | +22.2 ps, `u_align.u_correlator.multiplicand[4][11]_reg` to `u_align.u_correlator.g_lag[4].g_shared.u_lag.sum[22]_reg` | +3.2 ps, `u_gain.sample_valid[10]_reg` to `u_pair_2.forward_read_data[26]_reg` |
+| func_n | +112.8 ps, `rst_n` to `u_clk_mux_func.request_b_reg` (452 ps max delay) | +3.2 ps, same path |
+| shift | +168.4 ps, `u_switch.mux_select_reg` to `u_clk_mux_func.request_b_reg` | +3.2 ps, same path |
 
 ## Documents
 
@@ -100,7 +94,8 @@ they lie under `$FLOW_HOME/platforms/asap7`.
 | `make cases` | regenerates `tests/cases` from the reference model |
 
 `make signoff` from a clean clone took 4 h 04 min at 12 threads, with a peak
-of 15.4 GB in the ECO's detailed route (run 14, stage times in its record).
+of 15.4 GB in the ECO's detailed route (run 14, stage times in its record;
+run 15 took 3 h 42 min to the end of the sign-off run).
 Thread counts are pinned by `THREADS` (default 12; CI uses 8). Build products go to
 `build/`, which you can make a link to a cache folder.
 
@@ -109,15 +104,20 @@ Thread counts are pinned by `THREADS` (default 12; CI uses 8). Build products go
 Only a `SIGNOFF PASS` from `signoff run signoff/taranaki_dpd.toml` signs the
 block off. What stands open:
 
-- No full `make signoff` on the current commit has given a verdict yet. The
-  last complete one, run 14 on commit 6a9b675, ended in SIGNOFF FAIL on rtl,
-  crossings, slack and sdc, as described above, with every other check
-  passing.
-- Hold in mode shift at FF misses by 0.7 ps on run 14's layout, from
-  `s_axis_tuser` to `u_amplitude.stage0_user_reg`. The ECO stage repairs
-  hold on the flow SDC alone, whose port reference differs from the shift
-  SDC's by a few picoseconds.
-- The block has 76,594 placed cells against about 50,000 in the
+- Clock slew at TT (`clocks`, in `signoff/pending`): 67.5 ps against 60 ps
+  on seven registers of `clknet_sram_8`, the leaf that one BUFx24 drives to
+  the SRAM clock pin of `u_pair_2.u_sram_b` (25 fF) and its 16 nearest
+  capture registers. Run 14's layout had 51.3 ps. Splitting that leaf, or
+  giving the SRAM pin a buffer of its own, is the next change; it has not
+  been run.
+- Hold at FF has 3.2 ps of margin in run 15, and run 14's layout missed it
+  by 0.7 ps in mode shift on one port path: the ECO stage repairs hold on the
+  flow SDC alone, whose port reference differs from a mode SDC's by a few
+  picoseconds. A larger ECO hold margin would cover it; it has not been run.
+- The own checks of run 15 (switchover, latency and scan shift on the final
+  netlist, clock report, hand-off views) had not finished when this was
+  written; the same checks passed on run 14's final netlist.
+- The block has 76,966 placed cells against about 50,000 in the
   requirements. Every unit came out above the plan's estimate, and
   `CORR_LAGS` is already at its minimum of 8 (`runs/sizing.rst`).
 - The SRAMs have a typical timing view only, so every path through them, the
@@ -129,6 +129,9 @@ block off. What stands open:
   `rst_n` is low at power-up (`doc/integration.rst`).
 - The block is one flat level, so the sign-off checks of hardened levels and
   flat timing across levels do not apply.
+- Runs 14 and 15 were made in clones outside the working folder, where the
+  sign-off lock check had nothing to compare (N/A); `signoff lock` in the
+  working folder passes.
 
 ## RTL freeze
 
