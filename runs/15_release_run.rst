@@ -89,6 +89,18 @@ rule classes that stock blocks break (30,256 markers on 59 of 294 windows),
 73,026 synthesized cells, coverage 99.1% of lines and 98.0% of branches, and
 ``runs/signoff.csv`` as recorded by the run.
 
-The own checks on the final netlist (clock report, cell check, switchover,
-latency, scan shift) and the hand-off views ran after the sign-off run and
-had not finished when this record was written.
+Clock report on the final layout (``make clock-report``, extracted
+parasitics), every figure within its limit::
+
+  mode     corner port-root  tree max insertion    skew  latest sink
+  func_w   SS          98.0     213.0     311.0    51.7  u_pair_1.forward_read_data[28]_reg/CLK
+  func_w   TT          76.0     174.1     250.1    47.1  u_pair_2.forward_read_data[16]_reg/CLK
+  func_w   FF          64.0     155.6     219.6    45.7  u_pair_2.forward_read_data[16]_reg/CLK
+  func_n   SS          87.5     212.9     300.4    51.7  u_pair_1.forward_read_data[27]_reg/CLK
+  func_n   TT          66.3     174.2     240.5    47.1  u_pair_2.forward_read_data[16]_reg/CLK
+  func_n   FF          54.8     155.6     210.4    45.7  u_pair_2.forward_read_data[16]_reg/CLK
+
+The cell check gave SLVT 4.2% of 76,966 cells, 54.0% utilization at the
+start and 57.0% at the end. The switchover, latency and scan shift checks on
+the final netlist and the hand-off views ran after these and had not
+finished when this record was written.

@@ -33,14 +33,14 @@ that run unless it names another.
 | Block update | at most 2200 cycles | 2010 | bench run `workload` |
 | Latency, port register to port register | at most 17 cycles | 17 in both modes on the RTL and on the final netlist | bench; `make latency-final`, run 14 |
 | Switchover | no `clk_core` phase under 452 ps, bit-exact | shortest phase 452.112 ps, windows of 32 edges, all records equal at latency 17, on the RTL and on the final netlist | `make switchover`; `make switchover-final`, run 14 |
-| Insertion delay, W and N | at most 380 ps | 288.1 ps in W and 286.2 ps in N at SS (90.1 port to root, 198.0 tree) | `make clock-report`, run 14 |
-| Skew within `clk_core`, W and N | at most 80 ps | 44.9 ps in W and 44.8 ps in N at SS | `make clock-report`, run 14 |
+| Insertion delay, W and N | at most 380 ps | 311.0 ps in W and 300.4 ps in N at SS (98.0 port to root, 213.0 tree in W) | `make clock-report`, run 15 |
+| Skew within `clk_core`, W and N | at most 80 ps | 51.7 ps in W and in N at SS, 47.1 at TT, 45.7 at FF | `make clock-report`, run 15 |
 | Clock slew at registers, TT | at most 60 ps | 67.5 ps on 7 of 7,840 pins, all on one SRAM leaf (open) | sign-off, run 15 |
 | Static IR drop | at most 3% a rail | 1.51% (10.6 mV), SRAM power as stated (estimate) | sign-off, run 15 |
 | Routing | M1 to M7, M8 and M9 power only | 338.1 mm of signal wire on M2 to M7 (213 um on M7), none on M8 or M9, no router violation | sign-off, run 15 |
 | DRC and LVS | no class of error beyond a stock block's | 0 violations (30,256 markers in 15 classes that stock blocks break); LVS by wire trace, 7 of 7 | sign-off, run 15 |
 | Cells | about 50,000 placed | 76,966 placed, with `CORR_LAGS` = 8 | sign-off, run 15 |
-| SLVT share | at most 32% | 4.2% | flow summary, run 15 |
+| SLVT share | at most 32% | 4.2% of 76,966 cells | `make cell-check`, run 15 |
 | Outline | 1.5:1, 54% at start | core 197.9 x 132.8 um (1.489:1), 54.0% at start, 57.0% at the end | sign-off goal and `make cell-check` |
 | Scan chains | at most 400 flops | 32 chains, 7,862 flops, longest 267, all shifted on the final netlist | `make scan-shift-final`, run 14 |
 | Coverage | 90% lines and branches | 99.1% lines, 98.0% branches | sign-off, run 15 |
