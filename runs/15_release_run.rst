@@ -101,6 +101,9 @@ parasitics), every figure within its limit::
   func_n   FF          54.8     155.6     210.4    45.7  u_pair_2.forward_read_data[16]_reg/CLK
 
 The cell check gave SLVT 4.2% of 76,966 cells, 54.0% utilization at the
-start and 57.0% at the end. The switchover, latency and scan shift checks on
-the final netlist and the hand-off views ran after these and had not
-finished when this record was written.
+start and 57.0% at the end. On the final netlist the switchover
+check passed (shortest ``clk_core`` phase 452.112 ps, windows of 32 edges,
+latency 17 to 17 cycles), the latency check passed (17 cycles in modes W and
+N), and the scan shift passed through all 32 chains (7,832 flops, longest
+266, 1,716 buffers and no inverter on the chain paths, 7,832 of 7,832 scan
+selects on ``scan_en``).

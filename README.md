@@ -31,8 +31,8 @@ that run unless it names another.
 | Hold, every mode | no negative slack | +3.2 ps at FF in every mode | sign-off, run 15 |
 | Throughput | 1 sample a cycle | 1.0 (4,183 samples in 4,183 cycles) | bench run `workload` |
 | Block update | at most 2200 cycles | 2010 | bench run `workload` |
-| Latency, port register to port register | at most 17 cycles | 17 in both modes on the RTL and on the final netlist | bench; `make latency-final`, run 14 |
-| Switchover | no `clk_core` phase under 452 ps, bit-exact | shortest phase 452.112 ps, windows of 32 edges, all records equal at latency 17, on the RTL and on the final netlist | `make switchover`; `make switchover-final`, run 14 |
+| Latency, port register to port register | at most 17 cycles | 17 in both modes on the RTL and on the final netlist | bench; `make latency-final`, run 15 |
+| Switchover | no `clk_core` phase under 452 ps, bit-exact | shortest phase 452.112 ps, windows of 32 edges, all records equal at latency 17, on the RTL and on the final netlist | `make switchover`; `make switchover-final`, run 15 |
 | Insertion delay, W and N | at most 380 ps | 311.0 ps in W and 300.4 ps in N at SS (98.0 port to root, 213.0 tree in W) | `make clock-report`, run 15 |
 | Skew within `clk_core`, W and N | at most 80 ps | 51.7 ps in W and in N at SS, 47.1 at TT, 45.7 at FF | `make clock-report`, run 15 |
 | Clock slew at registers, TT | at most 60 ps | 67.5 ps on 7 of 7,840 pins, all on one SRAM leaf (open) | sign-off, run 15 |
@@ -42,14 +42,13 @@ that run unless it names another.
 | Cells | about 50,000 placed | 76,966 placed, with `CORR_LAGS` = 8 | sign-off, run 15 |
 | SLVT share | at most 32% | 4.2% of 76,966 cells | `make cell-check`, run 15 |
 | Outline | 1.5:1, 54% at start | core 197.9 x 132.8 um (1.489:1), 54.0% at start, 57.0% at the end | sign-off goal and `make cell-check` |
-| Scan chains | at most 400 flops | 32 chains, 7,862 flops, longest 267, all shifted on the final netlist | `make scan-shift-final`, run 14 |
+| Scan chains | at most 400 flops | 32 chains, 7,832 flops, longest 266, all shifted on the final netlist, every scan select on `scan_en` | `make scan-shift-final`, run 15 |
 | Coverage | 90% lines and branches | 99.1% lines, 98.0% branches | sign-off, run 15 |
 | Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 | sign-off, run 15 |
 
 Runs 14 and 15 are recorded in `runs/14_first_full_run.rst` and
-`runs/15_release_run.rst`. The own checks of run 15 on its final netlist
-were still running when these figures were written; the figures above that
-name run 14 come from the same flow scripts on the layout before it.
+`runs/15_release_run.rst`. Every own check of run 15 on its final layout and
+netlist passed.
 
 Worst paths of run 15, from the sign-off timing reports:
 
@@ -114,9 +113,6 @@ block off. What stands open:
   by 0.7 ps in mode shift on one port path: the ECO stage repairs hold on the
   flow SDC alone, whose port reference differs from a mode SDC's by a few
   picoseconds. A larger ECO hold margin would cover it; it has not been run.
-- The own checks of run 15 (switchover, latency and scan shift on the final
-  netlist, clock report, hand-off views) had not finished when this was
-  written; the same checks passed on run 14's final netlist.
 - The block has 76,966 placed cells against about 50,000 in the
   requirements. Every unit came out above the plan's estimate, and
   `CORR_LAGS` is already at its minimum of 8 (`runs/sizing.rst`).
