@@ -107,3 +107,8 @@ latency 17 to 17 cycles), the latency check passed (17 cycles in modes W and
 N), and the scan shift passed through all 32 chains (7,832 flops, longest
 266, 1,716 buffers and no inverter on the chain paths, 7,832 of 7,832 scan
 selects on ``scan_en``).
+
+The hand-off views were written and checked (``HANDOFF CHECK PASS``; for
+example ``et_code[2]`` clock-to-output 366.2 ps at SS and 223.6 ps at FF in
+mode N). The whole ``make signoff`` took 4 h 10 min wall time with a peak of
+15.5 GB (``/usr/bin/time -v``), and exited non-zero on the sign-off verdict.

@@ -92,9 +92,9 @@ they lie under `$FLOW_HOME/platforms/asap7`.
 | `make switchover`, `make reset-x`, `make latency` | the project's own switchover, four-state reset and netlist latency checks |
 | `make cases` | regenerates `tests/cases` from the reference model |
 
-`make signoff` from a clean clone took 4 h 04 min at 12 threads, with a peak
-of 15.4 GB in the ECO's detailed route (run 14, stage times in its record;
-run 15 took 3 h 42 min to the end of the sign-off run).
+`make signoff` from a clean clone took 4 h 10 min at 12 threads, with a peak
+of 15.5 GB in the ECO's detailed route (run 15, stage times in its record).
+It exits non-zero while the sign-off verdict is not PASS.
 Thread counts are pinned by `THREADS` (default 12; CI uses 8). Build products go to
 `build/`, which you can make a link to a cache folder.
 
