@@ -92,3 +92,10 @@ max = 2200
 [[goal]]
 figure = "bench_latency_cycles"
 max = 17
+
+# Outline fixed at the RTL freeze: 54% starting utilization of the frozen
+# synthesis, 1.5:1, core 197.9 x 132.8 um, die 27,730 um2, within 0.5%
+[[goal]]
+figure = "die_area_um2"
+min = 27590
+max = 27870
