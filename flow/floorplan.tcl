@@ -61,12 +61,13 @@ foreach inst [$block getInsts] {
 puts [format "\[flow\] cells %.1f um2, scan swap %+.1f um2 (%d flops), macros %.1f um2" \
   $cell_area $scan_area $flops $macro_area]
 
-# Size the core from the start utilization, taps included
+# Check the fixed outline against the synthesized area, taps included. The
+# outline was sized at the RTL freeze and no longer follows synthesis.
 set row_height 0.27
 set site_width 0.054
-set tap_area [master_area $::env(TAP_CELL)]
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set aspect $::env(CORE_ASPECT)
+set core_width $::env(CORE_WIDTH)
+set core_height $::env(CORE_HEIGHT)
+set rows [expr {$core_height / $row_height}]
 set macro_rows 0.0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -75,18 +76,15 @@ foreach inst [$block getInsts] {
 }
 # Count an endcap at both ends of every row and of every row that a macro cuts,
 # and taps at half their nominal density
-set core_area [expr {($cell_area + $scan_area + $macro_area) / $utilization}]
-for {set pass 0} {$pass < 4} {incr pass} {
-  set width [expr {sqrt($core_area * $aspect)}]
-  set height [expr {$width / $aspect}]
-  set rows [expr {$height / $row_height}]
-  set taps [expr {2 * $rows + 2 * $macro_rows + 0.5 * $rows * $width / (2 * $::env(TAP_DISTANCE))}]
-  set core_area [expr {($cell_area + $scan_area + $macro_area + $taps * $tap_area) / $utilization}]
+set taps [expr {2 * $rows + 2 * $macro_rows + 0.5 * $rows * $core_width / (2 * $::env(TAP_DISTANCE))}]
+set used [expr {$cell_area + $scan_area + $macro_area + $taps * [master_area $::env(TAP_CELL)]}]
+set start_utilization [expr {100.0 * $used / ($core_width * $core_height)}]
+puts [format "\[flow\] start utilization %.1f%% of the fixed core (%.0f%% at the freeze, at most %.0f%%)" \
+  $start_utilization $::env(CORE_UTILIZATION) $::env(MAX_START_UTILIZATION)]
+if {$start_utilization > $::env(MAX_START_UTILIZATION)} {
+  error "the synthesized cells no longer fit the fixed outline"
 }
-# Height on whole rail pairs, width on eight sites so that it meets the M5 pitch
-set pair_height [expr {2 * $row_height}]
-set core_height [expr {ceil($height / $pair_height) * $pair_height}]
-set core_width [expr {ceil($core_area / $core_height / 0.432) * 0.432}]
+
 set margin $::env(CORE_MARGIN)
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]

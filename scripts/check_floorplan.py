@@ -76,8 +76,15 @@ db, block = load(placed_path)
 dbu = block.getDbUnitsPerMicron()
 print(f"INFO placed utilization {utilization(block):.1f}%")
 
-# Outline
+# Outline, fixed at the freeze
 core = block.getCoreArea()
+die = block.getDieArea()
+margin = float(settings["CORE_MARGIN"])
+for label, size, fixed in (("core width", core.dx(), float(settings["CORE_WIDTH"])),
+                           ("core height", core.dy(), float(settings["CORE_HEIGHT"])),
+                           ("die width", die.dx(), float(settings["CORE_WIDTH"]) + 2 * margin),
+                           ("die height", die.dy(), float(settings["CORE_HEIGHT"]) + 2 * margin)):
+    check(abs(size - round(fixed * dbu)) <= 1, f"{label} {size / dbu:.3f} um (fixed {fixed:.3f} um)")
 aspect = core.dx() / core.dy()
 wanted = float(settings["CORE_ASPECT"])
 check(abs(aspect - wanted) <= ASPECT_TOLERANCE * wanted,
