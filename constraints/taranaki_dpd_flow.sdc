@@ -38,6 +38,12 @@ source $constraints/ports.tcl
 budget_ports $core_w 407 362 452
 budget_ports $core_n 611 543 679 -add_delay
 
+# Budget them against clk_shift as well, as mode shift does. Without it, hold
+# repair never saw the data port paths that clk_shift captures, and one of
+# them missed hold in mode shift after the ECO. With it, this file bounds the
+# three mode constraints, which only add case analysis and cuts.
+budget_ports clk_shift 2250 2000 2500 -add_delay
+
 # Reference the scan ports to clk_shift at the tree's mean arrival
 set tester [at_mean_arrival clk_shift]
 source $constraints/north.tcl

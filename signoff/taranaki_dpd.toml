@@ -114,3 +114,18 @@ figure = "core_aspect"
 value = "core_width_um / core_height_um"
 min = 1.47
 max = 1.53
+
+# Hold margin left for the transceiver top, at least 10 ps at FF in every
+# mode. Flat timing at the top reads hold inside a copy a few picoseconds
+# worse than the block alone.
+[[goal]]
+figure = "hold_slack_func_w_FF_ns"
+min = 0.010
+
+[[goal]]
+figure = "hold_slack_func_n_FF_ns"
+min = 0.010
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.010
