@@ -1,7 +1,7 @@
 # Verification targets
 
 .PHONY: ci model test-model cases cases-check bench function clock-mux switchover \
-        reset-x scan-shift latency early
+        reset-x scan-shift latency early formal-proofs
 
 SIGNOFF_CONFIG := signoff/taranaki_dpd.toml
 
@@ -64,6 +64,10 @@ latency: $(BUILD_DIR)/synth.v
 early: $(BUILD_DIR)/5_1_global_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/5_1_global_place.odb --out build/signoff_early
 
+# Reset-value proofs for the two control registers whose mutants no test sees
+formal-proofs:
+	$(MAKE) -C formal all
+
 # Everything that CI runs. scan-shift needs the detailed-placed database, so
 # it stays outside CI, which stops at global placement.
-ci: test-model cases-check function clock-mux switchover reset-x ci-flow early latency
+ci: test-model cases-check function clock-mux switchover reset-x formal-proofs ci-flow early latency

@@ -761,6 +761,52 @@ def case_shift_clock():
     return case
 
 
+def case_reset_access():
+    case = Case("reset_access", "played by the reset run after its own case: table reads of all four banks "
+                "offered from the first cycle after release, a table write first after the next release, a "
+                "sample first after the next, and a reset with table reads in flight", seed=21)
+    bring_up(case, 11)
+    cells = [(20, 6), (20, 7), (21, 6), (21, 7)]
+    table = initial_table(11)
+
+    # Read one cell of each bank first after release
+    case.note("reset, TABLE_READ of each bank offered from the first cycle after release")
+    case.reset()
+    responses = case.transact(*[case.table_read(*cell) for cell in cells])
+    if [response["value"] for response in responses] != [pack_sample(*table[cell]) for cell in cells]:
+        raise RuntimeError("reset_access: table reads after the reset failed")
+    case.run(50)
+
+    # Write a cell first after release and read it back
+    case.note("reset, TABLE_WRITE offered from the first cycle after release")
+    case.reset()
+    written = (1234, -2345)
+    responses = case.transact(case.table_write(*cells[1], written), case.table_read(*cells[1]))
+    case.expect_status(responses[0], OK)
+    if responses[1]["value"] != pack_sample(*written):
+        raise RuntimeError("reset_access: table read after the write failed")
+    case.run(50)
+
+    # Stream samples first after release, with reads between them
+    case.note("reset, sample offered from the first cycle after release")
+    case.reset()
+    case.streaming = True
+    case.run(100)
+    case.transact(case.table_read(*cells[2]), case.table_read(*cells[3]))
+    case.run(100)
+    case.settle()
+
+    # Reset with reads in flight and read again first after release
+    case.send(*[case.table_read(*cell) for cell in cells])
+    case.run(10)
+    case.note("reset with table reads in flight, TABLE_READ offered from the first cycle after release")
+    case.reset()
+    case.transact(case.table_read(*cells[0]))
+    case.run(50)
+    case.settle()
+    return case
+
+
 CASES = (
     case_workload,
     case_mode_n,
@@ -772,6 +818,7 @@ CASES = (
     case_backpressure,
     case_swap_boundary,
     case_shift_clock,
+    case_reset_access,
 )
 
 

@@ -8,6 +8,8 @@ module taranaki_dpd_tb;
   localparam int RESPONSE_EARLIEST = 14;
   localparam int WINDOW_LIMIT = 512;
   localparam int PREROLL_SHIFT_EDGES = 5;
+  localparam int SWITCH_EDGES = 32;
+  localparam int ENABLE_STAGES = 2;
 
   localparam logic [3:0] OP_REG_WRITE = 4'd1;
   localparam logic [3:0] OP_REG_READ = 4'd2;
@@ -598,6 +600,9 @@ module taranaki_dpd_tb;
   // Wait out a switchover window on the new clock
   task automatic wait_window();
     int waited;
+    real old_period;
+    real new_period;
+    int earliest;
 
     waited = 0;
     forever begin
@@ -611,6 +616,19 @@ module taranaki_dpd_tb;
       waited++;
       if (waited > WINDOW_LIMIT)
         fail($sformatf("port s_axis_tready stayed low for %0d cycles after the switch", waited));
+    end
+
+    // Check the window length on the new clock
+    // One of the clk_core edges comes from the old source, whose enable falls one old period after this wait
+    // begins, and the new enable rises two new falling edges after that. The wait therefore also counts the new
+    // falling edges within that old period, a whole number of new periods or one more depending on phase.
+    if (!test_mode) begin
+      old_period = active_mode ? period_w : period_n;
+      new_period = active_mode ? period_n : period_w;
+      earliest = ENABLE_STAGES + SWITCH_EDGES - 1 + int'($floor(old_period / new_period));
+      if (waited + 1 < earliest || waited + 1 > earliest + 1)
+        fail($sformatf("port s_axis_tready rose after %0d cycles of the new clock, expected %0d or %0d",
+                       waited + 1, earliest, earliest + 1));
     end
     window_count++;
     $display("[%0d] switched to mode %s, s_axis_tready rose after %0d cycles of the new clock", cycle,
@@ -781,6 +799,26 @@ module taranaki_dpd_tb;
     report(1'b0);
   endtask
 
+  // Play the reset_access case on the functional clock after the reset case
+  task automatic play_reset_access();
+    $display("[%0d] rst_n falls, case reset_access follows", cycle);
+    rst_n = 1'b0;
+    clear_run_state();
+    load_case("reset_access");
+    arm_watchdog(period_n);
+    stimulus = stimulus_t'(stimulus_words[0][STIMULUS_BITS-1:0]);
+    drive(stimulus);
+    active_mode = stimulus.mode_sel;
+    previous_seen = '0;
+
+    // Hold reset while the functional mux settles on the source that mode_sel names
+    repeat (PREROLL_SHIFT_EDGES)
+      @(negedge clk_shift);
+
+    replay_case();
+    report(1'b0);
+  endtask
+
   // Run one case
   initial begin
     period_w = 0.9042245;
@@ -822,6 +860,10 @@ module taranaki_dpd_tb;
     // Run the core on clk_shift after the clock switch case
     if (test_name == "switchover")
       play_shift_clock();
+
+    // Repeat table accesses at each release after the reset case
+    if (test_name == "reset")
+      play_reset_access();
 
     $display("BENCH PASS");
     $finish;

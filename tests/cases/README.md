@@ -55,3 +55,4 @@ that changes `ET_OFFSET`, so the cases change it only with the stream idle.
 | `backpressure` | 3579 | a burst of reads with rsp_axis_tready low stalls s_axis after five packets while samples wait, then reads under a random rsp_axis_tready pattern |
 | `swap_boundary` | 7479 | samples straddling the swap edge U+2N+2, table reads of one cell at U+2N+1 and U+2N+2, a table write at U, a table write just after the block and a start right after its end |
 | `shift_clock` | 3405 | played by the switchover run after its own case, with test_mode high so that clk_shift clocks the core: table load, register writes and reads, and a sample stream with reads between samples |
+| `reset_access` | 3587 | played by the reset run after its own case: table reads of all four banks offered from the first cycle after release, a table write first after the next release, a sample first after the next, and a reset with table reads in flight |
