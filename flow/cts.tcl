@@ -275,11 +275,21 @@ foreach sram $srams {
   dict lappend sram_groups $best $name
 }
 
-# Give each SRAM a leaf buffer of its own on the parent of that leaf, and
-# move onto it the nearest of the free registers that capture its read data,
-# so that the accumulate loop launches and captures on one net. An SRAM clock
-# pin (25 fF) loads like forty flops, so it weighs forty in placing the buffer.
-set sram_weight 40
+# Give each SRAM clock pin a buffer of its own, placed at the pin, and move
+# the nearest free registers that capture its read data onto a sibling leaf
+# from the same parent. One buffer for both let the 25 fF pin and the wire to
+# the registers set a slew that moved with placement.
+proc outside_pin {sram x y} {
+  set box [$sram getBBox]
+  set offset [expr {int(2.5 * $::dbu)}]
+  set edges [list \
+    [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $offset}] $y] \
+    [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $offset}] $y] \
+    [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $offset}]] \
+    [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $offset}]]]
+  return [lrange [lindex [lsort -integer -index 0 $edges] 0] 1 2]
+}
+
 set index 0
 dict for {leaf_name names} $sram_groups {
   set parent [[[[driver_of [$block findNet $leaf_name]] getInst] findITerm A] getNet]
@@ -293,7 +303,8 @@ dict for {leaf_name names} $sram_groups {
     }
   }
   foreach name $names {
-    lassign [[[$block findInst $name] findITerm clk] getAvgXY] found pin_x pin_y
+    set sram [$block findInst $name]
+    lassign [[$sram findITerm clk] getAvgXY] found pin_x pin_y
     set ranked {}
     foreach register [dict keys $candidates] {
       lassign [[$block findInst $register] getLocation] x y
@@ -301,29 +312,41 @@ dict for {leaf_name names} $sram_groups {
     }
     set chosen [lrange [lsort -real -index 0 $ranked] 0 [expr {$::env(CLOCK_SRAM_REGISTERS) - 1}]]
 
+    # Drive the SRAM clock pin alone
     set buffer [odb::dbInst_create $block [$db findMaster $::env(CLOCK_SRAM_BUFFER)] clkbuf_sram_$index]
     set leaf [odb::dbNet_create $block clknet_sram_$index]
     $leaf setSigType CLOCK
     [$buffer findITerm A] connect $parent
     [$buffer findITerm Y] connect $leaf
-    [[$block findInst $name] findITerm clk] connect $leaf
-    set sum_x [expr {$sram_weight * $pin_x}]
-    set sum_y [expr {$sram_weight * $pin_y}]
-    foreach entry $chosen {
-      set register [lindex $entry 1]
-      dict unset candidates $register
-      set inst [$block findInst $register]
-      set pin [$inst findITerm CLK]
-      $pin disconnect
-      $pin connect $leaf
-      lassign [$inst getLocation] x y
-      incr sum_x $x
-      incr sum_y $y
-    }
-    set weight [expr {$sram_weight + [llength $chosen]}]
-    $buffer setLocation [expr {$sum_x / $weight}] [expr {$sum_y / $weight}]
+    [$sram findITerm clk] connect $leaf
+    lassign [outside_pin $sram $pin_x $pin_y] x y
+    $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    puts "\[flow\] clknet_sram_$index from [$parent getName]: $name and [llength $chosen] registers"
+
+    # Clock its capture registers from a sibling leaf
+    if {[llength $chosen] > 0} {
+      set buffer [odb::dbInst_create $block [$db findMaster $::env(CLOCK_SRAM_REGISTER_BUFFER)] clkbuf_sram_registers_$index]
+      set leaf [odb::dbNet_create $block clknet_sram_registers_$index]
+      $leaf setSigType CLOCK
+      [$buffer findITerm A] connect $parent
+      [$buffer findITerm Y] connect $leaf
+      set sum_x 0
+      set sum_y 0
+      foreach entry $chosen {
+        set register [lindex $entry 1]
+        dict unset candidates $register
+        set inst [$block findInst $register]
+        set pin [$inst findITerm CLK]
+        $pin disconnect
+        $pin connect $leaf
+        lassign [$inst getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      $buffer setLocation [expr {$sum_x / [llength $chosen]}] [expr {$sum_y / [llength $chosen]}]
+      $buffer setPlacementStatus PLACED
+    }
+    puts "\[flow\] clknet_sram_$index from [$parent getName]: $name, and [llength $chosen] registers on clknet_sram_registers_$index"
     incr index
   }
 }

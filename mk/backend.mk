@@ -1,7 +1,7 @@
 # Clock tree, routing, ECO and finishing
 
 .PHONY: cts global_route detail_route eco finish gds route-picture clock-report cell-check signoff \
-        switchover-final latency-final scan-shift-final final-checks
+        switchover-final reset-x-final latency-final scan-shift-final final-checks
 
 # Clock tree
 export CLOCK_PORTS            := clk_w clk_n clk_shift
@@ -10,7 +10,8 @@ export CLOCK_ROOT_NET         := clk
 export CLOCK_ROOT_BUFFER      := BUFx16f_ASAP7_75t_SL
 export CLOCK_BUFFERS          := BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 export CLOCK_GATE_CELL        := ICGx5_ASAP7_75t_SL
-export CLOCK_SRAM_BUFFER      := BUFx24_ASAP7_75t_SL
+export CLOCK_SRAM_BUFFER      := BUFx12f_ASAP7_75t_SL
+export CLOCK_SRAM_REGISTER_BUFFER := BUFx12f_ASAP7_75t_SL
 export CLOCK_SRAM_REGISTERS   := 16
 export CLOCK_CLUSTER_SIZE     := 24
 export CLOCK_CLUSTER_DIAMETER := 30
@@ -18,9 +19,9 @@ export CLOCK_WIRE_LAYER       := M5
 export CLOCK_LAYERS           := M5-M7
 export CLOCK_NDR              := clock_double_spacing
 export SETUP_MARGIN           := 10
-export HOLD_MARGIN            := 10
+export HOLD_MARGIN            := 20
 CTS_SETTINGS := CLOCK_PORTS CLOCK_PORT_BUFFER CLOCK_ROOT_NET CLOCK_ROOT_BUFFER CLOCK_BUFFERS \
-                CLOCK_GATE_CELL CLOCK_SRAM_BUFFER CLOCK_SRAM_REGISTERS CLOCK_CLUSTER_SIZE CLOCK_CLUSTER_DIAMETER \
+                CLOCK_GATE_CELL CLOCK_SRAM_BUFFER CLOCK_SRAM_REGISTER_BUFFER CLOCK_SRAM_REGISTERS CLOCK_CLUSTER_SIZE CLOCK_CLUSTER_DIAMETER \
                 CLOCK_WIRE_LAYER CLOCK_LAYERS \
                 SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN CAP_MARGIN
 
@@ -36,7 +37,7 @@ DETAIL_ROUTE_SETTINGS := ROUTE_END_ITERATION ANTENNA_ITERATIONS
 
 # ECO
 export ECO_SETUP_MARGIN       := 0
-export ECO_HOLD_MARGIN        := 5
+export ECO_HOLD_MARGIN        := 15
 ECO_SETTINGS := ECO_SETUP_MARGIN ECO_HOLD_MARGIN
 
 # Finish
@@ -112,20 +113,23 @@ cell-check: $(BUILD_DIR)/final.odb
 switchover-final: $(BUILD_DIR)/final.odb
 	python3 scripts/run_switchover.py --netlist $(BUILD_DIR)/final.v
 
+reset-x-final: $(BUILD_DIR)/final.odb
+	python3 scripts/run_reset_x.py --netlist $(BUILD_DIR)/final.v
+
 latency-final: $(BUILD_DIR)/final.odb
 	python3 scripts/check_latency.py $(BUILD_DIR)/final.v
 
 scan-shift-final: $(BUILD_DIR)/final.odb
 	python3 scripts/run_scan_shift.py $(BUILD_DIR)/final.odb --report $(REPORT_DIR)/scan_chains.rpt
 
-final-checks: clock-report cell-check switchover-final latency-final scan-shift-final
+final-checks: clock-report cell-check switchover-final reset-x-final latency-final scan-shift-final
 
 # Full sign-off on the flow's own build, recorded in runs/signoff.csv, then
 # the own checks; every part runs even when an earlier one fails
 signoff: $(BUILD_DIR)/final.gds
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff_full --record -j $(THREADS) || status=1; \
-	for check in clock-report cell-check switchover-final latency-final scan-shift-final handoff; do \
+	for check in clock-report cell-check switchover-final latency-final scan-shift-final reset-x-final handoff model-check; do \
 	  $(MAKE) $$check || { echo "[signoff] $$check failed"; status=1; }; \
 	done; \
 	exit $$status

@@ -1,6 +1,20 @@
 // Four-state reset bench
 `timescale 1ps / 1fs
 
+// A netlist run defines the mux enables by their names in the netlist
+`ifndef FUNC_ENABLE_A
+`define FUNC_ENABLE_A dut.u_clk_mux_func.enable_a
+`endif
+`ifndef FUNC_ENABLE_B
+`define FUNC_ENABLE_B dut.u_clk_mux_func.enable_b
+`endif
+`ifndef TEST_ENABLE_A
+`define TEST_ENABLE_A dut.u_clk_mux_test.enable_a
+`endif
+`ifndef TEST_ENABLE_B
+`define TEST_ENABLE_B dut.u_clk_mux_test.enable_b
+`endif
+
 module reset_x_tb;
 
   localparam realtime PERIOD_W = 904.2245;
@@ -254,7 +268,7 @@ module reset_x_tb;
     repeat (SETTLE_EDGES)
       @(negedge clk_shift);
     @(posedge dut.clk_core);
-    if ($isunknown(dut.clk_core) || $isunknown(dut.u_clk_mux_func.enable_a) || $isunknown(dut.u_clk_mux_func.enable_b))
+    if ($isunknown(dut.clk_core) || $isunknown(`FUNC_ENABLE_A) || $isunknown(`FUNC_ENABLE_B))
       flag("u_clk_mux_func has not settled after three falling edges of each source");
     else
       $display("[0] u_clk_mux_func settled at %0.1f ns", $realtime / 1000.0);
@@ -263,7 +277,7 @@ module reset_x_tb;
     repeat (SETTLE_EDGES)
       @(negedge clk_shift);
     @(posedge dut.clk);
-    if ($isunknown(dut.clk) || $isunknown(dut.u_clk_mux_test.enable_a) || $isunknown(dut.u_clk_mux_test.enable_b))
+    if ($isunknown(dut.clk) || $isunknown(`TEST_ENABLE_A) || $isunknown(`TEST_ENABLE_B))
       flag("u_clk_mux_test has not settled after three falling edges of each source");
     else
       $display("[0] u_clk_mux_test settled at %0.1f ns", $realtime / 1000.0);
