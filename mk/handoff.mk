@@ -1,6 +1,6 @@
 # Hand-off views for chip integration
 
-.PHONY: handoff
+.PHONY: handoff model-check
 
 HANDOFF_DIR     := $(BUILD_DIR)/handoff
 HANDOFF_MODES   := func_w func_n
@@ -65,3 +65,12 @@ handoff: $(HANDOFF_VIEWS)
 	python3 scripts/check_handoff.py $(HANDOFF_DIR) --design $(DESIGN_NAME) --modes $(HANDOFF_MODES) \
 	  --slow $(word 1,$(HANDOFF_CORNERS)) --fast $(word 2,$(HANDOFF_CORNERS)) \
 	  $(if $(HANDOFF_PARASITICS),,--estimate)
+
+# Timing models against the netlist timing, one sta session for each mode and
+# corner
+MODEL_CHECK_DIR ?= $(BUILD_DIR)/model_check
+
+model-check: $(HANDOFF_VIEWS)
+	python3 scripts/check_models.py --handoff $(HANDOFF_DIR) --build $(BUILD_DIR) \
+	  --constraints $(dir $(FLOW_SDC)) --out $(MODEL_CHECK_DIR) --design $(DESIGN_NAME) \
+	  --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) --threads $(THREADS)
