@@ -18,11 +18,12 @@ endif
 
 HANDOFF_SCRIPTS     := flow/handoff.tcl flow/common.tcl flow/backend.tcl
 HANDOFF_INPUTS      := $(BUILD_DIR)/final.odb $(HANDOFF_PARASITICS) $(HANDOFF_SCRIPTS) \
-                       $(foreach mode,$(HANDOFF_MODES),$(dir $(FLOW_SDC))$(DESIGN_NAME)_$(mode).sdc) \
+                       $(foreach mode,$(HANDOFF_MODES) shift,$(dir $(FLOW_SDC))$(DESIGN_NAME)_$(mode).sdc) \
                        $(CONSTRAINT_FILES)
 HANDOFF_LIBERTY     := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
                          $(HANDOFF_DIR)/$(DESIGN_NAME)_$(mode)_$(corner).lib))
-HANDOFF_SDC         := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(DESIGN_NAME)_$(mode).sdc)
+HANDOFF_SDC_MODES   := $(HANDOFF_MODES) shift
+HANDOFF_SDC         := $(foreach mode,$(HANDOFF_SDC_MODES),$(HANDOFF_DIR)/$(DESIGN_NAME)_$(mode).sdc)
 HANDOFF_VIEWS       := $(HANDOFF_DIR)/$(DESIGN_NAME).lef $(HANDOFF_LIBERTY) $(HANDOFF_SDC) \
                        $(HANDOFF_DIR)/$(DESIGN_NAME).v $(if $(HANDOFF_PARASITICS),$(HANDOFF_DIR)/$(DESIGN_NAME).spef)
 

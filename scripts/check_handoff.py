@@ -146,6 +146,7 @@ def main():
     parser.add_argument("directory")
     parser.add_argument("--design", default="taranaki_dpd")
     parser.add_argument("--modes", nargs="+", default=["func_w", "func_n"])
+    parser.add_argument("--sdc-modes", nargs="+", default=["func_w", "func_n", "shift"])
     parser.add_argument("--slow", default="ss")
     parser.add_argument("--fast", default="ff")
     parser.add_argument("--estimate", action="store_true", help="parasitics were estimated, so no SPEF is expected")
@@ -180,13 +181,17 @@ def main():
         text = read_view(spef)
         check(bool(text) and f'*DESIGN "{design}"' in text[:4096], f"{design}.spef is extracted from {design}")
 
-    for mode in arguments.modes:
-        # Constraints
+    # Constraints, resolved and free of the build machine's paths
+    for mode in arguments.sdc_modes:
         sdc = read_view(directory / f"{design}_{mode}.sdc")
         if sdc:
             clocks = set(re.findall(r"^create_clock -name (\S+)", sdc, re.M))
             check(set(CLOCKS) <= clocks, f"{design}_{mode}.sdc creates {' '.join(CLOCKS)}")
+            paths = re.findall(r"(?:^|\s)(/[\w.-]+/\S*)", sdc, re.M)
+            check(not paths and not re.search(r"^\s*source\b", sdc, re.M),
+                  f"{design}_{mode}.sdc names no file" + (f", names {paths[:3]}" if paths else ""))
 
+    for mode in arguments.modes:
         # Timing models at both corners
         views = {}
         for corner in (arguments.slow, arguments.fast):
