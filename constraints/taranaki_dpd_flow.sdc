@@ -53,3 +53,7 @@ source $constraints/north.tcl
 set_input_delay -clock clk_shift 0 [get_ports test_mode]
 set_max_delay -ignore_clock_latency 452 -from [get_ports test_mode]
 set_false_path -hold -from [get_ports test_mode]
+
+# Cut test_mode to the scan_out gates. The tester sets it before a pattern and
+# holds it while scan_out is sampled, and every mode fixes it by case analysis.
+set_false_path -from [get_ports test_mode] -to [get_ports {scan_out[*]}]

@@ -33,10 +33,6 @@ budget_ports clk_core 407 362 452
 set tester [at_mean_arrival clk_core]
 source $constraints/north.tcl
 
-# Cut the paths to scan_out. The last flop of each chain also drives scan_out,
-# and the tester samples it only in mode shift.
-set_false_path -to [get_ports {scan_out[*]}]
-
 # Cut the paths from scan_in. Case analysis on scan_en does not remove the
 # setup and hold checks at SI pins, but every scan flop's SE pin and every
 # scan mux select is scan_en through buffers (checked by make scan-shift),

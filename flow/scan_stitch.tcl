@@ -262,8 +262,16 @@ foreach iterm [$tie_net getITerms] {
 odb::dbInst_destroy $tie
 odb::dbNet_destroy $tie_net
 
+# Find test_mode behind its port buffer
+set test_mode_net [[$block findBTerm $::env(TEST_MODE_PORT)] getNet]
+set port_loads [$test_mode_net getITerms]
+if {[llength $port_loads] == 1 && [string match BUF* [[[[lindex $port_loads 0] getInst] getMaster] getName]]} {
+  set test_mode_net [[[[lindex $port_loads 0] getInst] findITerm Y] getNet]
+}
+
 # Stitch each chain from its input port to its output port
 set buffer_master [master [lindex $::env(SCAN_PORT_BUFFER) 0]]
+set gate_master [master [lindex $::env(SCAN_PORT_GATE) 0]]
 set core_top [expr {[$core yMax] - 2 * 270}]
 set report [open $reports/scan_chains.rpt w]
 puts $report "# chain port_in port_out flops clock wire_um"
@@ -307,7 +315,9 @@ foreach entry [lsort -integer -index 0 $chains] {
     lassign [list $inst_x $inst_y] last_x last_y
   }
 
-  # Replace the tie on the output port with a buffer from the last flop
+  # Replace the tie on the output port with a gate from the last flop. The
+  # gate holds the port low while test_mode is low, as the RTL ties it, so
+  # the chain's unreset flops never reach the top outside test.
   set out_net [$out_port getNet]
   foreach iterm [$out_net getITerms] {
     set driver [$iterm getInst]
@@ -317,10 +327,11 @@ foreach entry [lsort -integer -index 0 $chains] {
       error "scan_out\[$k\] is driven by [$driver getName]"
     }
   }
-  set out_buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$k]
-  [$out_buffer findITerm A] connect $net
-  [$out_buffer findITerm Y] connect $out_net
-  place_near $out_buffer [port_x scan_out\[$k\]] $core_top
+  set out_gate [odb::dbInst_create $block $gate_master scan_out_gate_$k]
+  [$out_gate findITerm A] connect $net
+  [$out_gate findITerm B] connect $test_mode_net
+  [$out_gate findITerm Y] connect $out_net
+  place_near $out_gate [port_x scan_out\[$k\]] $core_top
   set wire [expr {($wire + abs($last_x - $x) + abs($last_y - $core_top)) / double($dbu)}]
 
   puts $report [format "chain %d scan_in\[%d\] scan_out\[%d\] %d %s %.1f" $k $k $k [llength $chain] $clock $wire]

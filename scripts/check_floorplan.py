@@ -274,6 +274,8 @@ def scan_loads(net, muxes):
                 found += [("flop", flop) for flop in data]
             elif master.startswith(("BUF", "HB")):
                 nets.append(inst.findITerm("Y").getNet())
+            elif master.startswith("AND2") and pin == "A" and inst.getName().startswith("scan_out_gate"):
+                nets.append(inst.findITerm("Y").getNet())
     return found
 
 

@@ -20,6 +20,7 @@ CHAINS = 32
 TRACE_DEPTH = 256
 INVERTER = re.compile(r"^(INV|CKINV)")
 BUFFER = re.compile(r"^(BUF|HB|CKBUF)")
+PORT_GATE = re.compile(r"^AND2")
 
 # The run is a few microseconds, so compiling the model without optimization saves more than it costs
 VERILATOR_OPTIONS = ("-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0")
@@ -130,6 +131,8 @@ def next_stages(net, instances, loads, muxes):
             elif pin == "A" and "Y" in pins and INVERTER.match(cell):
                 queue.append((pins["Y"], inverters + 1, buffers, after_mux, depth + 1))
             elif pin == "A" and "Y" in pins and BUFFER.match(cell):
+                queue.append((pins["Y"], inverters, buffers + 1, after_mux, depth + 1))
+            elif pin == "A" and "Y" in pins and PORT_GATE.match(cell) and re.fullmatch(r"scan_out\[\d+\]", pins["Y"]):
                 queue.append((pins["Y"], inverters, buffers + 1, after_mux, depth + 1))
     return found
 
