@@ -1,12 +1,12 @@
 Design review
 =============
 
-The plan was reviewed before design work by engineers who had no part in it
-and who had only the requirements and the plan. Each finding below came with a
-failing case. A second round of cases (S1 to S5) was raised against the plan
-later, with nothing run, and each was checked against the specification.
-The last column names the test or run that covers the finding. The status of
-each test is in the README's table of results.
+The plan was reviewed before design work against the requirements alone.
+Each finding below came with a failing case. A second round of cases (S1 to
+S5) was raised against the plan later, with nothing run, and each was checked
+against the specification. The last column names the test or run that covers
+the finding. The status of each test is in the table of targets of the
+project overview.
 
 .. list-table::
    :header-rows: 1
@@ -129,8 +129,47 @@ each test is in the README's table of results.
      - Counting the 452 ps output budget from the clock port leaves about 45 ps
        after 380 ps of insertion.
      - not a fault here
-     - The port budgets count from the mean clock arrival at the port
+     - The port budgets count from the mean clock arrival at the block's
        registers, as the sign-off timing check applies them, so the insertion
        delay does not eat into the budget. The integration notes give the
        insertion for the transceiver's clock balancing.
      - port budgets and port register skew in the sign-off timing check
+
+Surviving mutants
+-----------------
+
+The sign-off mutant run draws 20 mutants in the control logic. Two survived
+the bench at the RTL freeze, and each was worked through again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 14 44
+
+   * - Mutant
+     - Change
+     - Status
+     - Test or proof
+   * - 105
+     - ``settle_count`` in ``switch_control`` loads bit 3 inverted, so the
+       switchover window is 24 cycles of ``clk_core`` instead of 32.
+     - caught
+     - The bench now checks the window length at every switch (33 or 34
+       falling edges of the new clock from W to N, 34 or 35 from N to W), and
+       bench runs ``switchover`` and ``reset`` fail on the mutant. The reset
+       value itself is never read, because the settle state is entered only
+       from the drain state, which loads 31 first: ``make -C formal
+       settle-count`` proves it by k-induction and fails on a sequencer whose
+       reset state is the settle state.
+   * - 111
+     - ``forward_valid`` in ``u_pair_0``'s ``table_pair`` resets to 1, so the
+       forward read register loads a bank word at the reset edges and at the
+       first edge after reset.
+     - equivalent
+     - The register is loaded again by a real forward read before any use
+       (a sample at stage 13 or a ``TABLE_READ`` response), because the same
+       reset clears the sample and slot pipelines, and the first accepted beat
+       comes at the fourth edge after reset. ``make -C formal forward-read``
+       proves it by k-induction over the amplitude, configuration and gain
+       units and the four table pairs, and fails on a gain unit whose valid
+       pipeline ignores reset. Bench run ``reset`` with case ``reset_access``
+       offers every access in the first cycle after reset ends.

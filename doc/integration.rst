@@ -1,9 +1,123 @@
 Integration notes
 =================
 
-These notes are for the transceiver top that places two copies of
-``taranaki_dpd``. The ports, packets and registers are in the interface
-specification, and the function in the specification.
+``taranaki_dpd`` is one flat hard block, and the transceiver top places two
+copies of it, one for each transmit chain. These notes give what you need to
+place, feed, clock, constrain and test each copy. The ports, packets and
+registers are in the interface specification, and the function in the
+specification. Every figure names the run that made it. The figures of run 15,
+the release run on the frozen RTL, stand until the next release run replaces
+them in the tables.
+
+Outline and pins
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Source
+   * - die
+     - 202.176 x 137.160 um (27,730 um2)
+     - final database, run 15
+   * - core
+     - 197.856 x 132.840 um, 2.16 um inside the die on every side
+     - final database, run 15
+   * - signal pins
+     - 0.3 um long, on the die edge, at least 6 routing tracks apart
+     - LEF abstract, run 15
+   * - supply pins
+     - 9 ``VDD`` and 10 ``VSS`` stripes on M9
+     - LEF abstract, run 15
+
+The signal pins sit on four edges. Positions are pin centres, measured from the
+lower left corner of the die in the LEF abstract of run 15.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Ports
+     - Position
+   * - west
+     - M4
+     - ``s_axis_tdata[31:0]``, ``s_axis_tvalid``, ``s_axis_tuser``,
+       ``s_axis_tlast``, ``s_axis_tready``, ``rsp_axis_tready``,
+       ``rsp_axis_tdata[15:0]``, ``rsp_axis_tvalid``, ``rsp_axis_tlast``
+     - y = 109.8 to 125.4 um
+   * - east
+     - M4
+     - ``m_axis_tdata[31:0]``, ``m_axis_tvalid``, ``et_code[7:0]``,
+       ``et_valid``
+     - y = 111.7 to 123.5 um
+   * - south
+     - M5
+     - ``fb_tdata[27:0]``, ``fb_tvalid``
+     - x = 78.7 to 86.8 um
+   * - north
+     - M5
+     - ``clk_n``, ``clk_shift``, ``clk_w``, ``mode_sel``, ``rst_n``,
+       ``scan_en``, ``test_mode``
+     - x = 100.3 to 102.0 um
+   * - north
+     - M5
+     - ``scan_in[31:0]``, ``scan_out[31:0]``, each ``scan_out[k]`` next to its
+       ``scan_in[k]``
+     - x = 5.1 to 197.1 um
+
+Keep-outs
+~~~~~~~~~
+
+The abstract obstructs M1 to M9 over the whole die, so the top places no cell
+inside the outline and routes nothing across the block below the Pad layer.
+Reach each signal pin from outside the outline on its own layer, M4 on the west
+and east edges and M5 on the north and south edges. The Pad layer over the
+block is free for the top's power straps.
+
+Power connection
+~~~~~~~~~~~~~~~~
+
+The supply pins are stripes on M9 that run north to south from y = 2.15 to
+135.01 um. They are 1.6 um wide, ``VDD`` and ``VSS`` alternate, and each net
+repeats every 21.6 um (``VSS`` from x = 3.36 um, ``VDD`` from x = 6.96 um, left
+edges). Feed them from horizontal straps on the Pad layer with V9 vias onto
+every stripe that a strap crosses. A strap anywhere between y = 2.2 and
+135.0 um crosses all 19 stripes, in any orientation of the block. Feed every
+stripe, because the block's IR drop figure assumes an ideal supply at each of
+them.
+
+Placing two copies
+~~~~~~~~~~~~~~~~~~
+
+A copy can be placed as drawn (R0), mirrored about its vertical axis (MY) or
+mirrored about its horizontal axis (MX). Mirroring keeps every pin on its
+layer, and the timing models, SDCs and IR figure hold in every orientation. The
+abstract declares no ``SYMMETRY``, so set each copy's orientation explicitly in
+the top's floorplan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arrangement
+     - Orientations
+     - Result
+   * - stacked north and south
+     - lower copy R0, upper copy MX
+     - Both copies keep their inputs on the west and outputs on the east. The
+       clock and mode pins of the two copies face each other across the
+       channel between them, so one clock spine can feed both with equal
+       branches. The data pins of both lie within 28 um of that channel, and
+       the ``fb_`` pins face outwards.
+   * - side by side east and west
+     - west copy R0, east copy MY
+     - Both output edges face the channel between the copies, and the inputs
+       are on the outer edges.
+   * - side by side, one orientation
+     - both R0
+     - The west copy's outputs and the east copy's inputs share the channel
+       between them.
 
 Clocks
 ------
@@ -12,6 +126,102 @@ Clocks
 test controller. The block holds its own glitch-free muxes, so the top
 delivers the three clocks to the north edge without muxing them.
 
+Each clock port drives one ``BUFx8_ASAP7_75t_SL`` input, about 1.0 fF with its
+wire. The mode SDCs drive every input, the clock ports included, from a
+``BUFx2_ASAP7_75t_R``, and the block is timed with the edge that this driver
+gives. Deliver each clock with a transition (10% to 90%) no slower than the
+table's. The figures are those of the rising edge at ``clk_w`` on the final
+database of run 15, the slowest of the three clock ports by up to 0.5 ps. A
+slower edge adds to the insertion delay and to the slew at the registers,
+which already exceeds its limit on one SRAM leaf at TT in run 15.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Clock port load
+     - Transition at the clock port
+   * - SS
+     - 0.89 to 1.09 fF
+     - 14.2 ps
+   * - TT
+     - 0.95 to 1.15 fF
+     - 9.4 ps
+   * - FF
+     - 1.06 to 1.25 fF
+     - 7.0 ps
+
+The port budgets below count from the mean clock arrival at the block's
+registers. Balance the top's clock to that arrival. The largest insertion and
+the skew are for the top's clock budget. Modes W and N come from the clock
+report of run 15 (``make clock-report``, extracted parasitics) and the mean
+arrivals from the sign-off run of run 15. The clock report covers the
+functional modes only, so mode ``shift`` has its mean arrival alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Port to tree root
+     - Largest insertion
+     - Mean arrival
+     - Skew
+   * - ``func_w``
+     - SS
+     - 98.0 ps
+     - 311.0 ps
+     - 253.8 ps
+     - 51.7 ps
+   * - ``func_w``
+     - TT
+     - 76.0 ps
+     - 250.1 ps
+     - 200.0 ps
+     - 47.1 ps
+   * - ``func_w``
+     - FF
+     - 64.0 ps
+     - 219.6 ps
+     - 172.2 ps
+     - 45.7 ps
+   * - ``func_n``
+     - SS
+     - 87.5 ps
+     - 300.4 ps
+     - 244.2 ps
+     - 51.7 ps
+   * - ``func_n``
+     - TT
+     - 66.3 ps
+     - 240.5 ps
+     - 191.2 ps
+     - 47.1 ps
+   * - ``func_n``
+     - FF
+     - 54.8 ps
+     - 210.4 ps
+     - 163.9 ps
+     - 45.7 ps
+   * - ``shift``
+     - SS
+     -
+     -
+     - 229.4 ps
+     -
+   * - ``shift``
+     - TT
+     -
+     -
+     - 181.2 ps
+     -
+   * - ``shift``
+     - FF
+     -
+     -
+     - 156.4 ps
+     -
+
 The mux enables are not reset, so that a reset never cuts a clock phase
 short. Each enable settles only on edges of its own source. You must
 therefore run all three clocks while ``rst_n`` is held low at power-up, for at
@@ -19,18 +229,11 @@ least four cycles of each (25 ns is enough), and keep ``clk_w`` and ``clk_n``
 running through every reset and every switchover. A source that stops while
 its enable is set stops ``clk_core``.
 
-``mode_sel`` is asynchronous. Hold it for at least 64 cycles of the slower
-clock between changes and keep it still from 8 cycles before ``rst_n`` rises.
-During the switch the block drains its pipeline and needs the host to take
-every response word, so keep ``rsp_axis_tready`` high.
-
 Port timing
 -----------
 
-The port budgets count from the mean clock arrival at the block's port
-registers, not from the clock pins. Balance the top's clock to the block's
-measured insertion delay, which the sign-off run reports per mode. The
-budgets assume a BUFx2 driver at each input and 5 fF on each output.
+The budgets assume a ``BUFx2_ASAP7_75t_R`` driver at each input and 5 fF on
+each output, and they count from the mean clock arrival above.
 
 .. list-table::
    :header-rows: 1
@@ -38,23 +241,196 @@ budgets assume a BUFx2 driver at each input and 5 fF on each output.
    * - Ports
      - Mode W
      - Mode N
+     - Mode ``shift``
    * - ``s_axis_*`` inputs, ``rsp_axis_tready``
      - input 407 ps
      - input 611 ps
+     - input 2250 ps
    * - ``fb_*``
      - input 362 ps
      - input 543 ps
+     - input 2000 ps
    * - ``m_axis_*``, ``et_*``, ``s_axis_tready``, ``rsp_axis`` outputs
      - output 452 ps
      - output 679 ps
+     - output 2500 ps
+   * - ``scan_in``
+     - cut
+     - cut
+     - input 2000 ps
+   * - ``scan_en``
+     - held at 0
+     - held at 0
+     - input 2000 ps
+   * - ``scan_out``
+     - cut
+     - cut
+     - output 2000 ps
+
+``test_mode`` is held at 0 in modes W and N and at 1 in mode ``shift``.
+``mode_sel`` and ``rst_n`` are asynchronous and are bounded inside the block
+only. The minimum delays are 0 at every port.
+
+Hold margin
+~~~~~~~~~~~
+
+Flat timing at the top reads hold inside a copy a few picoseconds worse than
+the block alone, because the clock ports see the top's edge and the
+parasitics across the boundary differ. The block must therefore leave at least
+10 ps of hold slack at FF in every mode at sign-off. Run 15 left 3.2 ps, so
+until a release run meets the target, time hold across the boundary flat at FF
+with the netlist and SPEF rather than with the timing models. The last column
+is filled from the next release run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hold slack at FF
+     - Target
+     - Run 15
+     - Next release run
+   * - inside the block, ``func_w``
+     - at least 10 ps
+     - +3.2 ps, target missed
+     -
+   * - inside the block, ``func_n``
+     - at least 10 ps
+     - +3.2 ps, target missed
+     -
+   * - inside the block, ``shift``
+     - at least 10 ps
+     - +3.2 ps, target missed
+     -
+   * - output ports, every mode
+     - no negative slack
+     - +45.7 ps
+     -
 
 Power and IR drop
 -----------------
 
-The block's supply pins are on M9. The block is flat and takes the whole IR
-drop limit of 3% per rail for its own grid, fed at its M9 pins. The
-transceiver's grid drop adds to it, so budget the top's grid with the
-measured figure that the sign-off run gives.
+The power of each functional mode comes from the bench's own traffic. The
+sign-off run reports mode W on the bench run ``workload``, a table load and an
+OFDM stream at one sample a cycle with one adaptation block. Mode N was
+measured with ``scripts/power_mode.py`` on the bench run ``mode_n``, the same
+kind of stream on ``clk_n`` at its period of 1356.3368 ps with gaps and
+register reads between samples, and mode W again with the same script so that
+the two compare. The script runs each case on the final netlist without cell
+delays, writes the toggle count of every cell pin as SAIF, and reports power in
+OpenROAD at TT (0.7 V, 25 C) with the extracted parasitics and the mode's SDC.
+Glitch power is therefore left out.
+
+The SRAMs have a typical view only, so their share is an estimate. It is the
+sum of the power that their Liberty gives for the simulated activity and the
+power that the specification states for them (1.8 mW for each 256x32 and
+3.0 mW for each 256x64 macro, 23.4 mW for the eleven). The sign-off adds the
+two, and the table does the same, with the stated power unchanged in mode N.
+Two copies draw twice these figures.
+
+The script's mode W total is within 0.2 mW of the sign-off figure. Outside the
+SRAMs, mode N draws 12.2 mW against 27.3 mW in mode W, less than the ratio of
+the clocks, because its case also carries fewer samples a cycle (2,092 samples
+in 5,343 cycles, against 4,717 in 7,921 for ``workload``).
+
+.. list-table:: Power of one copy at TT, run 15
+   :header-rows: 1
+
+   * - Group
+     - Mode W, sign-off
+     - Mode W, own script
+     - Mode N, own script
+   * - clock tree and clock muxes
+     - 6.73 mW
+     - 6.72 mW
+     - 3.89 mW
+   * - registers
+     - 10.00 mW
+     - 9.98 mW
+     - 4.41 mW
+   * - logic
+     - 10.60 mW
+     - 10.59 mW
+     - 3.90 mW
+   * - SRAMs from their Liberty (estimate)
+     - 34.25 mW
+     - 34.15 mW
+     - 23.22 mW
+   * - SRAMs, stated power (estimate)
+     - 23.40 mW
+     - 23.40 mW
+     - 23.40 mW
+   * - total
+     - 85.0 mW
+     - 84.8 mW
+     - 58.8 mW
+
+The static IR drop is the block's own, in mode W, from an ideal supply at each
+M9 stripe and with the SRAMs at their stated power. The drop of the top's grid
+up to the stripes adds to it, so budget the top's grid for the transceiver's
+supply tolerance less the block's figure. The block's own limit is 3% a rail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Static IR drop
+     - Source
+   * - ``VDD``
+     - 1.51% (10.6 mV)
+     - sign-off, run 15
+   * - ``VSS``
+     - 1.37% (9.6 mV)
+     - sign-off, run 15
+
+Reset and switchover
+--------------------
+
+``rst_n`` is asynchronous and active low. Hold it low for at least three
+``clk_core`` cycles with the clocks running. ``s_axis_tready`` rises at the
+third rising edge after ``rst_n`` rises, responses owed before the reset are
+dropped, and the gain tables keep their contents (interface specification,
+"Reset and switchover at the ports").
+
+``mode_sel`` is asynchronous. Hold it for at least 64 cycles of the slower
+clock between changes and keep it still from 8 cycles before ``rst_n`` rises.
+While ``rst_n`` is low the block follows ``mode_sel``, so it comes out of reset
+on the clock that ``mode_sel`` names.
+
+When ``mode_sel`` changes in operation, the block drops ``s_axis_tready`` at the
+second edge after it samples the change, drains every accepted slot at the
+fixed latency of 17 cycles, and switches ``clk_core`` only once the host has
+taken the last response word. Keep ``rsp_axis_tready`` high during a switch,
+since the drain waits on it. ``m_axis_tvalid`` and ``et_valid`` are not forced
+low, no response word is offered while ``clk_core`` is stopped, and
+``s_axis_tready`` rises 32 ``clk_core`` edges after the select changes. The
+upstream must hold its samples for the whole window.
+
+The switchover simulation of run 15 (``make switchover-final``) ran three
+switches on the final netlist under a full stream, with a capture abandoned by
+the first switch and a response in flight during the second drain. Every
+record matched the reference model, every sample left at a latency of 17
+cycles, and no ``clk_core`` phase was shorter than 452.112 ps (high and low,
+9,468 phases, no glitch).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Switch
+     - Drain, edges of the old clock from the ``mode_sel`` change
+     - ``clk_core`` stopped
+     - Window, ``clk_core`` edges to ``s_axis_tready`` high
+   * - W to N
+     - 21
+     - 2938.7 ps
+     - 32 (1 of ``clk_w``, 31 of ``clk_n``)
+   * - N to W
+     - 21
+     - 2260.6 ps
+     - 32 (31 of ``clk_w``, 1 of ``clk_n``)
+   * - W to N, one sample accepted at the edge that drops ``s_axis_tready``
+     - 21
+     - 2486.6 ps
+     - 32 (1 of ``clk_w``, 31 of ``clk_n``)
 
 Table loading
 -------------
@@ -68,33 +444,108 @@ response is taken, so a full load takes about 3,100 cycles.
 Test
 ----
 
-In mode ``shift`` (``test_mode`` and ``scan_en`` high) the 32 chains run from
-``scan_in[k]`` to ``scan_out[k]`` on ``clk_shift``. The chains are stitched by
-location and hold at most 400 flops each. The scan flops have an inverted
-output, so a chain inverts when it has an odd number of flops.
+In mode ``shift`` the tester holds ``test_mode`` high for the whole test, which
+selects ``clk_shift`` for every flop. ``scan_en`` high shifts the 32 chains from
+``scan_in[k]`` to ``scan_out[k]`` on ``clk_shift``, and ``scan_en`` low captures.
+In the functional modes both are held low. The chains are stitched by location
+and hold at most 400 flops each. The scan flops have an inverted output, so a
+chain inverts when it has an odd number of flops. The chain report lists each
+chain's flops in order.
 
-Hand-off views
---------------
-
-``make handoff`` writes the views for the top into ``build/flow/handoff/``:
+The scan shift simulation of run 15 (``make scan-shift-final``) traced every
+chain on the final netlist and shifted a pattern through it.
 
 .. list-table::
    :header-rows: 1
 
-   * - File
-     - Contents
-   * - ``taranaki_dpd.lef``
-     - abstract with pins and obstructions on M1 to M9
-   * - ``taranaki_dpd_func_w_ss.lib``, ``_func_w_ff.lib``, ``_func_n_ss.lib``, ``_func_n_ff.lib``
-     - timing models of the two functional modes at SS and FF
-   * - ``taranaki_dpd_func_w.sdc``, ``taranaki_dpd_func_n.sdc``
-     - the block's constraints in each mode, as timed on the built tree
-   * - ``taranaki_dpd.v``, ``taranaki_dpd.spef``
-     - final netlist and extracted parasitics
+   * - Item
+     - Run 15
+   * - chains
+     - 32
+   * - scan flops
+     - 7,832
+   * - longest chain
+     - 266 flops
+   * - chains shifted with their reported length and inversion
+     - 32 of 32
+   * - scan selects on ``scan_en`` or a buffer of it
+     - 7,832 of 7,832
+   * - cells on the chain paths
+     - 1,716 buffers, no inverter
+
+No ATPG pattern set and no fault coverage figure are part of this release.
+The chains were shifted in simulation, and no capture from a scan pattern has
+been simulated or graded.
+
+Estimates and checks not run
+----------------------------
+
+These figures are estimates:
+
+- Every timing path through an SRAM, including the accumulate loop, because
+  the SRAMs have one typical view that serves SS, TT and FF with a 10% derate.
+- The SRAMs' share of power and of IR drop, from the same view and the stated
+  power.
+- Power as a whole, because the activity comes from simulation without cell
+  delays.
+
+These checks were not run for this release:
+
+- ATPG and fault grading.
+- IR drop in mode N and any dynamic IR drop. The sign-off drop is static, in
+  mode W.
+- Power at SS or FF.
+- Flat timing of two copies in a top.
+- The comparison of the timing models with the netlist (below).
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views for the top into ``build/flow/handoff/``,
+and the finish stage writes the GDS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Path under ``build/``
+   * - LEF abstract, pins and obstructions on M1 to M9
+     - ``flow/handoff/taranaki_dpd.lef``
+   * - final netlist
+     - ``flow/handoff/taranaki_dpd.v``
+   * - extracted parasitics, one SPEF for every corner
+     - ``flow/handoff/taranaki_dpd.spef``
+   * - SDC of mode W, as timed on the built tree
+     - ``flow/handoff/taranaki_dpd_func_w.sdc``
+   * - SDC of mode N, as timed on the built tree
+     - ``flow/handoff/taranaki_dpd_func_n.sdc``
+   * - SDC of mode ``shift``, as timed on the built tree
+     - ``flow/handoff/taranaki_dpd_shift.sdc``
+   * - Liberty timing model, mode W, SS and FF
+     - ``flow/handoff/taranaki_dpd_func_w_ss.lib``,
+       ``flow/handoff/taranaki_dpd_func_w_ff.lib``
+   * - Liberty timing model, mode N, SS and FF
+     - ``flow/handoff/taranaki_dpd_func_n_ss.lib``,
+       ``flow/handoff/taranaki_dpd_func_n_ff.lib``
+   * - GDS
+     - ``flow/final.gds``
+   * - scan chain report
+     - ``flow/reports/scan_chains.rpt``
 
 Each timing model is written with one corner loaded and without port
 drivers, so add your own driver at each input. The arcs are referenced to
 ``clk_w`` in mode W and ``clk_n`` in mode N, since ``clk_core`` is a
-combinational copy of the selected source. The models keep clock-to-output
-arcs on ``scan_out``; cut ``scan_out`` in the functional modes at the top, as
-the block's own SDCs do.
+combinational copy of the selected source. Each SDC is written with resolved
+values and names no file of the build machine.
+
+From run 16 on, each ``scan_out[k]`` leaves the block through an AND gate
+with ``test_mode``, so the port is low in the functional modes, as the RTL
+ties it, and carries no arc in their models. In run 15 the port was the
+chain's last flop, buffered, and carried unreset state after reset.
+
+Timing model check
+~~~~~~~~~~~~~~~~~~
+
+This section will describe the check that compares each model's setup, hold
+and clock-to-output with the netlist and SPEF under the same SDC, with its
+figures from a release run.

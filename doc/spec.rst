@@ -24,40 +24,52 @@ Units
 
    * - Unit
      - Function
-     - Cells (estimate)
+     - Cells, run 15
    * - ``amplitude``
      - squares, scaled power, square root, shaping table interpolation, supply code
-     - 20,000 together with ``gain``
+     - 6,917
    * - ``gain``
      - cell address and weights, bilinear interpolation, complex multiply, round
        and saturate, supply code offset
-     -
+     - 19,222
    * - ``table_pair`` (four)
      - two 256x32 banks, forward read register, accumulate and bypass of the update
-     - part of ``update``
+     - 995 each, 3,980 in all
    * - ``capture``
      - two 256x64 forward macros, one 256x64 feedback macro, start and restart rules
-     - 5,000 together with ``config`` and control
+     - 573
    * - ``align``
      - feedback magnitude, amplitude-difference correlator of ``CORR_LAGS`` lags,
        four-tap Farrow interpolator, sign-LMS fractional delay
-     - 9,000 at 16 lags
+     - 21,856 at 8 lags
    * - ``update``
      - error, gradient, scatter to four cells, update and replay passes, swap
-     - 14,000
+     - 12,258
    * - ``config``
      - packet decoder, register file, shaping table, response FIFO
-     -
+     - 7,309
    * - ``switch_control``
      - clock mode synchronizer, drain and switch sequence
+     - 52
+   * - top level
+     - clock muxes, reset synchronizer and glue
+     - 29
+   * - total
      -
+     - 72,196
+
+The counts are those of the synthesis of run 15, taken unit by unit before
+ties and pass buffers are added. The synthesized netlist holds 73,037 cells,
+and the final layout of run 15 holds 76,966 after scan, the clock tree, hold
+repair and the ECO (taps, fill and macros aside). This measured size is the
+block's planned size. No logic is added or removed to reach a cell count.
 
 ``CORR_LAGS`` is a parameter of the top (planned 16, accepted 8 to 32). It
-moves the size more than any other choice, about 1,360 cells a lag. The block
-is built with 8 lags, the count that brings it nearest the planned size (the
-sizing record in ``runs/`` gives the counts per unit). The correlator then
-accepts lags 1 to 6, so ``COARSE_DELAY`` must place the loop delay within that
-window.
+moves the size more than any other choice, about 1,580 cells a lag in the
+flow's synthesis. The block is built with 8 lags, the fewest that the plan
+accepts, and the sizing record ("Sizing of the correlator") compares the
+counts per unit at 16 and 8 lags. The correlator then accepts lags 1 to 6, so
+``COARSE_DELAY`` must place the loop delay within that window.
 
 Number formats
 --------------
@@ -493,6 +505,49 @@ Setup uncertainty is 3% of each period (27.13, 40.69 and 150 ps), hold
 uncertainty 8 ps. Derates are 5% on cells and nets and 10% on the SRAMs, which
 have a typical view only.
 
+Timing margins
+--------------
+
+Setup must be met at SS in every mode after the uncertainties and derates
+above, which already hold the clock's jitter and on-chip variation, so the
+block needs no further setup margin at sign-off. The flow repairs setup to
+10 ps after the tree and at global route, because the estimates there differ
+from the routed parasitics by a few picoseconds either way.
+
+Hold must be met by at least 10 ps at FF in every mode (``func_w``,
+``func_n`` and ``shift``) beyond the 8 ps hold uncertainty. The transceiver
+carries two copies, and flat timing at its top reads hold inside a copy a
+few picoseconds worse than the block alone, because the clock ports see the
+top's slew rather than an ideal edge, the parasitics across the boundary
+differ, and the other copy's supply moves. The sign-off configuration holds
+this margin as a goal in each mode, so a smaller one fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup repaired to
+     - Hold repaired to
+     - Reason
+   * - clock tree and global route
+     - 10 ps
+     - 20 ps
+     - detailed routing moved hold by up to 16 ps at FF from the global-route
+       estimate (run 15)
+   * - ECO on the routed database
+     - 0 ps
+     - 15 ps
+     - the repair can stop a few picoseconds short of its margin (run 15
+       ended at 3.2 ps against 5 ps)
+   * - sign-off
+     - 0 ps at SS
+     - 10 ps at FF
+     - goal in every mode
+
+The flow constraints bound all three modes at the ports: they budget the data
+ports against ``clk_w``, ``clk_n`` and ``clk_shift`` alike, so hold repair sees
+every port path that a mode times.
+
 Switchover
 ----------
 
@@ -572,10 +627,30 @@ in mode ``shift``, where no reset is used.
 Floorplan
 ---------
 
-The core is a rectangle of 1.5:1, long side east-west, sized from the first
-synthesis at 54% starting utilization (cells, taps and macros over the core).
-With about 6,500 um2 of cells and 4,916 um2 of macros
-(8 x 8.36 x 42 um plus 3 x 16.72 x 42 um) the core is about 180 x 120 um.
+The core is a rectangle of 1.5:1, long side east-west. It was sized at the
+RTL freeze from that synthesis at 54% starting utilization (cells, scan
+flops, taps and macros over the core) and is now fixed in the flow settings,
+so that no later synthesis setting or ECO can move it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Width
+     - Height
+     - Area
+   * - core
+     - 197.856 um
+     - 132.840 um
+     - 26,283 um2
+   * - die (core plus a 2.16 um margin)
+     - 202.176 um
+     - 137.160 um
+     - 27,730 um2
+
+The width is a whole number of M5 pitches (0.432 um) and the height a whole
+number of rail pairs (0.54 um), so the ratio is 1.489. The floorplan stage
+stops if the synthesized cells would start above 57% of this core.
 
 .. list-table::
    :header-rows: 1
@@ -619,15 +694,36 @@ Clock tree
      - 80 ps
 
 The tree is built from the centre root with SLVT buffers on M5 to M7 under a
-rule of double width and spacing. The SRAM clock pins hang on the register tree.
+rule of double spacing. The SRAM clock pins hang on the register tree.
 Unit clock gates (capture, alignment, update, configuration) sit at leaf level
-in place of a leaf buffer. The pair channel registers share their SRAMs' leaf
-with no gate between them, because the accumulate loop is the tightest path
-(design review R9): at 904.2 ps, less 27.1 ps uncertainty, 80 ps skew,
-25 ps derate, about 240 ps SRAM clock-to-output and 25 ps setup, about 507 ps
-remain for the read mux, bypass, 16-bit saturating add and sum register.
+in place of a leaf buffer. Each SRAM clock pin has a buffer of its own placed
+at the pin, and the pair channel registers that capture its read data hang on
+a sibling leaf from the same parent net, with no gate between them, because the
+accumulate loop is the tightest path (design review R9): at 904.2 ps, less
+27.1 ps uncertainty, 80 ps skew, 25 ps derate, about 240 ps SRAM
+clock-to-output and 25 ps setup, about 507 ps remain for the read mux, bypass,
+16-bit saturating add and sum register.
 
-Port budgets count from the mean clock arrival at the port registers, so the
+Clock-pin slew is designed to 50 ps at TT on extracted parasitics, below the
+sign-off limit of 60 ps. The margin covers placement. One leaf that drove an
+SRAM pin (25 fF, as much as forty flops) and 16 registers read 51.3 ps in
+run 14 and 67.5 ps in run 15 with the same structure, because its slew
+followed where the registers landed. A buffer at the pin now drives the pin
+alone over a few micrometres, and a register leaf of 16 flops is smaller than
+the tree's own 24-flop clusters. Estimates before routing are a guide only
+(36.2 ps estimated against 67.5 ps extracted on that leaf in run 15).
+
+Slew at SS is 1.07 to 1.25 times that at TT, so 50 ps at TT reads 53 to
+63 ps at SS, where setup is timed. The scan flop's clock-to-output grows by
+about 0.1 ps and its hold by about 0.13 ps for each picosecond of clock slew,
+while its setup stays flat, so a slow edge costs the accumulate loop and the
+hold margin a few picoseconds. The own clock report prints the worst
+clock-pin slew at TT for SRAM leaves, port registers and other registers,
+with the margin to 50 ps, and fails above it. It also prints each SRAM's
+clock arrival against the mean arrival of the registers that capture its read
+data.
+
+Port budgets count from the mean clock arrival over the block's registers, so the
 insertion delay does not eat into the 452 ps output budget. The integration
 notes give the measured insertion so that the transceiver balances its clock.
 
