@@ -529,9 +529,14 @@ this margin as a goal in each mode, so a smaller one fails.
      - Setup repaired to
      - Hold repaired to
      - Reason
-   * - clock tree and global route
+   * - clock tree
      - 10 ps
-     - 20 ps
+     - 10 ps
+     - at 20 ps the repair had inserted buffers for 2.4% more area after
+       4,500 rounds and not converged (run 16, stopped)
+   * - global route
+     - 10 ps
+     - 15 ps
      - detailed routing moved hold by up to 16 ps at FF from the global-route
        estimate (run 15)
    * - ECO on the routed database

@@ -37,7 +37,7 @@ global_route -end_incremental -congestion_report_file $congestion
 # Repair setup, then hold, at both corners
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
