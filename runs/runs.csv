@@ -18,3 +18,4 @@ run,date,tree,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cells,n
 15_release_run,2026-12-20,9120d6a clean clone,7_2_detail_route,22.2,0.0,-6.5,0,0,14984,76952,extracted; 56 min; 13.5 GB
 15_release_run,2026-12-20,9120d6a clean clone,8_eco,22.2,0.0,3.2,0,0,14985,76966,14 cells changed and 28 nets rerouted; 34 min
 15_release_run,2026-12-20,9120d6a with 9412a69 sign-off files,signoff,22.2,0.0,3.2,0,0,14985,76966,26 checks pass; clocks fails on slew 67.5 ps at TT on one SRAM leaf; IR 1.51%
+16_hold_margin_trial,2026-12-20,c540b9d clean clone,5_3_detail_place,20.0,0.0,-10.1,,,,73692,stopped in the next stage: hold repair at 20 ps after the tree had grown the area by 2.4% in 4500 rounds with the worst endpoint stuck at -13.1 ps; overflow DRC and area not read at this stage
