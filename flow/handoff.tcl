@@ -43,6 +43,57 @@ proc read_parasitics {corners} {
   }
 }
 
+# Record one derate of the written constraints for the annotation
+proc record_derate {args} {
+  global derates
+  sta::parse_key_args record_derate args keys {} \
+    flags {-rise -fall -early -late -clock -data -net_delay -cell_delay -cell_check}
+  foreach flag {-rise -fall -clock -data -cell_check} {
+    if {[info exists flags($flag)]} {
+      error "set_timing_derate $flag: the annotation carries one factor per arc and side"
+    }
+  }
+  lassign $args factor objects
+  set sides [expr {[info exists flags(-early)] ? "min" : [info exists flags(-late)] ? "max" : "min max"}]
+  set kinds [expr {[info exists flags(-net_delay)] ? "net" : [info exists flags(-cell_delay)] ? "cell" : "net cell"}]
+  set scopes *
+  if {$objects ne ""} {
+    set scopes {}
+    foreach object $objects {
+      if {[sta::object_type $object] ne "LibertyCell"} {
+        error "set_timing_derate on [sta::object_type $object] [get_full_name $object]: derate by library cell"
+      }
+      lappend scopes [get_name $object]
+    }
+  }
+  foreach side $sides {
+    foreach kind $kinds {
+      foreach scope $scopes {
+        dict set derates $kind $scope $side $factor
+      }
+    }
+  }
+}
+
+# Interpolate a load table, and extrapolate along its end segments as sta does
+proc table_value {index values load} {
+  set points [split $index ,]
+  set values [split $values ,]
+  if {[llength $points] != [llength $values]} {
+    error "table of [llength $values] values on an axis of [llength $points] points"
+  }
+  if {[llength $points] == 1} {
+    return [lindex $values 0]
+  }
+  set at 0
+  while {$at < [llength $points] - 2 && $load > [lindex $points [expr {$at + 1}]]} {
+    incr at
+  }
+  lassign [lrange $points $at [expr {$at + 1}]] x0 x1
+  lassign [lrange $values $at [expr {$at + 1}]] y0 y1
+  return [expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}]
+}
+
 proc check_written {path} {
   if {![file exists $path] || [file size $path] == 0} {
     error "missing or empty $path"
@@ -162,8 +213,106 @@ switch $view {
       }
     }
 
+    # Time the block, and read back the derates as the timer holds them
+    set setup [sta::worst_slack -max]
+    set hold [sta::worst_slack -min]
+    write_sdc -no_timestamp -digits 6 $copy.sdc
+    set derates [dict create net [dict create * {min 1.0 max 1.0}] cell [dict create * {min 1.0 max 1.0}]]
+    foreach line [split [read_file $copy.sdc] \n] {
+      if {[regsub {^set_timing_derate } $line {record_derate } line]} {
+        eval $line
+      }
+    }
+    puts "\[handoff\] derates: $derates"
+
+    # Annotate each delay arc with its derated delay, then unset the derates.
+    # write_timing_model sets the derates aside while it times the model but
+    # keeps annotated delays.
+    set scene [sta::cmd_scene]
+    set arcs 0
+    set vertices [sta::vertex_iterator]
+    while {[$vertices has_next]} {
+      set edges [[$vertices next] out_edge_iterator]
+      while {[$edges has_next]} {
+        set edge [$edges next]
+        set role [$edge role]
+        if {[sta::timing_role_is_check $role]} {
+          continue
+        }
+        if {$role eq "wire"} {
+          set factors [dict get $derates net *]
+        } else {
+          set cell [get_name [[[$edge from_pin] instance] liberty_cell]]
+          set factors [dict get $derates cell [expr {[dict exists $derates cell $cell] ? $cell : "*"}]]
+        }
+        foreach arc [$edge timing_arcs] {
+          foreach side {min max} {
+            sta::set_arc_delay $edge $arc $scene $side [expr {[$edge arc_delay $arc $scene $side] * [dict get $factors $side]}]
+          }
+          incr arcs
+        }
+      }
+      $edges finish
+    }
+    $vertices finish
+    unset_timing_derate
+
+    # Check that the annotated block times as the derated one
+    set annotated_setup [sta::worst_slack -max]
+    set annotated_hold [sta::worst_slack -min]
+    puts [format "\[handoff\] annotated %d arcs: worst setup slack %.3f ps, was %.3f; hold %.3f ps, was %.3f" \
+      $arcs $annotated_setup $setup $annotated_hold $hold]
+    if {abs($annotated_setup - $setup) > 0.001 || abs($annotated_hold - $hold) > 0.001} {
+      error "the annotated delays do not time the block as the derates did"
+    }
+
     set path $handoff/${design}_${mode}_$corner.lib
     write_timing_model -scene $corner -library_name ${design}_${mode}_$corner -cell_name $design $path
+    check_written $path
+
+    # Take the driver's delay over the port load out of each clock-to-output
+    # table. The writer's arrival already holds the port load, and its table
+    # adds the driver's delay over that load again. The top indexes the table
+    # by its own load plus the pin capacitance, the block's output net.
+    set loads {}
+    foreach port [all_outputs] {
+      set load [expr {[sta::port_ext_pin_cap $port max] + [sta::port_ext_wire_cap $port max]}]
+      dict set loads [get_full_name $port] [sta::capacitance_sta_ui $load]
+    }
+    set lines {}
+    set shifted 0
+    set worst 0.0
+    set type -
+    set table -
+    foreach line [split [string trimright [read_file $path] \n] \n] {
+      regexp {^\s*pin\("(.+)"\)} $line -> port
+      regexp {^\s*capacitance : (\S+);} $line -> capacitance
+      regexp {^\s*timing_type : (\S+);} $line -> type
+      if {[regexp {^\s*(\w+)\(\S*\) \{} $line -> table]} {
+        set index 0
+      }
+      if {[regexp {^\s*index_1\("(.*)"\);} $line -> index]} {
+        set index [string map {{ } {}} $index]
+      }
+      if {$type in {rising_edge falling_edge} && $table in {cell_rise cell_fall}
+          && [regexp {^(\s*)values\("(.*)"\);} $line -> indent values]} {
+        if {![dict exists $loads $port]} {
+          error "clock-to-output arc on $port, which is no output of the block"
+        }
+        set values [string map {{ } {}} $values]
+        set offset [expr {[table_value $index $values $capacitance]
+          - [table_value $index $values [expr {$capacitance + [dict get $loads $port]}]]}]
+        set values [lmap value [split $values ,] {format %.5f [expr {$value + $offset}]}]
+        set line "${indent}values(\"[join $values ,]\");"
+        set worst [expr {min($worst, $offset)}]
+        incr shifted
+      }
+      lappend lines $line
+    }
+    set handle [open $path w]
+    puts $handle [join $lines \n]
+    close $handle
+    puts [format "\[handoff\] took the port load out of %d clock-to-output tables, at most %.2f ps" $shifted [expr {-$worst}]]
     check_written $path
   }
 

@@ -379,7 +379,10 @@ def compare(mode, corner, timing, masters, pins, templates):
             if table is None:
                 lacking.append(f"{timing_type} cell_{transition} from {related} on {port}")
                 continue
-            model = evaluate(table, templates, {"total_output_net_capacitance": record["load"]})
+            # Index the table by the load plus the model pin's capacitance, as sta
+            # does at the top
+            load = record["load"] + float(pins[port].attributes.get("capacitance", 0.0))
+            model = evaluate(table, templates, {"total_output_net_capacitance": load})
             rows["clock-to-output"].append((port, transition, related, edge, model, value, startpoint))
             early = arrivals.get((port, "min", transition, clock, edge, "register"))
             if early:
