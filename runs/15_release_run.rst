@@ -83,7 +83,8 @@ channel. It stands in ``signoff/pending``.
      - +3.2 ps
 
 Other figures: IR drop 1.51% (10.6 mV), power 85.0 mW in mode W of which
-57.7 mW is the SRAMs' stated power (estimate), port skew 32.8 ps in shift,
+57.7 mW is the SRAMs' (34.3 mW from their typical Liberty and 23.4 mW of
+stated power, both estimates), port skew 32.8 ps in shift,
 338.1 mm of signal wire with 213 um on M7, 0 DRC violations beyond the 15
 rule classes that stock blocks break (30,256 markers on 59 of 294 windows),
 73,026 synthesized cells, coverage 99.1% of lines and 98.0% of branches, and
