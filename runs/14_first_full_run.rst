@@ -69,7 +69,7 @@ passed on this layout once its cause was mended (run 13 and below).
      - the pending list is now empty
 
 Figures of the run: IR drop 1.58% (11.0 mV), power 84.9 mW in mode W of
-which 57.7 mW is the SRAMs' stated power (estimate), 0 DRC violations beyond
+which 57.7 mW is the SRAMs' (typical Liberty plus stated power, estimates), 0 DRC violations beyond
 the 16 rule classes that stock blocks break (29,839 markers, on 59 of 294
 windows), clock slew 51.3 ps at TT, port skew 20.0 ps, 337.7 mm of signal
 wire with 199 um on M7 and none on M8 or M9, lines 99.1% and branches 98.1%.
