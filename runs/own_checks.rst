@@ -84,5 +84,40 @@ input, as listed. CI runs every one marked "CI".
        comparison to fail
      - CI
 
-Not run yet on the current placement: the insertion and skew report, which
-needs a built clock tree.
+   * - ``make reset-x-final``
+     - the four-state reset run on the final netlist, modes W and N
+     - run 15's netlist, whose ``scan_out`` carried unreset chain flops: 108
+       errors, "unknown with rst_n low: scan_out"; a netlist copy with the
+       reset synchronizer's first stage tied low: 119 errors
+     - outside CI, in ``make signoff``
+   * - ``make -C formal all``
+     - ``settle_count`` and ``forward_valid`` are loaded before any use after
+       reset (k-induction, with covers)
+     - a sequencer whose reset state is the settle state, and a gain unit
+       whose valid pipeline ignores reset: each proof FAILs, which the
+       target requires
+     - CI
+   * - clock slew in ``make clock-report``
+     - worst clock-pin slew at TT per leaf class at most the 50 ps design
+       target
+     - run 15's layout: "SRAM leaves slew 67.5 ps at
+       u_pair_2.forward_read_data[19]_reg/CLK, 7 of 139 pins over 50.0 ps",
+       FAIL
+     - outside CI, in ``make signoff``
+   * - ``make model-check``
+     - each timing model's setup, hold and clock-to-output within 3 ps of
+       the netlist with SPEF under the same mode SDC, SS and FF
+     - a model with the ``s_axis_tvalid`` setup table moved by 10 ps, and
+       run 15's models as then written (11 to 34 ps optimistic): FAIL
+     - outside CI, in ``make signoff``
+   * - hand-off SDCs in ``make handoff``
+     - each mode's SDC creates the three clocks and names no file
+     - an SDC with ``source /opt/signoff/sdc.tcl`` appended: "names
+       ['/opt/signoff/sdc.tcl']", FAIL
+     - outside CI, in ``make signoff``
+   * - fixed outline in ``scripts/check_floorplan.py``
+     - core and die equal the fixed sizes of the settings
+     - settings with a core width of 197.8 um: "core width 197.856 um (fixed
+       197.800 um)", FAIL
+     - CI
+

@@ -37,4 +37,29 @@ that are never read (``settle_count`` in ``switch_control`` and
 Changes after the freeze
 ------------------------
 
-None.
+No RTL file has changed since the freeze. The testbench and the cases
+changed once, for the two control mutants that survived at the freeze
+(design review, "Surviving mutants"):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - 530e971
+     - the bench checks the switchover window length at every switch, and
+       case ``reset_access`` offers every access in the first cycle after
+       reset ends
+     - mutant 105 (the settle count loaded with bit 3 inverted) passed the
+       bench, which waited for the window without measuring it; the
+       requirements ask for an access in the first cycle after each reset
+   * - 530e971
+     - k-induction proofs ``make -C formal settle-count`` and
+       ``forward-read``, run in CI
+     - mutant 111 (``forward_valid`` reset to 1) cannot be seen by a test;
+       the proof shows the register is loaded before any use
+
+With these, ``make function`` catches 30 of 30 mutants and 19 of 20 in
+control logic (CI trial on commit c540b9d), and the one survivor is
+equivalent.
