@@ -132,7 +132,7 @@ def next_stages(net, instances, loads, muxes):
                 queue.append((pins["Y"], inverters + 1, buffers, after_mux, depth + 1))
             elif pin == "A" and "Y" in pins and BUFFER.match(cell):
                 queue.append((pins["Y"], inverters, buffers + 1, after_mux, depth + 1))
-            elif pin == "A" and "Y" in pins and PORT_GATE.match(cell) and re.fullmatch(r"scan_out\[\d+\]", pins["Y"]):
+            elif pin == "A" and "Y" in pins and PORT_GATE.match(cell) and name.startswith("scan_out_gate"):
                 queue.append((pins["Y"], inverters, buffers + 1, after_mux, depth + 1))
     return found
 
