@@ -19,3 +19,8 @@ run,date,tree,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cells,n
 15_release_run,2026-12-20,9120d6a clean clone,8_eco,22.2,0.0,3.2,0,0,14985,76966,14 cells changed and 28 nets rerouted; 34 min
 15_release_run,2026-12-20,9120d6a with 9412a69 sign-off files,signoff,22.2,0.0,3.2,0,0,14985,76966,26 checks pass; clocks fails on slew 67.5 ps at TT on one SRAM leaf; IR 1.51%
 16_hold_margin_trial,2026-12-20,c540b9d clean clone,5_3_detail_place,20.0,0.0,-10.1,,,,73692,stopped in the next stage: hold repair at 20 ps after the tree had grown the area by 2.4% in 4500 rounds with the worst endpoint stuck at -13.1 ps; overflow DRC and area not read at this stage
+17_release_run,2026-12-20,1c6ce70 clean clone,6_cts,1.7,0.0,-0.9,,,9839,76102,1680 hold buffers at 10 ps; SRAM pins on buffers of their own; 19 min
+17_release_run,2026-12-20,1c6ce70 clean clone,7_1_global_route,7.9,0.0,14.6,0,,9966,77715,no overflow; 1266 hold buffers at 15 ps; 69 min
+17_release_run,2026-12-20,1c6ce70 clean clone,7_2_detail_route,16.4,0.0,-2.1,0,0,9966,77715,extracted; 50 min; 13.7 GB
+17_release_run,2026-12-20,1c6ce70 clean clone,8_eco,14.7,0.0,10.2,0,0,10024,78517,802 hold buffers and 1581 nets rerouted; 41 min; 16.0 GB
+17_release_run,2026-12-20,1c6ce70 clean clone,signoff,9.4,0.0,10.2,0,0,10024,78517,27 checks pass; electrical fails on 32 scan_out ports without a buffer; clock slew 46.5 ps; IR 1.57%
