@@ -12,51 +12,53 @@ SS, 0.63 V, 100 C.
 
 ![Routed layout](runs/layout_routed.png)
 
-The picture shows the routed block of run 15: the eight table banks as four
+The picture shows the routed block of run 17: the eight table banks as four
 mirrored pairs across the middle, the three capture macros on the south edge,
 the forward path in the north band and the clock muxes in the centre gap.
 `runs/layout.png` and `runs/layout_density.png` show the placement of run 05.
 
-The design is **not signed off**. Run 15, a full `make signoff` from a clean
-clone of commit 9120d6a with the sign-off configuration, mode SDCs and
-pending list of commit 9412a69, passed 26 checks and failed one: clock slew
-at TT on one SRAM leaf. The table gives each target against the figure of
-that run unless it names another.
+The design is **not signed off**. Run 17, a full `make signoff` from an
+empty build folder in a clean clone of commit 1c6ce70, passed 27 sign-off
+checks and failed one: the electrical check wants a buffer at every output
+port that switches, and the 32 `scan_out` gates added in this milestone drive
+their ports directly. Run 18 continues run 17's build with a scripted stage
+after the ECO that buffers those ports (commit a84b6cd). The table gives each
+target against run 17 unless it names another.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Setup, mode W | no negative slack at 904.2 ps | +22.2 ps at SS, extracted, 5% OCV | sign-off, run 15 |
-| Setup, mode N | no negative slack at 1356.3 ps | +112.8 ps at SS | sign-off, run 15 |
-| Setup, mode shift | no negative slack at 5 ns | +168.4 ps at SS | sign-off, run 15 |
-| Hold, every mode | no negative slack | +3.2 ps at FF in every mode | sign-off, run 15 |
+| Setup, mode W | no negative slack at 904.2 ps | +9.4 ps at SS, extracted, 5% OCV | sign-off, run 17 |
+| Setup, mode N | no negative slack at 1356.3 ps | +114.1 ps at SS | sign-off, run 17 |
+| Setup, mode shift | no negative slack at 5 ns | +168.9 ps at SS | sign-off, run 17 |
+| Hold, every mode | no negative slack | +10.2 ps at FF in every mode | sign-off, run 17 |
+| Hold margin left for the top | at least 10 ps at FF in every mode (sign-off goal) | +10.2 ps in `func_w`, `func_n` and `shift` | sign-off, run 17 |
 | Throughput | 1 sample a cycle | 1.0 (4,183 samples in 4,183 cycles) | bench run `workload` |
 | Block update | at most 2200 cycles | 2010 | bench run `workload` |
-| Latency, port register to port register | at most 17 cycles | 17 in both modes on the RTL and on the final netlist | bench; `make latency-final`, run 15 |
-| Switchover | no `clk_core` phase under 452 ps, bit-exact | shortest phase 452.112 ps, windows of 32 edges, all records equal at latency 17, on the RTL and on the final netlist | `make switchover`; `make switchover-final`, run 15 |
-| Insertion delay, W and N | at most 380 ps | 311.0 ps in W and 300.4 ps in N at SS (98.0 port to root, 213.0 tree in W) | `make clock-report`, run 15 |
-| Skew within `clk_core`, W and N | at most 80 ps | 51.7 ps in W and in N at SS, 47.1 at TT, 45.7 at FF | `make clock-report`, run 15 |
-| Clock slew at registers, TT | at most 60 ps | 67.5 ps on 7 of 7,840 pins, all on one SRAM leaf (open) | sign-off, run 15 |
-| Static IR drop | at most 3% a rail | 1.51% (10.6 mV), SRAM power as stated (estimate) | sign-off, run 15 |
-| Routing | M1 to M7, M8 and M9 power only | 338.1 mm of signal wire on M2 to M7 (213 um on M7), none on M8 or M9, no router violation | sign-off, run 15 |
-| DRC and LVS | no class of error beyond a stock block's | 0 violations (30,256 markers in 15 classes that stock blocks break); LVS by wire trace, 7 of 7 | sign-off, run 15 |
-| Cells | about 50,000 placed | 76,966 placed, with `CORR_LAGS` = 8 | sign-off, run 15 |
-| SLVT share | at most 32% | 4.2% of 76,966 cells | `make cell-check`, run 15 |
-| Outline | 1.5:1, 54% at start | core 197.9 x 132.8 um (1.489:1), 54.0% at start, 57.0% at the end | sign-off goal and `make cell-check` |
-| Scan chains | at most 400 flops | 32 chains, 7,832 flops, longest 266, all shifted on the final netlist, every scan select on `scan_en` | `make scan-shift-final`, run 15 |
-| Coverage | 90% lines and branches | 99.1% lines, 98.0% branches | sign-off, run 15 |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 | sign-off, run 15 |
+| Latency, port register to port register | at most 17 cycles | 17 in both modes on the RTL and on run 15's final netlist | bench; `make latency-final`, run 15 |
+| Switchover | no `clk_core` phase under 452 ps, bit-exact | shortest phase 452.112 ps, windows of 32 edges, all records equal at latency 17, on the RTL and on run 15's final netlist | `make switchover`; `make switchover-final`, run 15 |
+| Insertion delay, W and N | at most 380 ps | 311.0 ps in W at SS (run 15) | `make clock-report`, run 15 |
+| Skew within `clk_core`, W and N | at most 80 ps | 51.7 ps in W and in N at SS (run 15) | `make clock-report`, run 15 |
+| Clock slew at registers, TT | at most 60 ps (design target 50 ps) | 46.5 ps, on the register leaf beside `u_pair_2.u_sram_b` | sign-off, run 17 |
+| Static IR drop | at most 3% a rail | 1.57% (11.0 mV), SRAM power as stated (estimate) | sign-off, run 17 |
+| Routing | M1 to M7, M8 and M9 power only | 338.5 mm of signal wire on M2 to M7 (197 um on M7), none on M8 or M9, no router violation | sign-off, run 17 |
+| DRC and LVS | no class of error beyond a stock block's | 0 violations beyond the stock classes; LVS 7 of 7 | sign-off, run 17 |
+| Cells | about 50,000 placed | 78,517 placed, with `CORR_LAGS` = 8 | sign-off, run 17 |
+| Outline | fixed at the freeze, 27,590 to 27,870 um2 | core 197.856 x 132.840 um (1.489:1), die 27,730 um2, 54.0% at start | sign-off goals, run 17 |
+| Scan chains | at most 400 flops | 32 chains, 7,832 flops, longest 266 (run 15's netlist) | `make scan-shift-final`, run 15 |
+| Coverage | 90% lines and branches | 99.1% lines, 98.0% branches | sign-off, run 17 |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20, the survivor proved equivalent | sign-off, run 17 |
 
-Runs 14 and 15 are recorded in `runs/14_first_full_run.rst` and
-`runs/15_release_run.rst`. Every own check of run 15 on its final layout and
-netlist passed.
+Runs 15 and 17 are recorded in `runs/15_release_run.rst` and
+`runs/17_release_run.rst`. The own checks of run 17 and the whole of run 18
+are added there as they finish.
 
-Worst paths of run 15, from the sign-off timing reports:
+Worst paths of run 17, from the sign-off timing reports:
 
 | Mode | Setup at SS | Hold at FF |
 | --- | --- | --- |
-| func_w | +22.2 ps, `u_align.u_correlator.multiplicand[4][11]_reg` to `u_align.u_correlator.g_lag[4].g_shared.u_lag.sum[22]_reg` | +3.2 ps, `u_gain.sample_valid[10]_reg` to `u_pair_2.forward_read_data[26]_reg` |
-| func_n | +112.8 ps, `rst_n` to `u_clk_mux_func.request_b_reg` (452 ps max delay) | +3.2 ps, same path |
-| shift | +168.4 ps, `u_switch.mux_select_reg` to `u_clk_mux_func.request_b_reg` | +3.2 ps, same path |
+| func_w | +9.4 ps, `s_axis_tuser` to `u_config.credit[4]_reg`, through two hold buffers that the port's hold needs | +10.2 ps |
+| func_n | +114.1 ps | +10.2 ps |
+| shift | +168.9 ps | +10.2 ps |
 
 ## Documents
 
@@ -80,20 +82,22 @@ they lie under `$FLOW_HOME/platforms/asap7`.
 
 | Target | What it does |
 | --- | --- |
-| `make ci` | what CI runs (about 18 minutes): model tests, the case currency check, `signoff --only lock,design,bench,coverage,mutants`, the clock mux, switchover and four-state reset checks, the flow through global placement and scan stitching with its gates and the floorplan and scan check, `signoff --early` on the placed database, and the netlist latency check |
+| `make ci` | what CI runs (about 27 minutes at 8 threads): model tests, the case currency check, `signoff --only lock,design,bench,coverage,mutants`, the clock mux, switchover and four-state reset checks, the formal proofs, the flow through global placement and scan stitching with its gates and the floorplan and scan check, `signoff --early` on the placed database, and the netlist latency check |
 | `make place` | synthesis, floorplan, power grid, scan swap, global placement, design repair and detailed placement, one checkpoint per stage |
 | `make gds` | the rest of the flow from the placed database: clock tree, global route, detailed route with antenna repair, the timing ECO, fill and the final database, parasitics and GDS |
 | `make signoff` | `make gds`, then `signoff run signoff/taranaki_dpd.toml` recorded in `runs/signoff.csv`, then the own checks on the final layout and the hand-off views |
-| `make final-checks` | insertion and skew per mode and corner, SLVT share and utilization, switchover, latency and scan shift on the final netlist |
+| `make final-checks` | insertion, skew and clock-pin slew per mode and corner, SLVT share and utilization, switchover, four-state reset, latency and scan shift on the final netlist |
 | `make handoff` | LEF abstract, a Liberty timing model for each functional mode at SS and FF, netlist, SPEF and one SDC per mode, in `build/flow/handoff/` |
+| `make model-check` | each timing model against the netlist with SPEF under the same mode SDC, within 3 ps |
+| `make formal-proofs` | the k-induction proofs that two control registers are loaded before use |
 | `make model` | the two Murphi models of the table protocol (outside CI) |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make function` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make switchover`, `make reset-x`, `make latency` | the project's own switchover, four-state reset and netlist latency checks |
 | `make cases` | regenerates `tests/cases` from the reference model |
 
-`make signoff` from a clean clone took 4 h 10 min at 12 threads, with a peak
-of 15.5 GB in the ECO's detailed route (run 15, stage times in its record).
+`make signoff` from an empty build took 3 h 50 min to the sign-off verdict at
+14 threads, with a peak of 16.0 GB in the ECO (run 17, stage times in its record).
 It exits non-zero while the sign-off verdict is not PASS.
 Thread counts are pinned by `THREADS` (default 12; CI uses 8). Build products go to
 `build/`, which you can make a link to a cache folder.
@@ -103,31 +107,35 @@ Thread counts are pinned by `THREADS` (default 12; CI uses 8). Build products go
 Only a `SIGNOFF PASS` from `signoff run signoff/taranaki_dpd.toml` signs the
 block off. What stands open:
 
-- Clock slew at TT (`clocks`, in `signoff/pending`): 67.5 ps against 60 ps
-  on seven registers of `clknet_sram_8`, the leaf that one BUFx24 drives to
-  the SRAM clock pin of `u_pair_2.u_sram_b` (25 fF) and its 16 nearest
-  capture registers. Run 14's layout had 51.3 ps. Splitting that leaf, or
-  giving the SRAM pin a buffer of its own, is the next change; it has not
-  been run.
-- Hold at FF has 3.2 ps of margin in run 15, and run 14's layout missed it
-  by 0.7 ps in mode shift on one port path: the ECO stage repairs hold on the
-  flow SDC alone, whose port reference differs from a mode SDC's by a few
-  picoseconds. A larger ECO hold margin would cover it; it has not been run.
-- The block has 76,966 placed cells against about 50,000 in the
-  requirements. Every unit came out above the plan's estimate, and
-  `CORR_LAGS` is already at its minimum of 8 (`runs/sizing.rst`).
+- Electrical, port buffers (run 17): the 32 `scan_out` gates drive their
+  ports directly. Run 18 adds the buffers by a scripted stage after the ECO.
+  The stitching stage itself still places the gate at the port, so the
+  buffer belongs there in a later flow, which would need a full rerun.
+- Setup in mode W is +9.4 ps, down from +22.2 ps. The worst path is the
+  `s_axis_tuser` port path, which carries 78 ps of hold buffers that the
+  15 ps hold margin put there.
+- The block has 78,517 placed cells against about 50,000 in the
+  requirements. Every unit came out above the plan's estimate, nothing is
+  added or cut to reach a size, and `CORR_LAGS` is already at its minimum of
+  8 (`runs/sizing.rst`).
 - The SRAMs have a typical timing view only, so every path through them, the
-  accumulate loop among them, and their share of power and IR drop are
-  estimates.
-- Two control mutants survive. Both change a reset value that is never read
-  (`settle_count` in `switch_control`, `forward_valid` in `table_pair`).
+  accumulate loop among them, and their share of power (57.7 mW of 85.1 mW)
+  and IR drop are estimates.
+- Each output's timing model has one clock-to-output arc, from the latest
+  path, so hold at the top's receiving flops reads optimistic by up to 73 ps
+  (run 15, `doc/integration.rst`).
+- No ATPG pattern set or fault coverage figure exists.
 - The clock mux enables are not reset, so all three clocks must run while
   `rst_n` is low at power-up (`doc/integration.rst`).
 - The block is one flat level, so the sign-off checks of hardened levels and
   flat timing across levels do not apply.
-- Runs 14 and 15 were made in clones outside the working folder, where the
-  sign-off lock check had nothing to compare (N/A); `signoff lock` in the
-  working folder passes.
+
+Closed in this milestone: clock slew at TT (67.5 to 46.5 ps, each SRAM pin on
+a buffer of its own), hold margin (+3.2 to +10.2 ps at FF in every mode, held
+as sign-off goals), the outline fixed in the settings, the two surviving
+control mutants (one caught by a new bench check, one proved equivalent), the
+shift SDC among the hand-off views, and a check of the timing models against
+the netlist (`make model-check`).
 
 ## RTL freeze
 
