@@ -161,5 +161,29 @@ synthesized cells, and ``runs/signoff.csv`` as recorded by the run.
      - 26 pass, clocks fail
      - 27 pass, electrical fails
 
+Clock report on the final layout (``make clock-report``, extracted
+parasitics, 0 failed)::
+
+  mode     corner port-root  tree max insertion    skew  latest sink
+  func_w   SS          98.0     204.0     302.0    43.5  u_pair_1.u_sram_a.u_macro/clk
+  func_w   TT          75.9     165.5     241.4    38.5  u_pair_1.u_sram_a.u_macro/clk
+  func_w   FF          63.9     148.1     212.0    38.0  u_pair_1.sum[21]_reg/CLK
+  func_n   SS          87.4     204.0     291.4    43.4  u_pair_1.u_sram_a.u_macro/clk
+  func_n   TT          66.3     165.6     231.9    38.5  u_pair_1.u_sram_a.u_macro/clk
+  func_n   FF          54.8     148.1     202.9    38.0  u_pair_1.sum[21]_reg/CLK
+
+  clock pin slew at TT, target 50.0 ps
+  mode     class             pins  over   slew target margin  worst pin (leaf)
+  func_w   SRAM leaves         11     0   19.5   50.0   30.5  u_pair_1.u_sram_a.u_macro/clk (clknet_sram_5)
+  func_w   port registers     142     0   45.5   50.0    4.5  u_clk_mux_func.request_a_reg/CLK (clk_w_buffered)
+  func_w   other registers   7698     0   46.5   50.0    3.5  u_pair_2.forward_read_data[19]_reg/CLK (clknet_sram_registers_8)
+
+Insertion fell from 311.0 to 302.0 ps and skew from 51.7 to 43.5 ps at SS in
+mode W. The SRAM clock pins read at most 19.5 ps, and the largest SRAM arrival
+against its capture registers is -15.0 ps at FF (``u_capture.u_forward_odd``),
+against 19.6 ps at TT in run 15. The least margin to the 50 ps target is on
+the register leaf of ``u_pair_2.u_sram_b`` (3.5 ps) and on the clock mux
+flops at the ``clk_w`` port buffer (4.5 ps).
+
 What went unchecked here: the own checks and the hand-off views of this run
 are listed below as they finished.
