@@ -62,14 +62,40 @@ foreach inst [$block getInsts] {
   }
 }
 check_placement -verbose
+
 global_route -end_incremental
 global_connect
 
-# Route the changed nets
-detailed_route \
-  -droute_end_iter $::env(ROUTE_END_ITERATION) \
-  -output_drc $::env(REPORT_DIR)/8_1_port_buffers_drc.rpt \
-  -verbose 1
+# Route the changed nets. The router can stop on a pin of an untouched cell
+# that has no access point (DRT-1231): free that cell's nets and route again.
+set capture $::env(LOG_DIR)/8_1_port_buffers_route.log
+for {set attempt 1} {1} {incr attempt} {
+  set failed [catch {tee -file $capture [list detailed_route \
+    -droute_end_iter $::env(ROUTE_END_ITERATION) \
+    -output_drc $::env(REPORT_DIR)/8_1_port_buffers_drc.rpt \
+    -verbose 1]} message]
+  if {!$failed} {
+    break
+  }
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read_file $capture]]
+  if {$attempt >= 4 || [llength $pins] == 0} {
+    error "detailed route failed: $message"
+  }
+  set name [lindex $pins end]
+  set inst [$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
+  if {$inst eq "NULL"} {
+    error "detailed route failed on $name, which names no cell"
+  }
+  puts "\[flow\] $name has no access point: freeing the nets of [$inst getName] and routing again"
+  global_route -start_incremental
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+}
 if {![design_is_routed]} {
   error "design has unrouted nets after buffering the ports"
 }
