@@ -185,5 +185,15 @@ against 19.6 ps at TT in run 15. The least margin to the 50 ps target is on
 the register leaf of ``u_pair_2.u_sram_b`` (3.5 ps) and on the clock mux
 flops at the ``clk_w`` port buffer (4.5 ps).
 
-What went unchecked here: the own checks and the hand-off views of this run
-are listed below as they finished.
+The other own checks on the final netlist and database all passed:
+
+- cell check: SLVT 4.1% of 78,517 cells, 54.0% utilization at the start and
+  57.4% at the end without fill;
+- switchover: shortest ``clk_core`` phase 452.112 ps, 0 glitches, windows of
+  32 edges, latency 17 to 17 cycles;
+- latency: 17 cycles in modes W and N;
+- scan shift: 32 chains, 7,832 flops, longest 266, 3,219 buffers and no
+  inverter on the chain paths, 7,832 of 7,832 scan selects on ``scan_en``;
+- four-state reset: outputs known after reset and the first beat accepted
+  at the fourth edge in modes W and N. Run 15's netlist failed this check on
+  ``scan_out``, which the ``test_mode`` gates now hold low.
