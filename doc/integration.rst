@@ -574,21 +574,23 @@ timer itself.
      - Worst difference, hold
      - Worst difference, clock-to-output
    * - ``func_w`` SS
-     - run 17
-     - run 17
-     - run 17
+     - 0.00 ps (130 arcs)
+     - 0.00 ps (130 arcs)
+     - 0.00 ps (122 arcs)
    * - ``func_w`` FF
-     - run 17
-     - run 17
-     - run 17
+     - 0.00 ps
+     - 0.00 ps
+     - 0.00 ps
    * - ``func_n`` SS
-     - run 17
-     - run 17
-     - run 17
+     - 0.00 ps
+     - 0.00 ps
+     - 0.00 ps
    * - ``func_n`` FF
-     - run 17
-     - run 17
-     - run 17
+     - 0.00 ps
+     - 0.00 ps
+     - 0.00 ps
+
+The table is run 17's (``MODEL CHECK PASS``).
 
 On run 15's layout the models as then written were optimistic by 11 to 34 ps
 (setup 28.9 ps, hold 19.4 ps and clock-to-output 9.7 ps at SS in ``func_w``),
@@ -602,7 +604,9 @@ The models do not carry these, so take them from the SDCs and these notes:
 - ``scan_en``, ``test_mode`` and ``scan_in`` have no arcs in the functional
   modes, where case analysis holds the first two at 0.
 - Each output has one clock-to-output arc, from its latest path. The earliest
-  path was up to 73 ps shorter at SS in run 15 (``rsp_axis_tvalid``), so hold
-  at your receiving flops reads optimistic by up to that much.
+  path is up to 71.5 ps shorter at SS and 41.2 ps at FF in run 17
+  (``rsp_axis_tvalid``), so hold at your receiving flops reads optimistic by
+  up to that much. Time hold across the boundary flat with the netlist and
+  SPEF, or take the earliest figures from these notes.
 - The setup and hold arcs are scalars at a 0 ps input slew, so your drive
   strength into the block is not reflected.

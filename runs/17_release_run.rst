@@ -197,3 +197,20 @@ The other own checks on the final netlist and database all passed:
 - four-state reset: outputs known after reset and the first beat accepted
   at the fourth edge in modes W and N. Run 15's netlist failed this check on
   ``scan_out``, which the ``test_mode`` gates now hold low.
+
+The hand-off views were written and checked (``HANDOFF CHECK PASS``, with
+the shift SDC), and the model check compared every arc of the four timing
+models with the netlist and SPEF::
+
+  worst differences, model less netlist (ps)
+    func_w ss: setup +0.00, hold +0.00, clock-to-output +0.00
+    func_w ff: setup +0.00, hold +0.00, clock-to-output +0.00
+    func_n ss: setup +0.00, hold +0.00, clock-to-output +0.00
+    func_n ff: setup +0.00, hold +0.00, clock-to-output +0.00
+  MODEL CHECK PASS
+
+Each annotated session timed as the derated one (for example worst hold
+10.208 ps before and after annotation, ``func_n`` at FF). The whole ``make
+signoff`` took 4 h 37 min wall time with a peak of 16.0 GB (``/usr/bin/time
+-v``), and exited non-zero on the sign-off verdict alone. Not run on this
+build: ``signoff run --release``, which needs a passing sign-off first.
