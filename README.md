@@ -34,23 +34,27 @@ target against run 17 unless it names another.
 | Hold margin left for the top | at least 10 ps at FF in every mode (sign-off goal) | +10.2 ps in `func_w`, `func_n` and `shift` | sign-off, run 17 |
 | Throughput | 1 sample a cycle | 1.0 (4,183 samples in 4,183 cycles) | bench run `workload` |
 | Block update | at most 2200 cycles | 2010 | bench run `workload` |
-| Latency, port register to port register | at most 17 cycles | 17 in both modes on the RTL and on run 15's final netlist | bench; `make latency-final`, run 15 |
-| Switchover | no `clk_core` phase under 452 ps, bit-exact | shortest phase 452.112 ps, windows of 32 edges, all records equal at latency 17, on the RTL and on run 15's final netlist | `make switchover`; `make switchover-final`, run 15 |
-| Insertion delay, W and N | at most 380 ps | 311.0 ps in W at SS (run 15) | `make clock-report`, run 15 |
-| Skew within `clk_core`, W and N | at most 80 ps | 51.7 ps in W and in N at SS (run 15) | `make clock-report`, run 15 |
+| Latency, port register to port register | at most 17 cycles | 17 in both modes on the RTL and on the final netlist | bench; `make latency-final`, run 17 |
+| Switchover | no `clk_core` phase under 452 ps, bit-exact | shortest phase 452.112 ps, windows of 32 edges, all records equal at latency 17, on the RTL and on the final netlist | `make switchover`; `make switchover-final`, run 17 |
+| Insertion delay, W and N | at most 380 ps | 302.0 ps in W and 291.4 ps in N at SS | `make clock-report`, run 17 |
+| Skew within `clk_core`, W and N | at most 80 ps | 43.5 ps in W and 43.4 ps in N at SS | `make clock-report`, run 17 |
 | Clock slew at registers, TT | at most 60 ps (design target 50 ps) | 46.5 ps, on the register leaf beside `u_pair_2.u_sram_b` | sign-off, run 17 |
 | Static IR drop | at most 3% a rail | 1.57% (11.0 mV), SRAM power as stated (estimate) | sign-off, run 17 |
 | Routing | M1 to M7, M8 and M9 power only | 338.5 mm of signal wire on M2 to M7 (197 um on M7), none on M8 or M9, no router violation | sign-off, run 17 |
 | DRC and LVS | no class of error beyond a stock block's | 0 violations beyond the stock classes; LVS 7 of 7 | sign-off, run 17 |
 | Cells | about 50,000 placed | 78,517 placed, with `CORR_LAGS` = 8 | sign-off, run 17 |
 | Outline | fixed at the freeze, 27,590 to 27,870 um2 | core 197.856 x 132.840 um (1.489:1), die 27,730 um2, 54.0% at start | sign-off goals, run 17 |
-| Scan chains | at most 400 flops | 32 chains, 7,832 flops, longest 266 (run 15's netlist) | `make scan-shift-final`, run 15 |
+| Scan chains | at most 400 flops | 32 chains, 7,832 flops, longest 266, all shifted on the final netlist, every scan select on `scan_en` | `make scan-shift-final`, run 17 |
+| Timing models | within 3 ps of the netlist timing | 0.00 ps on every arc of `func_w` and `func_n` at SS and FF | `make model-check`, run 17 |
 | Coverage | 90% lines and branches | 99.1% lines, 98.0% branches | sign-off, run 17 |
 | Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20, the survivor proved equivalent | sign-off, run 17 |
 
 Runs 15 and 17 are recorded in `runs/15_release_run.rst` and
-`runs/17_release_run.rst`. The own checks of run 17 and the whole of run 18
-are added there as they finish.
+`runs/17_release_run.rst`. Every own check of run 17 passed on its final
+layout and netlist: clock report (insertion 302.0 ps and skew 43.5 ps at SS
+in W, every clock pin under the 50 ps target), cell check, switchover,
+latency, scan shift through 32 chains, four-state reset, the hand-off views
+and the model check (every arc within 0.00 ps).
 
 Worst paths of run 17, from the sign-off timing reports:
 
@@ -59,6 +63,40 @@ Worst paths of run 17, from the sign-off timing reports:
 | func_w | +9.4 ps, `s_axis_tuser` to `u_config.credit[4]_reg`, through two hold buffers that the port's hold needs | +10.2 ps |
 | func_n | +114.1 ps | +10.2 ps |
 | shift | +168.9 ps | +10.2 ps |
+
+## Release 1.0
+
+Release 1.0 is not signed off yet. Its candidate is run 17 (commit 1c6ce70,
+with the hand-off script of 327647c), and the one open class is the
+electrical check on the `scan_out` port buffers, which the port buffer stage
+of commit 0254088 addresses (run 18). The release holds the frozen RTL (commit
+4f3daa8), the testbench and cases, the constraints of the three modes, the
+flow from synthesis to GDS with its settings, the sign-off configuration and
+the own checks. Nothing built is committed: `make signoff` rebuilds the GDS,
+the LEF abstract, the netlist, the SPEF, one SDC per mode and the Liberty
+timing models of `func_w` and `func_n` at SS and FF, and judges them.
+`doc/integration.rst` lists every view with its path under `build/`.
+
+To rebuild it, clone the repository, make `build/` a folder or a link to a
+cache folder with about 10 GB free, and run `make signoff` (4 h 37 min at
+14 threads and 16 GB of memory at its peak in run 17). The machine's tools listed under
+Tools must be installed. `make ci` runs the checks of CI in about 25 minutes.
+
+Known limits of 1.0:
+
+- The block has 77,000 cells against about 50,000 in the requirements.
+  Every unit came out above the plan's estimate, and nothing is added or cut
+  to reach a size (`runs/sizing.rst`).
+- `CORR_LAGS` is 8, the fewest the plan accepts. The correlator then accepts
+  lags 1 to 6, so the host must set `COARSE_DELAY` to within about three
+  cycles of the loop delay.
+- The SRAMs have a typical timing view only, so every path through them,
+  their share of power (57.7 mW of 85.1 mW in mode W) and of IR drop are
+  estimates, derated by 10% in timing.
+- Each output's timing model has one clock-to-output arc, from the latest
+  path, so hold at the top's receiving flops reads optimistic by up to 71.5 ps
+  at SS (run 17, `doc/integration.rst`).
+- No ATPG pattern set or fault coverage figure is part of 1.0.
 
 ## Documents
 
@@ -107,8 +145,9 @@ Thread counts are pinned by `THREADS` (default 12; CI uses 8). Build products go
 Only a `SIGNOFF PASS` from `signoff run signoff/taranaki_dpd.toml` signs the
 block off. What stands open:
 
-- Electrical, port buffers (run 17): the 32 `scan_out` gates drive their
-  ports directly. Run 18 adds the buffers by a scripted stage after the ECO.
+- Electrical, port buffers (run 17, in `signoff/pending`): the 32 `scan_out`
+  gates drive their ports directly. Run 18 adds the buffers by a scripted
+  stage after the ECO, on run 17's routed database.
   The stitching stage itself still places the gate at the port, so the
   buffer belongs there in a later flow, which would need a full rerun.
 - Setup in mode W is +9.4 ps, down from +22.2 ps. The worst path is the
@@ -122,8 +161,8 @@ block off. What stands open:
   accumulate loop among them, and their share of power (57.7 mW of 85.1 mW)
   and IR drop are estimates.
 - Each output's timing model has one clock-to-output arc, from the latest
-  path, so hold at the top's receiving flops reads optimistic by up to 73 ps
-  (run 15, `doc/integration.rst`).
+  path, so hold at the top's receiving flops reads optimistic by up to
+  71.5 ps at SS (run 17, `doc/integration.rst`).
 - No ATPG pattern set or fault coverage figure exists.
 - The clock mux enables are not reset, so all three clocks must run while
   `rst_n` is low at power-up (`doc/integration.rst`).
