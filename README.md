@@ -22,7 +22,7 @@ empty build folder in a clean clone of commit 1c6ce70, passed 27 sign-off
 checks and failed one: the electrical check wants a buffer at every output
 port that switches, and the 32 `scan_out` gates added in this milestone drive
 their ports directly. Run 18 continues run 17's build with a scripted stage
-after the ECO that buffers those ports (commit a84b6cd). The table gives each
+after the ECO that buffers those ports (commit 0254088). The table gives each
 target against run 17 unless it names another.
 
 | Target | Limit | Measured | Run |
