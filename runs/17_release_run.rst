@@ -214,3 +214,25 @@ Each annotated session timed as the derated one (for example worst hold
 signoff`` took 4 h 37 min wall time with a peak of 16.0 GB (``/usr/bin/time
 -v``), and exited non-zero on the sign-off verdict alone. Not run on this
 build: ``signoff run --release``, which needs a passing sign-off first.
+
+Run 18: port buffers on run 17's database
+-----------------------------------------
+
+Commit a84b6cd added a stage after the ECO that puts a BUFx2 between each
+output port and a logic cell that drives it directly. Run 18 continued run
+17's build in a second clone with that commit, so every stage up to the ECO
+kept run 17's database by its input hashes. The stage found the 32
+``scan_out`` ports and legalized the 32 buffers within 2.8 um of their pins,
+but the router stopped about ten minutes in::
+
+  [ERROR DRT-1231] Pin u_config.u_register_file.shape_table\[368\]_reg/SE does not have access point
+
+That flop lies 54 um from the nearest new buffer, and the ECO stage had
+routed the same database without the error. Commit 0254088 catches the
+error, frees the nets of the named cell and routes again. Restarted with it,
+the stage stopped on the same pin in its first route, and the second route
+began with 14,728 violations in its first pass, a reroute of the whole
+block, so run 18 was stopped before sign-off for lack of time. The stage stays in the flow, unproven on a full
+run, and the port-buffer item stays in ``signoff/pending``. The clean fix is
+to put the buffer behind the gate in the stitching stage, as the buffer was
+before this milestone, which needs a full run from placement.

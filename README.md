@@ -21,9 +21,11 @@ The design is **not signed off**. Run 17, a full `make signoff` from an
 empty build folder in a clean clone of commit 1c6ce70, passed 27 sign-off
 checks and failed one: the electrical check wants a buffer at every output
 port that switches, and the 32 `scan_out` gates added in this milestone drive
-their ports directly. Run 18 continues run 17's build with a scripted stage
-after the ECO that buffers those ports (commit 0254088). The table gives each
-target against run 17 unless it names another.
+their ports directly. Run 18 continued run 17's build with a scripted stage
+after the ECO that buffers those ports (commit 0254088), but its router
+stopped on a pin without an access point and its retry rerouted the whole
+block, so it was stopped before sign-off. The table gives each target
+against run 17 unless it names another.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -69,7 +71,7 @@ Worst paths of run 17, from the sign-off timing reports:
 Release 1.0 is not signed off yet. Its candidate is run 17 (commit 1c6ce70,
 with the hand-off script of 327647c), and the one open class is the
 electrical check on the `scan_out` port buffers, which the port buffer stage
-of commit 0254088 addresses (run 18). The release holds the frozen RTL (commit
+of commit 0254088 addresses but has not yet completed (run 18). The release holds the frozen RTL (commit
 4f3daa8), the testbench and cases, the constraints of the three modes, the
 flow from synthesis to GDS with its settings, the sign-off configuration and
 the own checks. Nothing built is committed: `make signoff` rebuilds the GDS,
@@ -146,8 +148,11 @@ Only a `SIGNOFF PASS` from `signoff run signoff/taranaki_dpd.toml` signs the
 block off. What stands open:
 
 - Electrical, port buffers (run 17, in `signoff/pending`): the 32 `scan_out`
-  gates drive their ports directly. Run 18 adds the buffers by a scripted
-  stage after the ECO, on run 17's routed database.
+  gates drive their ports directly. The scripted stage after the ECO that
+  buffers them has not completed a run (run 18 stopped in its detailed
+  route), so a full `make signoff` of this commit is unproven past the ECO.
+  The clean fix is a buffer behind each gate in the stitching stage, which
+  needs a full run.
   The stitching stage itself still places the gate at the port, so the
   buffer belongs there in a later flow, which would need a full rerun.
 - Setup in mode W is +9.4 ps, down from +22.2 ps. The worst path is the
