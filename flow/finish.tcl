@@ -2,7 +2,7 @@
 source flow/common.tcl
 source flow/backend.tcl
 
-load_stage 8_1_port_buffers.odb
+load_stage 8_eco.odb
 read_tree_constraints
 
 # Fill every empty site

@@ -1,6 +1,6 @@
 # Clock tree, routing, ECO and finishing
 
-.PHONY: cts global_route detail_route eco port_buffers finish gds route-picture clock-report cell-check signoff \
+.PHONY: cts global_route detail_route eco finish gds route-picture clock-report cell-check signoff \
         switchover-final reset-x-final latency-final scan-shift-final final-checks
 
 # Clock tree
@@ -41,10 +41,6 @@ export ECO_SETUP_MARGIN       := 0
 export ECO_HOLD_MARGIN        := 15
 ECO_SETTINGS := ECO_SETUP_MARGIN ECO_HOLD_MARGIN
 
-# Output port buffers
-export PORT_BUFFER            := BUFx2_ASAP7_75t_L
-PORT_BUFFER_SETTINGS := PORT_BUFFER ROUTE_END_ITERATION
-
 # Finish
 export FILL_CELLS             := FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
                                  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
@@ -67,10 +63,7 @@ $(BUILD_DIR)/detail_route.hash: $(BUILD_DIR)/global_route.hash FORCE
 $(BUILD_DIR)/eco.hash: $(BUILD_DIR)/detail_route.hash FORCE
 	$(call stage_hash,$< flow/eco.tcl flow/backend.tcl,$(call settings,$(ECO_SETTINGS)))
 
-$(BUILD_DIR)/port_buffers.hash: $(BUILD_DIR)/eco.hash FORCE
-	$(call stage_hash,$< flow/port_buffers.tcl flow/backend.tcl,$(call settings,$(PORT_BUFFER_SETTINGS)))
-
-$(BUILD_DIR)/finish.hash: $(BUILD_DIR)/port_buffers.hash FORCE
+$(BUILD_DIR)/finish.hash: $(BUILD_DIR)/eco.hash FORCE
 	$(call stage_hash,$< flow/finish.tcl flow/backend.tcl scripts/stream_gds.py,$(call settings,$(FINISH_SETTINGS)))
 
 # Stages
@@ -86,10 +79,7 @@ $(BUILD_DIR)/7_2_detail_route.odb: $(BUILD_DIR)/detail_route.hash | $(BUILD_DIR)
 $(BUILD_DIR)/8_eco.odb: $(BUILD_DIR)/eco.hash | $(BUILD_DIR)/7_2_detail_route.odb
 	$(TIMED) $(OPENROAD_RUN) -log $(LOG_DIR)/8_eco.log flow/eco.tcl
 
-$(BUILD_DIR)/8_1_port_buffers.odb: $(BUILD_DIR)/port_buffers.hash | $(BUILD_DIR)/8_eco.odb
-	$(TIMED) $(OPENROAD_RUN) -log $(LOG_DIR)/8_1_port_buffers.log flow/port_buffers.tcl
-
-$(BUILD_DIR)/final.odb: $(BUILD_DIR)/finish.hash | $(BUILD_DIR)/8_1_port_buffers.odb
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/finish.hash | $(BUILD_DIR)/8_eco.odb
 	$(TIMED) $(OPENROAD_RUN) -log $(LOG_DIR)/9_finish.log flow/finish.tcl
 
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb
@@ -102,7 +92,6 @@ cts: $(BUILD_DIR)/6_cts.odb
 global_route: $(BUILD_DIR)/7_1_global_route.odb
 detail_route: $(BUILD_DIR)/7_2_detail_route.odb
 eco: $(BUILD_DIR)/8_eco.odb
-port_buffers: $(BUILD_DIR)/8_1_port_buffers.odb
 finish: $(BUILD_DIR)/final.odb
 gds: $(BUILD_DIR)/final.gds
 

@@ -232,7 +232,8 @@ routed the same database without the error. Commit 0254088 catches the
 error, frees the nets of the named cell and routes again. Restarted with it,
 the stage stopped on the same pin in its first route, and the second route
 began with 14,728 violations in its first pass, a reroute of the whole
-block, so run 18 was stopped before sign-off for lack of time. The stage stays in the flow, unproven on a full
-run, and the port-buffer item stays in ``signoff/pending``. The clean fix is
+block, so run 18 was stopped before sign-off for lack of time. The stage
+was taken out of the flow again, so that main rebuilds run 17, and the
+port-buffer item stays in ``signoff/pending``. The clean fix is
 to put the buffer behind the gate in the stitching stage, as the buffer was
 before this milestone, which needs a full run from placement.

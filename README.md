@@ -24,7 +24,8 @@ port that switches, and the 32 `scan_out` gates added in this milestone drive
 their ports directly. Run 18 continued run 17's build with a scripted stage
 after the ECO that buffers those ports (commit 0254088), but its router
 stopped on a pin without an access point and its retry rerouted the whole
-block, so it was stopped before sign-off. The table gives each target
+block, so it was stopped before sign-off and the stage was taken out again.
+The flow on main is the one that built run 17. The table gives each target
 against run 17 unless it names another.
 
 | Target | Limit | Measured | Run |
@@ -70,8 +71,8 @@ Worst paths of run 17, from the sign-off timing reports:
 
 Release 1.0 is not signed off yet. Its candidate is run 17 (commit 1c6ce70,
 with the hand-off script of 327647c), and the one open class is the
-electrical check on the `scan_out` port buffers, which the port buffer stage
-of commit 0254088 addresses but has not yet completed (run 18). The release holds the frozen RTL (commit
+electrical check on the `scan_out` port buffers (run 18's attempt at a fix
+did not complete). The release holds the frozen RTL (commit
 4f3daa8), the testbench and cases, the constraints of the three modes, the
 flow from synthesis to GDS with its settings, the sign-off configuration and
 the own checks. Nothing built is committed: `make signoff` rebuilds the GDS,
@@ -148,11 +149,11 @@ Only a `SIGNOFF PASS` from `signoff run signoff/taranaki_dpd.toml` signs the
 block off. What stands open:
 
 - Electrical, port buffers (run 17, in `signoff/pending`): the 32 `scan_out`
-  gates drive their ports directly. The scripted stage after the ECO that
-  buffers them has not completed a run (run 18 stopped in its detailed
-  route), so a full `make signoff` of this commit is unproven past the ECO.
-  The clean fix is a buffer behind each gate in the stitching stage, which
-  needs a full run.
+  gates drive their ports directly. A scripted stage after the ECO that
+  buffered them (commits a84b6cd and 0254088) did not complete its route in
+  run 18 and was taken out again, so the flow on main is run 17's. The clean
+  fix is a buffer behind each gate in the stitching stage, which needs a full
+  run.
   The stitching stage itself still places the gate at the port, so the
   buffer belongs there in a later flow, which would need a full rerun.
 - Setup in mode W is +9.4 ps, down from +22.2 ps. The worst path is the
