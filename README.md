@@ -83,11 +83,11 @@ timing models of `func_w` and `func_n` at SS and FF, and judges them.
 To rebuild it, clone the repository, make `build/` a folder or a link to a
 cache folder with about 10 GB free, and run `make signoff` (4 h 37 min at
 14 threads and 16 GB of memory at its peak in run 17). The machine's tools listed under
-Tools must be installed. `make ci` runs the checks of CI in about 25 minutes.
+Tools must be installed. `make ci` runs the checks of CI in about 27 minutes.
 
 Known limits of 1.0:
 
-- The block has 77,000 cells against about 50,000 in the requirements.
+- The block has 78,517 placed cells (run 17) against about 50,000 in the requirements.
   Every unit came out above the plan's estimate, and nothing is added or cut
   to reach a size (`runs/sizing.rst`).
 - `CORR_LAGS` is 8, the fewest the plan accepts. The correlator then accepts
