@@ -2,7 +2,7 @@
 source flow/common.tcl
 source flow/backend.tcl
 
-load_stage 7_1_global_route.odb
+load_stage 7_1_port_buffers.odb
 read_tree_constraints
 
 # Route against the global guides, signals on M2 to M7 and clocks on M5 to M7

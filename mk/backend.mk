@@ -1,6 +1,6 @@
 # Clock tree, routing, ECO and finishing
 
-.PHONY: cts global_route detail_route eco finish gds route-picture clock-report cell-check signoff \
+.PHONY: cts global_route port_buffers detail_route eco finish gds route-picture clock-report cell-check signoff \
         switchover-final reset-x-final latency-final scan-shift-final final-checks
 
 # Clock tree
@@ -31,6 +31,10 @@ export ROUTE_CRITICAL_NETS    := 10
 export ROUTE_HOLD_MARGIN      := 15
 GLOBAL_ROUTE_SETTINGS := CLOCK_NDR CLOCK_LAYERS ROUTE_ADJUSTMENTS ROUTE_CRITICAL_NETS ROUTE_HOLD_MARGIN SETUP_MARGIN SLEW_MARGIN CAP_MARGIN
 
+# Output port buffers behind logic that drives a port
+export PORT_BUFFER            := BUFx2_ASAP7_75t_L
+PORT_BUFFER_SETTINGS := PORT_BUFFER
+
 # Detailed route
 export ROUTE_END_ITERATION    := 64
 export ANTENNA_ITERATIONS     := 3
@@ -57,7 +61,10 @@ $(BUILD_DIR)/cts.hash: $(BUILD_DIR)/detail_place.hash FORCE
 $(BUILD_DIR)/global_route.hash: $(BUILD_DIR)/cts.hash FORCE
 	$(call stage_hash,$< flow/global_route.tcl flow/backend.tcl,$(call settings,$(GLOBAL_ROUTE_SETTINGS)))
 
-$(BUILD_DIR)/detail_route.hash: $(BUILD_DIR)/global_route.hash FORCE
+$(BUILD_DIR)/port_buffers.hash: $(BUILD_DIR)/global_route.hash FORCE
+	$(call stage_hash,$< flow/port_buffers.tcl flow/backend.tcl,$(call settings,$(PORT_BUFFER_SETTINGS)))
+
+$(BUILD_DIR)/detail_route.hash: $(BUILD_DIR)/port_buffers.hash FORCE
 	$(call stage_hash,$< flow/detail_route.tcl flow/backend.tcl,$(call settings,$(DETAIL_ROUTE_SETTINGS)))
 
 $(BUILD_DIR)/eco.hash: $(BUILD_DIR)/detail_route.hash FORCE
@@ -73,7 +80,10 @@ $(BUILD_DIR)/6_cts.odb: $(BUILD_DIR)/cts.hash | $(BUILD_DIR)/5_3_detail_place.od
 $(BUILD_DIR)/7_1_global_route.odb: $(BUILD_DIR)/global_route.hash | $(BUILD_DIR)/6_cts.odb
 	$(TIMED) $(OPENROAD_RUN) -log $(LOG_DIR)/7_1_global_route.log flow/global_route.tcl
 
-$(BUILD_DIR)/7_2_detail_route.odb: $(BUILD_DIR)/detail_route.hash | $(BUILD_DIR)/7_1_global_route.odb
+$(BUILD_DIR)/7_1_port_buffers.odb: $(BUILD_DIR)/port_buffers.hash | $(BUILD_DIR)/7_1_global_route.odb
+	$(TIMED) $(OPENROAD_RUN) -log $(LOG_DIR)/7_1_port_buffers.log flow/port_buffers.tcl
+
+$(BUILD_DIR)/7_2_detail_route.odb: $(BUILD_DIR)/detail_route.hash | $(BUILD_DIR)/7_1_port_buffers.odb
 	$(TIMED) $(OPENROAD_RUN) -log $(LOG_DIR)/7_2_detail_route.log flow/detail_route.tcl
 
 $(BUILD_DIR)/8_eco.odb: $(BUILD_DIR)/eco.hash | $(BUILD_DIR)/7_2_detail_route.odb
@@ -90,6 +100,7 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb
 
 cts: $(BUILD_DIR)/6_cts.odb
 global_route: $(BUILD_DIR)/7_1_global_route.odb
+port_buffers: $(BUILD_DIR)/7_1_port_buffers.odb
 detail_route: $(BUILD_DIR)/7_2_detail_route.odb
 eco: $(BUILD_DIR)/8_eco.odb
 finish: $(BUILD_DIR)/final.odb
