@@ -106,7 +106,9 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-estimate_parasitics -global_routing
+# Only the changed nets carry global routes in this session, so the summary
+# times on placement estimates; the detailed route extracts the real wires
+estimate_parasitics -placement
 summarize_stage 7_1_port_buffers
 write_guides $::env(BUILD_DIR)/route.guide
 write_stage 7_1_port_buffers.odb
