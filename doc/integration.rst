@@ -537,13 +537,14 @@ drivers, so add your own driver at each input. The arcs are referenced to
 combinational copy of the selected source. Each SDC is written with resolved
 values and names no file of the build machine.
 
-From run 17 on, each ``scan_out[k]`` leaves the block through an AND gate
-with ``test_mode``, so the port is low in the functional modes, as the RTL
-ties it, and carries no arc in their models. In run 15 the port was the
-chain's last flop, buffered, and carried unreset state after reset. In run 17
-the AND2x2 gate drives the port with no buffer between, which the sign-off
-electrical check does not accept (see the open items of the project
-overview).
+Each ``scan_out[k]`` leaves the block through an AND gate with
+``test_mode`` and then a BUFx2 port buffer, so the port is low in the
+functional modes, as the RTL ties it, and carries no arc in their models.
+The gate is added at scan stitching and the buffer in a stage between global
+and detailed routing (from run 19 on). In run 15 the port was the chain's
+last flop, buffered, and carried unreset state after reset. In run 17 the
+gate drove the port with no buffer, which the sign-off electrical check does
+not accept.
 
 Timing model check
 ~~~~~~~~~~~~~~~~~~
