@@ -94,6 +94,73 @@ proc table_value {index values load} {
   return [expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}]
 }
 
+# Rewrite every clock-to-output delay table of a model. The command gets the
+# port, clock pin, edge, output transition, pin capacitance, load axis and
+# values, and returns the new values.
+proc rewrite_delay_tables {source target command} {
+  set lines {}
+  set count 0
+  set type -
+  set table -
+  foreach line [split [string trimright [read_file $source] \n] \n] {
+    regexp {^\s*pin\("(.+)"\)} $line -> port
+    regexp {^\s*capacitance : (\S+);} $line -> capacitance
+    if {[regexp {^\s*timing\(\) \{} $line]} {
+      set related -
+      set type -
+    }
+    regexp {^\s*related_pin : "(\S+)";} $line -> related
+    regexp {^\s*timing_type : (\S+);} $line -> type
+    if {[regexp {^\s*(\w+)\(\S*\) \{} $line -> table]} {
+      set index 0
+    }
+    if {[regexp {^\s*index_1\("(.*)"\);} $line -> index]} {
+      set index [string map {{ } {}} $index]
+    }
+    if {$type in {rising_edge falling_edge} && $table in {cell_rise cell_fall}
+        && [regexp {^(\s*)values\("(.*)"\);} $line -> indent values]} {
+      set edge [string range $type 0 end-5]
+      set transition [string range $table 5 end]
+      set values [{*}$command $port $related $edge $transition $capacitance $index [string map {{ } {}} $values]]
+      set line "${indent}values(\"[join $values ,]\");"
+      incr count
+    }
+    lappend lines $line
+  }
+  set handle [open $target w]
+  puts $handle [join $lines \n]
+  close $handle
+  return $count
+}
+
+# Take the driver's delay over the port load out of one table
+proc remove_port_load {port related edge transition capacitance index values} {
+  global loads worst
+  if {![dict exists $loads $port]} {
+    error "clock-to-output arc on $port, which is no output of the block"
+  }
+  set offset [expr {[table_value $index $values $capacitance]
+    - [table_value $index $values [expr {$capacitance + [dict get $loads $port]}]]}]
+  set worst [expr {min($worst, $offset)}]
+  return [lmap value [split $values ,] {format %.5f [expr {$value + $offset}]}]
+}
+
+# Move one table onto the earliest arrival at the port load
+proc move_to_earliest {port related edge transition capacitance index values} {
+  global loads earliest widest
+  set key [list $port $related $edge $transition]
+  if {![dict exists $earliest $key]} {
+    error "no earliest arrival at $port $transition after the $edge edge of $related"
+  }
+  set offset [expr {[dict get $earliest $key]
+    - [table_value $index $values [expr {$capacitance + [dict get $loads $port]}]]}]
+  if {$offset > 0.01} {
+    error [format "earliest arrival at %s %s lies %.3f ps after the latest" $port $transition $offset]
+  }
+  set widest [expr {min($widest, $offset)}]
+  return [lmap value [split $values ,] {format %.5f [expr {$value + $offset}]}]
+}
+
 proc check_written {path} {
   if {![file exists $path] || [file size $path] == 0} {
     error "missing or empty $path"
@@ -266,6 +333,33 @@ switch $view {
       error "the annotated delays do not time the block as the derates did"
     }
 
+    # Record each output's earliest arrival from a register after each edge of
+    # each clock pin
+    set earliest {}
+    foreach port [all_outputs] {
+      set vertex [lindex [[sta::get_port_pin $port] vertices] 0]
+      foreach transition {rise fall} {
+        set paths [$vertex path_iterator $transition min]
+        while {[$paths has_next]} {
+          set candidate [$paths next]
+          if {![regexp {^\S+ \S+ [v^]min (\S+) ([v^])} [$candidate tag] -> clock mark]
+              || [sta::Pin_is_top_level_port [[$candidate start_path] pin]]} {
+            continue
+          }
+          set clock [sta::find_clock $clock]
+          set launch [lindex [$clock waveform] [expr {$mark eq "^" ? 0 : 1}]]
+          set arrival [sta::time_sta_ui [expr {[$candidate arrival] - $launch}]]
+          set key [list [get_full_name $port] [get_full_name [lindex [get_property $clock sources] 0]] \
+            [expr {$mark eq "^" ? "rising" : "falling"}] $transition]
+          if {![dict exists $earliest $key] || $arrival < [dict get $earliest $key]} {
+            dict set earliest $key $arrival
+          }
+        }
+        $paths finish
+      }
+    }
+    puts "\[handoff\] earliest arrivals of [dict size $earliest] output transitions"
+
     set path $handoff/${design}_${mode}_$corner.lib
     write_timing_model -scene $corner -library_name ${design}_${mode}_$corner -cell_name $design $path
     check_written $path
@@ -279,41 +373,26 @@ switch $view {
       set load [expr {[sta::port_ext_pin_cap $port max] + [sta::port_ext_wire_cap $port max]}]
       dict set loads [get_full_name $port] [sta::capacitance_sta_ui $load]
     }
-    set lines {}
-    set shifted 0
     set worst 0.0
-    set type -
-    set table -
-    foreach line [split [string trimright [read_file $path] \n] \n] {
-      regexp {^\s*pin\("(.+)"\)} $line -> port
-      regexp {^\s*capacitance : (\S+);} $line -> capacitance
-      regexp {^\s*timing_type : (\S+);} $line -> type
-      if {[regexp {^\s*(\w+)\(\S*\) \{} $line -> table]} {
-        set index 0
-      }
-      if {[regexp {^\s*index_1\("(.*)"\);} $line -> index]} {
-        set index [string map {{ } {}} $index]
-      }
-      if {$type in {rising_edge falling_edge} && $table in {cell_rise cell_fall}
-          && [regexp {^(\s*)values\("(.*)"\);} $line -> indent values]} {
-        if {![dict exists $loads $port]} {
-          error "clock-to-output arc on $port, which is no output of the block"
-        }
-        set values [string map {{ } {}} $values]
-        set offset [expr {[table_value $index $values $capacitance]
-          - [table_value $index $values [expr {$capacitance + [dict get $loads $port]}]]}]
-        set values [lmap value [split $values ,] {format %.5f [expr {$value + $offset}]}]
-        set line "${indent}values(\"[join $values ,]\");"
-        set worst [expr {min($worst, $offset)}]
-        incr shifted
-      }
-      lappend lines $line
-    }
-    set handle [open $path w]
-    puts $handle [join $lines \n]
-    close $handle
+    set shifted [rewrite_delay_tables $path $path remove_port_load]
     puts [format "\[handoff\] took the port load out of %d clock-to-output tables, at most %.2f ps" $shifted [expr {-$worst}]]
     check_written $path
+
+    # Write the early view for the top's hold analysis. Its clock-to-output
+    # tables read each output's earliest arrival at the port load and keep the
+    # latest path's driver slope and transitions.
+    set early $handoff/${design}_${mode}_${corner}_early.lib
+    set widest 0.0
+    set moved [rewrite_delay_tables $path $early move_to_earliest]
+    set text [read_file $early]
+    if {![regsub "^library \\(${design}_${mode}_$corner\\)" $text "library (${design}_${mode}_${corner}_early)" text]} {
+      error "[file tail $path] does not open with library ${design}_${mode}_$corner"
+    }
+    set handle [open $early w]
+    puts -nonewline $handle $text
+    close $handle
+    puts [format "\[handoff\] moved %d clock-to-output tables to the earliest path, up to %.2f ps earlier" $moved [expr {-$widest}]]
+    check_written $early
   }
 
   sdc {

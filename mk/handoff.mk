@@ -21,7 +21,8 @@ HANDOFF_INPUTS      := $(BUILD_DIR)/final.odb $(HANDOFF_PARASITICS) $(HANDOFF_SC
                        $(foreach mode,$(HANDOFF_MODES) shift,$(dir $(FLOW_SDC))$(DESIGN_NAME)_$(mode).sdc) \
                        $(CONSTRAINT_FILES)
 HANDOFF_LIBERTY     := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
-                         $(HANDOFF_DIR)/$(DESIGN_NAME)_$(mode)_$(corner).lib))
+                         $(HANDOFF_DIR)/$(DESIGN_NAME)_$(mode)_$(corner).lib \
+                         $(HANDOFF_DIR)/$(DESIGN_NAME)_$(mode)_$(corner)_early.lib))
 HANDOFF_SDC_MODES   := $(HANDOFF_MODES) shift
 HANDOFF_SDC         := $(foreach mode,$(HANDOFF_SDC_MODES),$(HANDOFF_DIR)/$(DESIGN_NAME)_$(mode).sdc)
 HANDOFF_VIEWS       := $(HANDOFF_DIR)/$(DESIGN_NAME).lef $(HANDOFF_LIBERTY) $(HANDOFF_SDC) \
@@ -38,9 +39,9 @@ $(HANDOFF_DIR)/$(DESIGN_NAME).lef: $(BUILD_DIR)/final.odb $(HANDOFF_SCRIPTS)
 	@mkdir -p $(LOG_DIR)
 	HANDOFF_VIEW=lef $(OPENROAD_RUN) -log $(LOG_DIR)/handoff_lef.log flow/handoff.tcl
 
-# Timing models, one session for each mode and corner
+# Timing models, late and early, one session for each mode and corner
 define timing_model
-$(HANDOFF_DIR)/$(DESIGN_NAME)_$(1)_$(2).lib: $(HANDOFF_INPUTS)
+$(HANDOFF_DIR)/$(DESIGN_NAME)_$(1)_$(2).lib $(HANDOFF_DIR)/$(DESIGN_NAME)_$(1)_$(2)_early.lib &: $(HANDOFF_INPUTS)
 	@mkdir -p $(LOG_DIR)
 	HANDOFF_VIEW=liberty HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) \
 	  $(OPENROAD_RUN) -log $(LOG_DIR)/handoff_$(1)_$(2).log flow/handoff.tcl
