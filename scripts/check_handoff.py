@@ -141,6 +141,51 @@ def check_liberty(path, design, ports):
     return pins
 
 
+def table_rows(table):
+    return [[float(value) for value in row.split(",")] for row in re.findall(r'"([^"]*)"', table.attributes["values"])]
+
+
+def model_tables(pins):
+    tables = {}
+    for port, pin in pins.items():
+        for arc in pin.find("timing"):
+            for table in arc.groups:
+                tables[(port, arc.attributes.get("related_pin"), arc.attributes.get("timing_type"), table.kind)] = table
+    return tables
+
+
+def check_early(path, late, early):
+    """The early view repeats the late one except for lower clock-to-output delays."""
+    name = path.name
+    library = re.match(r"library \((\S+)\)", path.read_text())
+    check(bool(library) and library.group(1) == path.stem, f"{name} names its library {path.stem}")
+    late_tables = model_tables(late)
+    early_tables = model_tables(early)
+    odd = sorted(set(late_tables) ^ set(early_tables))
+    check(not odd, f"{name} has the arcs of the late view" + (f", differs on {odd[:3]}" if odd else ""))
+    above = []
+    changed = []
+    earlier = 0.0
+    for key in sorted(set(late_tables) & set(early_tables)):
+        port, _, timing_type, kind = key
+        late_rows = table_rows(late_tables[key])
+        early_rows = table_rows(early_tables[key])
+        if timing_type in ("rising_edge", "falling_edge") and kind in ("cell_rise", "cell_fall"):
+            steps = [late_value - early_value for late_row, early_row in zip(late_rows, early_rows)
+                     for late_value, early_value in zip(late_row, early_row)]
+            if len(steps) != sum(len(row) for row in late_rows) or min(steps) < -0.01:
+                above.append(f"{kind} of {port}")
+            else:
+                earlier = max(earlier, max(steps))
+        elif late_rows != early_rows:
+            changed.append(f"{timing_type} {kind} of {port}")
+    check(not above, f"{name}: clock-to-output at or below the late view in every table"
+          + (f", above in {above[:3]}" if above else ""))
+    check(not changed, f"{name}: every other table equals the late view"
+          + (f", differs in {changed[:3]}" if changed else ""))
+    print(f"[handoff] {name}: clock-to-output up to {earlier:.1f} ps earlier than the late view", flush=True)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Check the hand-off views of the block")
     parser.add_argument("directory")
@@ -196,6 +241,10 @@ def main():
         views = {}
         for corner in (arguments.slow, arguments.fast):
             views[corner] = check_liberty(directory / f"{design}_{mode}_{corner}.lib", design, ports)
+            early_path = directory / f"{design}_{mode}_{corner}_early.lib"
+            early = check_liberty(early_path, design, ports)
+            if views[corner] and early:
+                check_early(early_path, views[corner], early)
         if not all(views.values()):
             continue
         clock = MODE_CLOCKS[mode]
