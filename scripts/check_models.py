@@ -16,6 +16,9 @@ failures = []
 
 EDGES = {"rise": "rising", "fall": "falling"}
 
+# Each view with its file suffix and the netlist side its clock-to-output follows
+VIEWS = (("late", "", "max"), ("early", "_early", "min"))
+
 
 def fail(message):
     print(f"FAIL {message}", flush=True)
@@ -270,7 +273,7 @@ def model_arcs(pin):
 
 # Compare model and netlist
 
-def compare(mode, corner, timing, masters, pins, templates):
+def compare(name, timing, masters, pins, templates, side):
     rows = {"setup": [], "hold": [], "clock-to-output": []}
     not_carried = []
     lacking = []
@@ -294,18 +297,18 @@ def compare(mode, corner, timing, masters, pins, templates):
     netlist_ports = set(timing.inputs) | set(timing.outputs) | set(timing.clock_ports)
     for port, slews in sorted(timing.clock_ports.items()):
         if max(slews) != 0.0:
-            fail(f"{mode} {corner}: clock port {port} has a slew of {max(slews)} ps, not the views' ideal input")
+            fail(f"{name}: clock port {port} has a slew of {max(slews)} ps, not the views' ideal input")
     missing = sorted(netlist_ports - set(pins))
     if missing:
-        fail(f"{mode} {corner}: model lacks ports {missing[:8]}")
+        fail(f"{name}: model lacks ports {missing[:8]}")
     turned = [port for port in sorted(netlist_ports & set(pins))
               if pins[port].attributes.get("direction") != ("output" if port in timing.outputs else "input")]
     if turned:
-        fail(f"{mode} {corner}: model gives the wrong direction to {turned[:8]}")
+        fail(f"{name}: model gives the wrong direction to {turned[:8]}")
     extra = sorted(set(pins) - netlist_ports)
     timed = [port for port in extra if arcs.get(port)]
     if timed:
-        fail(f"{mode} {corner}: model has arcs on pins that the netlist lacks: {timed[:8]}")
+        fail(f"{name}: model has arcs on pins that the netlist lacks: {timed[:8]}")
     if extra:
         not_carried.append((" ".join(extra), "model pins that the netlist lacks; the model has no arc on them"))
 
@@ -314,10 +317,10 @@ def compare(mode, corner, timing, masters, pins, templates):
         record = timing.inputs[port]
         searched = [timing.searched.get((port, transition)) for transition in ("rise", "fall")]
         if None in searched:
-            fail(f"{mode} {corner}: {port} was not searched for both transitions")
+            fail(f"{name}: {port} was not searched for both transitions")
             continue
         if max(record["rise"], record["fall"]) != 0.0:
-            fail(f"{mode} {corner}: {port} has a slew of {max(record['rise'], record['fall'])} ps, "
+            fail(f"{name}: {port} has a slew of {max(record['rise'], record['fall'])} ps, "
                  f"not the views' ideal input")
         if record["case"] != "-":
             not_carried.append((port, f"held at {record['case']} by case analysis; {describe(port)}"))
@@ -325,7 +328,7 @@ def compare(mode, corner, timing, masters, pins, templates):
         checks = {key: value for key, value in timing.checks.items() if key[0] == port}
         if port in timing.bounds:
             if checks:
-                fail(f"{mode} {corner}: {port} has both bounded and clocked paths, which the check does not compare")
+                fail(f"{name}: {port} has both bounded and clocked paths, which the check does not compare")
             slack = min(bound[2] for bound in timing.bounds[port])
             clocks = sorted({bound[1] for bound in timing.bounds[port]})
             not_carried.append((port, f"bounded by set_max_delay with hold cut, worst slack {slack:.1f} ps "
@@ -334,7 +337,7 @@ def compare(mode, corner, timing, masters, pins, templates):
             continue
         if port in timing.others:
             roles = sorted({f"{other[0]} at {other[3]}" for other in timing.others[port]})
-            fail(f"{mode} {corner}: {port} has paths the check does not compare: {roles[:3]}")
+            fail(f"{name}: {port} has paths the check does not compare: {roles[:3]}")
         if not checks and port not in timing.others:
             not_carried.append((port, f"no constrained path from it in this mode; {describe(port)}"
                                       + (", which the top must cut as well" if arcs.get(port) else "")))
@@ -352,14 +355,14 @@ def compare(mode, corner, timing, masters, pins, templates):
             model = evaluate(table, templates, operands)
             rows.setdefault(role, []).append((port, transition, related, edge, model, value, endpoint))
 
-    # Compare each output's clock-to-output at the netlist's load
-    spread = []
+    # Compare each output's latest or earliest clock-to-output at the netlist's
+    # load
     for port in sorted(timing.outputs):
         record = timing.outputs[port]
         arrivals = {key: value for key, value in timing.arrivals.items() if key[0] == port}
         feedthrough = [key for key in arrivals if key[5] == "port"]
         if feedthrough:
-            fail(f"{mode} {corner}: {port} is reached from input ports, which the check does not compare")
+            fail(f"{name}: {port} is reached from input ports, which the check does not compare")
         if record["case"] != "-":
             not_carried.append((port, f"held at {record['case']} by case analysis; {describe(port)}"))
             continue
@@ -367,9 +370,9 @@ def compare(mode, corner, timing, masters, pins, templates):
             not_carried.append((port, f"no constrained path to it in this mode; {describe(port)}"
                                       + (", which the top must cut as well" if arcs.get(port) else "")))
             continue
-        launched = sorted(key for key in arrivals if key[1] == "max" and key[5] == "register")
+        launched = sorted(key for key in arrivals if key[1] == side and key[5] == "register")
         if not launched:
-            fail(f"{mode} {corner}: {port} is constrained but no register launches it")
+            fail(f"{name}: {port} is constrained but no register launches it")
         for key in launched:
             _, _, transition, clock, edge, _ = key
             value, startpoint = arrivals[key]
@@ -384,12 +387,9 @@ def compare(mode, corner, timing, masters, pins, templates):
             load = record["load"] + float(pins[port].attributes.get("capacitance", 0.0))
             model = evaluate(table, templates, {"total_output_net_capacitance": load})
             rows["clock-to-output"].append((port, transition, related, edge, model, value, startpoint))
-            early = arrivals.get((port, "min", transition, clock, edge, "register"))
-            if early:
-                spread.append((value - early[0], port, transition, early[0], value))
 
     if lacking:
-        fail(f"{mode} {corner}: model lacks {len(lacking)} arcs that the netlist times: {'; '.join(lacking[:3])}")
+        fail(f"{name}: model lacks {len(lacking)} arcs that the netlist times: {'; '.join(lacking[:3])}")
 
     # Find model arcs that no netlist path stands behind
     carried = {row[0] for kind in rows.values() for row in kind}
@@ -401,12 +401,7 @@ def compare(mode, corner, timing, masters, pins, templates):
                     if (port, related, timing_type, table.kind) not in matched:
                         surplus.append(f"{timing_type} {table.kind} from {related} on {port}")
     if surplus:
-        fail(f"{mode} {corner}: model has {len(surplus)} arcs that the netlist does not time: {'; '.join(surplus[:3])}")
-    if spread:
-        worst = max(spread)
-        not_carried.append(("outputs", f"the earliest clock-to-output: the model has one arc per output, from the "
-                                       f"latest path; worst spread {worst[0]:.1f} ps at {worst[1]} {worst[2]} "
-                                       f"(earliest {worst[3]:.1f}, latest {worst[4]:.1f} ps)"))
+        fail(f"{name}: model has {len(surplus)} arcs that the netlist does not time: {'; '.join(surplus[:3])}")
     return rows, not_carried
 
 
@@ -419,14 +414,14 @@ def write_rows(path, rows):
                              f"{model - value:+.4f}\t{pin}\n")
 
 
-def report(mode, corner, rows, not_carried, tolerance):
-    print(f"\n{mode} {corner}: worst differences, model less netlist, tolerance {tolerance:.1f} ps", flush=True)
+def report(name, rows, not_carried, tolerance):
+    print(f"\n{name}: worst differences, model less netlist, tolerance {tolerance:.1f} ps", flush=True)
     print(f"  {'check':<16} {'port':<20} {'edge':<10} {'model':>9} {'netlist':>9} {'diff':>8}  arcs", flush=True)
     worst = {}
     for kind in ("setup", "hold", "clock-to-output"):
         entries = rows.get(kind, [])
         if not entries:
-            fail(f"{mode} {corner}: no {kind} arcs compared")
+            fail(f"{name}: no {kind} arcs compared")
             continue
         port, transition, related, edge, model, value, _ = max(entries, key=lambda row: abs(row[4] - row[5]))
         worst[kind] = model - value
@@ -434,14 +429,28 @@ def report(mode, corner, rows, not_carried, tolerance):
               f"{model - value:+8.2f}  {len(entries)}", flush=True)
         over = [row for row in entries if abs(row[4] - row[5]) > tolerance]
         if over:
-            fail(f"{mode} {corner}: {len(over)} of {len(entries)} {kind} arcs differ by more than {tolerance} ps, "
+            fail(f"{name}: {len(over)} of {len(entries)} {kind} arcs differ by more than {tolerance} ps, "
                  f"worst {port} {transition} {model - value:+.2f} ps")
     for kind in [kind for kind in rows if kind not in ("setup", "hold", "clock-to-output")]:
-        fail(f"{mode} {corner}: netlist {kind} checks have no place in the comparison")
+        fail(f"{name}: netlist {kind} checks have no place in the comparison")
+    if not_carried is None:
+        print("  not carried: as in the late view", flush=True)
+        return worst
     print(f"  not carried:", flush=True)
     for ports, reason in not_carried:
         print(f"    {ports}: {reason}", flush=True)
     return worst
+
+
+def widest_spread(timing):
+    # Find the output whose earliest and latest clock-to-output lie furthest apart
+    spread = []
+    for key, (late, _) in timing.arrivals.items():
+        port, side, transition, clock, edge, start = key
+        early = timing.arrivals.get((port, "min", transition, clock, edge, start))
+        if side == "max" and start == "register" and early:
+            spread.append((late - early[0], port, transition, early[0], late))
+    return max(spread) if spread else None
 
 
 def group_ports(not_carried):
@@ -482,10 +491,12 @@ def main():
     for mode in arguments.modes:
         for corner in arguments.corners:
             folder = arguments.out / f"{mode}_{corner}"
-            model_path = (arguments.models or arguments.handoff) / f"{arguments.design}_{mode}_{corner}.lib"
-            progress(f"{mode} {corner}: model {model_path}")
+            models = {}
             try:
-                pins, templates = read_model(model_path, arguments.design)
+                for view, suffix, _ in VIEWS:
+                    model_path = (arguments.models or arguments.handoff) / f"{arguments.design}_{mode}_{corner}{suffix}.lib"
+                    progress(f"{mode} {corner}: {view} model {model_path}")
+                    models[view] = read_model(model_path, arguments.design)
                 sdc, dropped, masters, texts = copy_constraints(arguments.constraints, arguments.design, mode, folder)
             except (OSError, ValueError) as error:
                 fail(f"{mode} {corner}: {error}")
@@ -508,18 +519,32 @@ def main():
                 continue
             try:
                 timing = read_timing(result)
-                rows, not_carried = compare(mode, corner, timing, masters, pins, templates)
+                compared = {view: compare(f"{mode} {corner} {view}", timing, masters, *models[view], side)
+                            for view, _, side in VIEWS}
             except ValueError as error:
                 fail(f"{mode} {corner}: {error}")
                 continue
-            write_rows(folder / "comparison.txt", rows)
-            worst = report(mode, corner, rows, group_ports(not_carried), arguments.tolerance)
-            progress(f"{mode} {corner}: every arc in {folder / 'comparison.txt'}")
-            summary.append((mode, corner, worst))
+
+            # Report the late view, then the early one
+            late_not_carried = group_ports(compared["late"][1])
+            for view, suffix, _ in VIEWS:
+                rows, not_carried = compared[view]
+                not_carried = group_ports(not_carried)
+                if view != "late" and not_carried == late_not_carried:
+                    not_carried = None
+                comparison = folder / f"comparison{suffix}.txt"
+                write_rows(comparison, rows)
+                worst = report(f"{mode} {corner} {view}", rows, not_carried, arguments.tolerance)
+                progress(f"{mode} {corner} {view}: every arc in {comparison}")
+                summary.append((f"{mode} {corner} {view}", worst))
+            widest = widest_spread(timing)
+            if widest:
+                progress(f"{mode} {corner}: earliest clock-to-output up to {widest[0]:.1f} ps before the latest, "
+                         f"at {widest[1]} {widest[2]} ({widest[3]:.1f} and {widest[4]:.1f} ps)")
 
     print("\nworst differences, model less netlist (ps)", flush=True)
-    for mode, corner, worst in summary:
-        print(f"  {mode} {corner}: " + ", ".join(f"{kind} {value:+.2f}" for kind, value in worst.items()), flush=True)
+    for name, worst in summary:
+        print(f"  {name}: " + ", ".join(f"{kind} {value:+.2f}" for kind, value in worst.items()), flush=True)
     if failures:
         print(f"MODEL CHECK FAIL: {len(failures)} failures", flush=True)
         return 1
