@@ -526,6 +526,12 @@ and the finish stage writes the GDS.
    * - Liberty timing model, mode N, SS and FF
      - ``flow/handoff/taranaki_dpd_func_n_ss.lib``,
        ``flow/handoff/taranaki_dpd_func_n_ff.lib``
+   * - early Liberty timing model, mode W, SS and FF
+     - ``flow/handoff/taranaki_dpd_func_w_ss_early.lib``,
+       ``flow/handoff/taranaki_dpd_func_w_ff_early.lib``
+   * - early Liberty timing model, mode N, SS and FF
+     - ``flow/handoff/taranaki_dpd_func_n_ss_early.lib``,
+       ``flow/handoff/taranaki_dpd_func_n_ff_early.lib``
    * - GDS
      - ``flow/final.gds``
    * - scan chain report
@@ -536,6 +542,23 @@ drivers, so add your own driver at each input. The arcs are referenced to
 ``clk_w`` in mode W and ``clk_n`` in mode N, since ``clk_core`` is a
 combinational copy of the selected source. Each SDC is written with resolved
 values and names no file of the build machine.
+
+Each mode and corner has a late and an early model. Both hold the same arcs
+and tables, except that each clock-to-output table follows the output's
+latest path in the late model and its earliest path in the early one. Read
+the late model for setup and the early one for hold at each corner, as in
+this mode W example for sta::
+
+   read_liberty -corner ss -max taranaki_dpd_func_w_ss.lib
+   read_liberty -corner ss -min taranaki_dpd_func_w_ss_early.lib
+   read_liberty -corner ff -max taranaki_dpd_func_w_ff.lib
+   read_liberty -corner ff -min taranaki_dpd_func_w_ff_early.lib
+
+If you read both files without ``-min`` and ``-max``, sta keeps only the last
+one read for both analyses, so setup across the boundary reads the early
+tables. ``define_scene`` takes the same pair through ``-liberty_max`` and
+``-liberty_min``. Time the top with propagated clocks. With ideal clocks, sta
+takes the block's insertion delay out of every clock-to-output arc.
 
 Each ``scan_out[k]`` leaves the block through an AND gate with
 ``test_mode`` and then a BUFx2 port buffer, so the port is low in the
@@ -553,8 +576,9 @@ Timing model check
 at SS and FF) with the block's own netlist and SPEF, timed in sta under the
 same mode SDC with one corner loaded and no port drivers. For every input it
 compares the setup and hold requirement at the port, relative to the clock
-port, and for every output the latest clock-to-output after the launching
-edge. Output tables are read at the SDC's 5 fF plus the model pin's
+port, in the late and the early model. For every output it compares the late
+model's clock-to-output with the latest arrival after the launching edge, and
+the early model's with the earliest. Output tables are read at the SDC's 5 fF plus the model pin's
 capacitance, as your timer reads them. The check fails on any difference
 over 3 ps, on a port or arc present on one side only, and on a file that
 cannot be read.
@@ -566,7 +590,9 @@ delay before writing, after checking that the annotated block times as the
 derated one. The writer's clock-to-output tables count the 5 fF port load
 twice, so the flow takes the driver's delay over that load out of each table
 once. The tables are therefore exact at 5 fF and follow the writer's driver
-slope at other loads. The check compares numbers from the same timer on both
+slope at other loads. The flow then moves each table of the early model by
+the difference between the earliest and the latest arrival at 5 fF, so the
+early tables share that slope and the output transitions of the latest path. The check compares numbers from the same timer on both
 sides, so it finds a model that drops or shifts timing, not an error of the
 timer itself.
 
@@ -577,29 +603,45 @@ timer itself.
      - Worst difference, setup
      - Worst difference, hold
      - Worst difference, clock-to-output
+     - Worst difference, early clock-to-output
+     - Earliest less latest arrival, widest
    * - ``func_w`` SS
      - 0.00 ps (130 arcs)
      - 0.00 ps (130 arcs)
      - 0.00 ps (122 arcs)
+     - 0.00 ps (122 arcs)
+     - 71.5 ps
    * - ``func_w`` FF
      - 0.00 ps
      - 0.00 ps
      - 0.00 ps
+     - 0.00 ps
+     - 41.2 ps
    * - ``func_n`` SS
      - 0.00 ps
      - 0.00 ps
      - 0.00 ps
+     - 0.00 ps
+     - 69.6 ps
    * - ``func_n`` FF
      - 0.00 ps
      - 0.00 ps
      - 0.00 ps
+     - 0.00 ps
+     - 39.5 ps
 
-The table is run 17's (``MODEL CHECK PASS``).
+The table is from run 17's database (``MODEL CHECK PASS``). The early models'
+setup and hold arcs match the netlist as the late ones do. The widest spread
+between earliest and latest arrival is at ``rsp_axis_tvalid`` in every mode
+and corner, and the early model carries it.
 
 On run 15's layout the models as then written were optimistic by 11 to 34 ps
 (setup 28.9 ps, hold 19.4 ps and clock-to-output 9.7 ps at SS in ``func_w``),
 from the dropped derates and the doubled load. The check was seen to fail on
-a model whose ``s_axis_tvalid`` setup table had been moved by 10 ps.
+a model whose ``s_axis_tvalid`` setup table had been moved by 10 ps. On run
+17's database it fails on an early model whose ``rsp_axis_tvalid`` fall table
+was raised by 10 ps, and on a copy of the late model in place of the early
+one (122 of 122 arcs over 3 ps, worst 71.46 ps).
 
 The models do not carry these, so take them from the SDCs and these notes:
 
@@ -607,10 +649,7 @@ The models do not carry these, so take them from the SDCs and these notes:
   cut. The model's setup arcs from them do not represent that bound.
 - ``scan_en``, ``test_mode`` and ``scan_in`` have no arcs in the functional
   modes, where case analysis holds the first two at 0.
-- Each output has one clock-to-output arc, from its latest path. The earliest
-  path is up to 71.5 ps shorter at SS and 41.2 ps at FF in run 17
-  (``rsp_axis_tvalid``), so hold at your receiving flops reads optimistic by
-  up to that much. Time hold across the boundary flat with the netlist and
-  SPEF, or take the earliest figures from these notes.
+- The early model's clock-to-output tables are exact at 5 fF only. Away from
+  it they follow the latest path's driver slope and output transitions.
 - The setup and hold arcs are scalars at a 0 ps input slew, so your drive
   strength into the block is not reflected.

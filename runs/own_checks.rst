@@ -106,9 +106,22 @@ input, as listed. CI runs every one marked "CI".
      - outside CI, in ``make signoff``
    * - ``make model-check``
      - each timing model's setup, hold and clock-to-output within 3 ps of
-       the netlist with SPEF under the same mode SDC, SS and FF
+       the netlist with SPEF under the same mode SDC, SS and FF, the early
+       model's clock-to-output against the earliest arrival
      - a model with the ``s_axis_tvalid`` setup table moved by 10 ps, and
-       run 15's models as then written (11 to 34 ps optimistic): FAIL
+       run 15's models as then written (11 to 34 ps optimistic): FAIL. On
+       run 17's database, an early ``func_w`` SS model with the
+       ``rsp_axis_tvalid`` fall table raised by 10 ps: "1 of 122
+       clock-to-output arcs differ by more than 3.0 ps", and the late model
+       in place of the early one: "122 of 122", worst +71.46 ps, each FAIL; a
+       missing early model: "missing or empty", FAIL
+     - outside CI, in ``make signoff``
+   * - early models in ``make handoff``
+     - each early model names its own library and repeats the late model's
+       arcs and tables, with no clock-to-output table above the late one
+     - on run 17's database, an early ``func_n`` FF model with the
+       ``rsp_axis_tvalid`` rise table raised by 50 ps: "above in ['cell_rise
+       of rsp_axis_tvalid']", FAIL
      - outside CI, in ``make signoff``
    * - hand-off SDCs in ``make handoff``
      - each mode's SDC creates the three clocks and names no file
