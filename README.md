@@ -48,7 +48,7 @@ against run 17 unless it names another.
 | Cells | about 50,000 placed | 78,517 placed, with `CORR_LAGS` = 8 | sign-off, run 17 |
 | Outline | fixed at the freeze, 27,590 to 27,870 um2 | core 197.856 x 132.840 um (1.489:1), die 27,730 um2, 54.0% at start | sign-off goals, run 17 |
 | Scan chains | at most 400 flops | 32 chains, 7,832 flops, longest 266, all shifted on the final netlist, every scan select on `scan_en` | `make scan-shift-final`, run 17 |
-| Timing models | within 3 ps of the netlist timing | 0.00 ps on every arc of `func_w` and `func_n` at SS and FF | `make model-check`, run 17 |
+| Timing models | within 3 ps of the netlist timing | 0.00 ps on every arc of the late and early models of `func_w` and `func_n` at SS and FF | `make model-check`, run 17's database |
 | Coverage | 90% lines and branches | 99.1% lines, 98.0% branches | sign-off, run 17 |
 | Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20, the survivor proved equivalent | sign-off, run 17 |
 
@@ -76,8 +76,9 @@ did not complete). The release holds the frozen RTL (commit
 4f3daa8), the testbench and cases, the constraints of the three modes, the
 flow from synthesis to GDS with its settings, the sign-off configuration and
 the own checks. Nothing built is committed: `make signoff` rebuilds the GDS,
-the LEF abstract, the netlist, the SPEF, one SDC per mode and the Liberty
-timing models of `func_w` and `func_n` at SS and FF, and judges them.
+the LEF abstract, the netlist, the SPEF, one SDC per mode and the late and
+early Liberty timing models of `func_w` and `func_n` at SS and FF, and judges
+them.
 `doc/integration.rst` lists every view with its path under `build/`.
 
 To rebuild it, clone the repository, make `build/` a folder or a link to a
@@ -96,9 +97,6 @@ Known limits of 1.0:
 - The SRAMs have a typical timing view only, so every path through them,
   their share of power (57.7 mW of 85.1 mW in mode W) and of IR drop are
   estimates, derated by 10% in timing.
-- Each output's timing model has one clock-to-output arc, from the latest
-  path, so hold at the top's receiving flops reads optimistic by up to 71.5 ps
-  at SS (run 17, `doc/integration.rst`).
 - No ATPG pattern set or fault coverage figure is part of 1.0.
 
 ## Documents
@@ -128,7 +126,7 @@ they lie under `$FLOW_HOME/platforms/asap7`.
 | `make gds` | the rest of the flow from the placed database: clock tree, global route, detailed route with antenna repair, the timing ECO, fill and the final database, parasitics and GDS |
 | `make signoff` | `make gds`, then `signoff run signoff/taranaki_dpd.toml` recorded in `runs/signoff.csv`, then the own checks on the final layout and the hand-off views |
 | `make final-checks` | insertion, skew and clock-pin slew per mode and corner, SLVT share and utilization, switchover, four-state reset, latency and scan shift on the final netlist |
-| `make handoff` | LEF abstract, a Liberty timing model for each functional mode at SS and FF, netlist, SPEF and one SDC per mode, in `build/flow/handoff/` |
+| `make handoff` | LEF abstract, a late and an early Liberty timing model for each functional mode at SS and FF, netlist, SPEF and one SDC per mode, in `build/flow/handoff/` |
 | `make model-check` | each timing model against the netlist with SPEF under the same mode SDC, within 3 ps |
 | `make formal-proofs` | the k-induction proofs that two control registers are loaded before use |
 | `make model` | the two Murphi models of the table protocol (outside CI) |
@@ -166,9 +164,6 @@ block off. What stands open:
 - The SRAMs have a typical timing view only, so every path through them, the
   accumulate loop among them, and their share of power (57.7 mW of 85.1 mW)
   and IR drop are estimates.
-- Each output's timing model has one clock-to-output arc, from the latest
-  path, so hold at the top's receiving flops reads optimistic by up to
-  71.5 ps at SS (run 17, `doc/integration.rst`).
 - No ATPG pattern set or fault coverage figure exists.
 - The clock mux enables are not reset, so all three clocks must run while
   `rst_n` is low at power-up (`doc/integration.rst`).
@@ -179,8 +174,12 @@ Closed in this milestone: clock slew at TT (67.5 to 46.5 ps, each SRAM pin on
 a buffer of its own), hold margin (+3.2 to +10.2 ps at FF in every mode, held
 as sign-off goals), the outline fixed in the settings, the two surviving
 control mutants (one caught by a new bench check, one proved equivalent), the
-shift SDC among the hand-off views, and a check of the timing models against
-the netlist (`make model-check`).
+shift SDC among the hand-off views, a check of the timing models against
+the netlist (`make model-check`), and an early timing model for each mode and
+corner. Its clock-to-output follows the earliest path, which lies up to
+71.5 ps before the latest at SS and 41.2 ps at FF on run 17's database
+(`rsp_axis_tvalid`), so hold at the top's receiving flops no longer reads
+optimistic.
 
 ## RTL freeze
 
