@@ -7,8 +7,8 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
-from run_switchover import ROOT, VERIFY, CheckError, corrected_fakerams, design_files, need_tool, netlist_sources, \
-    run_logged, run_simulation, say
+from run_switchover import BENCH_INCLUDES, ROOT, VERIFY, CheckError, corrected_fakerams, design_files, need_tool, \
+    netlist_sources, run_logged, run_simulation, say
 
 BUILD = VERIFY / "reset_x"
 MODES = ("W", "N")
@@ -141,8 +141,8 @@ def main():
 
         # Compile with Icarus
         image = build / "reset_x.vvp"
-        run_logged(["iverilog", "-g2012", "-o", image, "-s", "reset_x_tb", *sources], build / "compile.log",
-                   arguments.compile_timeout)
+        run_logged(["iverilog", "-g2012", "-I", BENCH_INCLUDES, "-o", image, "-s", "reset_x_tb", *sources],
+                   build / "compile.log", arguments.compile_timeout)
 
         # Run each mode, the second one also when the first fails
         unknown_counts = {}

@@ -9,8 +9,8 @@ import time
 from collections import defaultdict, deque
 from pathlib import Path
 
-from run_switchover import ROOT, VERIFY, CheckError, need_tool, netlist_sources, run_logged, run_simulation, say, \
-    verilator_build
+from run_switchover import BENCH_INCLUDES, DUT_INSTANCE, ROOT, VERIFY, CheckError, need_tool, netlist_sources, \
+    run_logged, run_simulation, say, verilator_build
 
 BUILD = VERIFY / "scan"
 DEFAULT_DATABASE = ROOT / "build" / "flow" / "5_3_detail_place.odb"
@@ -23,7 +23,7 @@ BUFFER = re.compile(r"^(BUF|HB|CKBUF)")
 PORT_GATE = re.compile(r"^AND2")
 
 # The run is a few microseconds, so compiling the model without optimization saves more than it costs
-VERILATOR_OPTIONS = ("-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0")
+VERILATOR_OPTIONS = ("-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0", f"-I{BENCH_INCLUDES}")
 
 
 def plain(name):
@@ -214,7 +214,7 @@ def path_problems(k, chain, trace):
 # Build the bench unless its sources are unchanged
 def bench_binary(sources, build_dir, timeout):
     digest = hashlib.sha256(" ".join(VERILATOR_OPTIONS).encode())
-    for path in sources:
+    for path in [*sources, DUT_INSTANCE]:
         digest.update(str(path).encode())
         digest.update(Path(path).read_bytes())
     stamp = build_dir / "sources.sha256"

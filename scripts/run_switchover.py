@@ -19,6 +19,8 @@ FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 PLATFORM = FLOW_HOME / "platforms" / "asap7"
 VERIFY = ROOT / "build" / "verify"
 MODELS = VERIFY / "models"
+BENCH_INCLUDES = ROOT / "tests"
+DUT_INSTANCE = BENCH_INCLUDES / "dut_instance.svh"
 FAKERAMS = ("fakeram7_256x32", "fakeram_256x64")
 LIBERTY_GROUPS = ("AO", "INVBUF", "OA", "SIMPLE", "SEQ")
 THRESHOLDS = ("LVT", "RVT", "SLVT")
@@ -304,7 +306,8 @@ def switchover(arguments):
     sources.append(ROOT / "tests" / "switchover_tb.sv")
 
     # Build and run
-    binary = verilator_build("switchover_tb", sources, build_dir, "build.log", arguments.build_timeout)
+    binary = verilator_build("switchover_tb", sources, build_dir, "build.log", arguments.build_timeout,
+                             [f"-I{BENCH_INCLUDES}"])
     code, lines = run_simulation([binary, f"+case={case}"], build_dir / "run.log", arguments.run_timeout)
     verdicts = [line for line in lines if line.startswith("SWITCHOVER ")]
     if code != 0:
