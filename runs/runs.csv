@@ -25,3 +25,4 @@ run,date,tree,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cells,n
 17_release_run,2026-12-20,1c6ce70 clean clone,8_eco,14.7,0.0,10.2,0,0,10024,78517,802 hold buffers and 1581 nets rerouted; 41 min; 16.0 GB
 17_release_run,2026-12-20,1c6ce70 clean clone,signoff,9.4,0.0,10.2,0,0,10024,78517,27 checks pass; electrical fails on 32 scan_out ports without a buffer; clock slew 46.5 ps; IR 1.57%
 18_port_buffers,2026-12-21,0254088 on run 17's build,8_1_port_buffers,,,,,,,,32 buffers placed; detailed route stopped on DRT-1231 at u_config.u_register_file.shape_table[368]_reg/SE; the retry rerouted the whole block (14728 violations in its first pass) and the run was stopped before sign-off
+19_release_run,2026-12-21,a4496b8 on run 17's build (stages to global route kept),signoff,8.6,0.0,10.3,0,0,10028,78571,SIGNOFF PASS (28 checks) once the stale pending row was removed; 32 scan_out port buffers added between global and detailed route; every own check passes
