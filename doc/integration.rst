@@ -5,9 +5,10 @@ Integration notes
 copies of it, one for each transmit chain. These notes give what you need to
 place, feed, clock, constrain and test each copy. The ports, packets and
 registers are in the interface specification, and the function in the
-specification. Every figure names the run that made it. The figures of run 15,
-the release run on the frozen RTL, stand until the next release run replaces
-them in the tables.
+specification. Every figure names the run that made it. Release 1.0 is the
+build of run 19, which passed sign-off, and its figures stand in these notes.
+Where a figure still comes from an earlier run, the text says which run and
+why.
 
 Outline and pins
 ----------------
@@ -20,19 +21,19 @@ Outline and pins
      - Source
    * - die
      - 202.176 x 137.160 um (27,730 um2)
-     - final database, run 15
+     - final database, run 19
    * - core
      - 197.856 x 132.840 um, 2.16 um inside the die on every side
-     - final database, run 15
+     - final database, run 19
    * - signal pins
      - 0.3 um long, on the die edge, at least 6 routing tracks apart
-     - LEF abstract, run 15
+     - LEF abstract, run 19
    * - supply pins
      - 9 ``VDD`` and 10 ``VSS`` stripes on M9
-     - LEF abstract, run 15
+     - LEF abstract, run 19
 
 The signal pins sit on four edges. Positions are pin centres, measured from the
-lower left corner of the die in the LEF abstract of run 15.
+lower left corner of the die in the LEF abstract of run 19.
 
 .. list-table::
    :header-rows: 1
@@ -55,7 +56,7 @@ lower left corner of the die in the LEF abstract of run 15.
    * - south
      - M5
      - ``fb_tdata[27:0]``, ``fb_tvalid``
-     - x = 78.7 to 86.8 um
+     - x = 78.7 to 86.7 um
    * - north
      - M5
      - ``clk_n``, ``clk_shift``, ``clk_w``, ``mode_sel``, ``rst_n``,
