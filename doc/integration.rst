@@ -132,9 +132,11 @@ wire. The mode SDCs drive every input, the clock ports included, from a
 ``BUFx2_ASAP7_75t_R``, and the block is timed with the edge that this driver
 gives. Deliver each clock with a transition (10% to 90%) no slower than the
 table's. The figures are those of the rising edge at ``clk_w`` on the final
-database of run 15, the slowest of the three clock ports by up to 0.5 ps. A
-slower edge adds to the insertion delay and to the slew at the registers,
-which already exceeds its limit on one SRAM leaf at TT in run 15.
+database of run 19, with its extracted parasitics and the mode W SDC, one
+corner at a time. ``clk_w`` is the slowest of the three clock ports by up to
+0.5 ps. A slower edge adds to the insertion delay and to the slew at the
+registers. In run 19 the worst register clock pin reads 47.1 ps at TT, 2.9 ps
+inside the 50 ps design target.
 
 .. list-table::
    :header-rows: 1
@@ -143,20 +145,20 @@ which already exceeds its limit on one SRAM leaf at TT in run 15.
      - Clock port load
      - Transition at the clock port
    * - SS
-     - 0.89 to 1.09 fF
+     - 0.90 to 1.10 fF
      - 14.2 ps
    * - TT
-     - 0.95 to 1.15 fF
-     - 9.4 ps
+     - 0.97 to 1.16 fF
+     - 9.5 ps
    * - FF
-     - 1.06 to 1.25 fF
+     - 1.07 to 1.26 fF
      - 7.0 ps
 
 The port budgets below count from the mean clock arrival at the block's
 registers. Balance the top's clock to that arrival. The largest insertion and
 the skew are for the top's clock budget. Modes W and N come from the clock
-report of run 15 (``make clock-report``, extracted parasitics) and the mean
-arrivals from the sign-off run of run 15. The clock report covers the
+report of run 19 (``make clock-report``, extracted parasitics) and the mean
+arrivals from the sign-off run of run 19. The clock report covers the
 functional modes only, so mode ``shift`` has its mean arrival alone.
 
 .. list-table::
@@ -171,44 +173,44 @@ functional modes only, so mode ``shift`` has its mean arrival alone.
    * - ``func_w``
      - SS
      - 98.0 ps
-     - 311.0 ps
-     - 253.8 ps
-     - 51.7 ps
+     - 302.0 ps
+     - 253.7 ps
+     - 43.6 ps
    * - ``func_w``
      - TT
-     - 76.0 ps
-     - 250.1 ps
-     - 200.0 ps
-     - 47.1 ps
+     - 75.9 ps
+     - 241.8 ps
+     - 199.9 ps
+     - 38.9 ps
    * - ``func_w``
      - FF
-     - 64.0 ps
-     - 219.6 ps
-     - 172.2 ps
-     - 45.7 ps
+     - 63.9 ps
+     - 212.5 ps
+     - 172.1 ps
+     - 38.5 ps
    * - ``func_n``
      - SS
      - 87.5 ps
-     - 300.4 ps
-     - 244.2 ps
-     - 51.7 ps
+     - 291.5 ps
+     - 244.1 ps
+     - 43.6 ps
    * - ``func_n``
      - TT
      - 66.3 ps
-     - 240.5 ps
-     - 191.2 ps
-     - 47.1 ps
+     - 232.2 ps
+     - 191.1 ps
+     - 38.9 ps
    * - ``func_n``
      - FF
      - 54.8 ps
-     - 210.4 ps
-     - 163.9 ps
-     - 45.7 ps
+     - 203.3 ps
+     - 163.8 ps
+     - 38.5 ps
    * - ``shift``
      - SS
      -
      -
-     - 229.4 ps
+     - 229.3 ps
      -
    * - ``shift``
      - TT
