@@ -281,32 +281,33 @@ Flat timing at the top reads hold inside a copy a few picoseconds worse than
 the block alone, because the clock ports see the top's edge and the
 parasitics across the boundary differ. The block therefore leaves at least
 10 ps of hold slack at FF in every mode at sign-off, held as a sign-off goal.
-You can count on that 10 ps inside each copy. Run 15 left 3.2 ps, and run 17
-left 10.2 ps.
+You can count on that 10 ps inside each copy. Run 19 leaves 10.3 ps in every
+mode. Run 15 left 3.2 ps and missed the goal. The figures come from the
+sign-off timing of each run, with extracted parasitics.
 
 .. list-table::
    :header-rows: 1
 
    * - Hold slack at FF
      - Target
+     - Run 19
      - Run 15
-     - Run 17
    * - inside the block, ``func_w``
      - at least 10 ps
+     - +10.3 ps
      - +3.2 ps, target missed
-     - +10.2 ps
    * - inside the block, ``func_n``
      - at least 10 ps
+     - +10.3 ps
      - +3.2 ps, target missed
-     - +10.2 ps
    * - inside the block, ``shift``
      - at least 10 ps
+     - +10.3 ps
      - +3.2 ps, target missed
-     - +10.2 ps
    * - output ports, every mode
      - no negative slack
      - +45.7 ps
-     - +44.9 ps
+     - +45.7 ps
 
 Power and IR drop
 -----------------
