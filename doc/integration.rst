@@ -408,7 +408,7 @@ low, no response word is offered while ``clk_core`` is stopped, and
 ``s_axis_tready`` rises 32 ``clk_core`` edges after the select changes. The
 upstream must hold its samples for the whole window.
 
-The switchover simulation of run 15 (``make switchover-final``) ran three
+The switchover simulation of run 19 (``make switchover-final``) ran three
 switches on the final netlist under a full stream, with a capture abandoned by
 the first switch and a response in flight during the second drain. Every
 record matched the reference model, every sample left at a latency of 17
@@ -455,14 +455,14 @@ and hold at most 400 flops each. The scan flops have an inverted output, so a
 chain inverts when it has an odd number of flops. The chain report lists each
 chain's flops in order.
 
-The scan shift simulation of run 15 (``make scan-shift-final``) traced every
+The scan shift simulation of run 19 (``make scan-shift-final``) traced every
 chain on the final netlist and shifted a pattern through it.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Run 15
+     - Run 19
    * - chains
      - 32
    * - scan flops
@@ -474,7 +474,7 @@ chain on the final netlist and shifted a pattern through it.
    * - scan selects on ``scan_en`` or a buffer of it
      - 7,832 of 7,832
    * - cells on the chain paths
-     - 1,716 buffers, no inverter
+     - 3,259 buffers, no inverter
 
 No ATPG pattern set and no fault coverage figure are part of this release.
 The chains were shifted in simulation, and no capture from a scan pattern has
