@@ -499,7 +499,6 @@ These checks were not run for this release:
   mode W.
 - Power at SS or FF.
 - Flat timing of two copies in a top.
-- The comparison of the timing models with the netlist (below).
 
 Hand-off views
 --------------
@@ -614,19 +613,19 @@ timer itself.
      - 0.00 ps (130 arcs)
      - 0.00 ps (122 arcs)
      - 0.00 ps (122 arcs)
-     - 71.5 ps
+     - 71.3 ps
    * - ``func_w`` FF
      - 0.00 ps
      - 0.00 ps
      - 0.00 ps
      - 0.00 ps
-     - 41.2 ps
+     - 41.1 ps
    * - ``func_n`` SS
      - 0.00 ps
      - 0.00 ps
      - 0.00 ps
      - 0.00 ps
-     - 69.6 ps
+     - 69.4 ps
    * - ``func_n`` FF
      - 0.00 ps
      - 0.00 ps
@@ -634,10 +633,10 @@ timer itself.
      - 0.00 ps
      - 39.5 ps
 
-The table is from run 17's database (``MODEL CHECK PASS``). The early models'
-setup and hold arcs match the netlist as the late ones do. The widest spread
-between earliest and latest arrival is at ``rsp_axis_tvalid`` in every mode
-and corner, and the early model carries it.
+The table is from run 19's hand-off views and database (``MODEL CHECK
+PASS``). The early models' setup and hold arcs match the netlist as the late
+ones do. The widest spread between earliest and latest arrival is at
+``rsp_axis_tvalid`` in every mode and corner, and the early model carries it.
 
 On run 15's layout the models as then written were optimistic by 11 to 34 ps
 (setup 28.9 ps, hold 19.4 ps and clock-to-output 9.7 ps at SS in ``func_w``),
@@ -645,7 +644,9 @@ from the dropped derates and the doubled load. The check was seen to fail on
 a model whose ``s_axis_tvalid`` setup table had been moved by 10 ps. On run
 17's database it fails on an early model whose ``rsp_axis_tvalid`` fall table
 was raised by 10 ps, and on a copy of the late model in place of the early
-one (122 of 122 arcs over 3 ps, worst 71.46 ps).
+one (122 of 122 arcs over 3 ps, worst 71.46 ps). These failure tests were not
+repeated on run 19, whose models come from the same hand-off and check
+scripts.
 
 The models do not carry these, so take them from the SDCs and these notes:
 
