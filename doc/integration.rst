@@ -379,11 +379,11 @@ supply tolerance less the block's figure. The block's own limit is 3% a rail.
      - Static IR drop
      - Source
    * - ``VDD``
-     - 1.51% (10.6 mV)
-     - sign-off, run 15
+     - 1.57% (11.0 mV)
+     - sign-off, run 19
    * - ``VSS``
-     - 1.37% (9.6 mV)
-     - sign-off, run 15
+     - 1.40% (9.8 mV)
+     - sign-off, run 19
 
 Reset and switchover
 --------------------
