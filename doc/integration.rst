@@ -318,10 +318,11 @@ OFDM stream at one sample a cycle with one adaptation block. Mode N was
 measured with ``scripts/power_mode.py`` on the bench run ``mode_n``, the same
 kind of stream on ``clk_n`` at its period of 1356.3368 ps with gaps and
 register reads between samples, and mode W again with the same script so that
-the two compare. The script runs each case on the final netlist without cell
-delays, writes the toggle count of every cell pin as SAIF, and reports power in
-OpenROAD at TT (0.7 V, 25 C) with the extracted parasitics and the mode's SDC.
-Glitch power is therefore left out.
+the two compare. Both were measured on run 19's final netlist and layout. The
+script runs each case on the final netlist without cell delays, writes the
+toggle count of every cell pin as SAIF, and reports power in OpenROAD at TT
+(0.7 V, 25 C) with the extracted parasitics and the mode's SDC. Glitch power
+is therefore left out.
 
 The SRAMs have a typical view only, so their share is an estimate. It is the
 sum of the power that their Liberty gives for the simulated activity and the
@@ -331,11 +332,11 @@ two, and the table does the same, with the stated power unchanged in mode N.
 Two copies draw twice these figures.
 
 The script's mode W total is within 0.2 mW of the sign-off figure. Outside the
-SRAMs, mode N draws 12.2 mW against 27.3 mW in mode W, less than the ratio of
+SRAMs, mode N draws 12.3 mW against 27.5 mW in mode W, less than the ratio of
 the clocks, because its case also carries fewer samples a cycle (2,092 samples
 in 5,343 cycles, against 4,717 in 7,921 for ``workload``).
 
-.. list-table:: Power of one copy at TT, run 15
+.. list-table:: Power of one copy at TT, run 19
    :header-rows: 1
 
    * - Group
@@ -345,15 +346,15 @@ in 5,343 cycles, against 4,717 in 7,921 for ``workload``).
    * - clock tree and clock muxes
      - 6.73 mW
      - 6.72 mW
-     - 3.89 mW
+     - 3.88 mW
    * - registers
-     - 10.00 mW
      - 9.98 mW
-     - 4.41 mW
+     - 9.96 mW
+     - 4.39 mW
    * - logic
-     - 10.60 mW
-     - 10.59 mW
-     - 3.90 mW
+     - 10.79 mW
+     - 10.78 mW
+     - 3.99 mW
    * - SRAMs from their Liberty (estimate)
      - 34.25 mW
      - 34.15 mW
@@ -363,9 +364,9 @@ in 5,343 cycles, against 4,717 in 7,921 for ``workload``).
      - 23.40 mW
      - 23.40 mW
    * - total
+     - 85.1 mW
      - 85.0 mW
-     - 84.8 mW
-     - 58.8 mW
+     - 58.9 mW
 
 The static IR drop is the block's own, in mode W, from an ideal supply at each
 M9 stripe and with the SRAMs at their stated power. The drop of the top's grid
