@@ -148,8 +148,25 @@ Every own check passed on the final netlist and database:
       func_n ff early: setup +0.00, hold -0.00, clock-to-output +0.00
     MODEL CHECK PASS
 
+Release run
+-----------
+
+With nothing pending, ``signoff run signoff/taranaki_dpd.toml --release``
+ran on the same build with its own output folder and passed, its record
+item comparing the figures with ``runs/signoff.csv``::
+
+  PASS  gatesim      18 of 18 items passed, 1225 s
+  PASS  record       21 of 21 items passed, 0 s
+  SIGNOFF PASS taranaki_dpd: 29 passed; not applicable: frozen, antenna,
+  rebuilt, levels, faults
+
+Its first attempt failed ``gatesim`` on the build of the final netlist's
+simulator (``make: *** wait: No child processes``), because another job on
+the machine had stopped that compile's process group by mistake at 05:20.
+The item passed in the second attempt, with nothing changed in between.
+
 ``make signoff`` took 2 h 37 min wall time from the port buffer stage, with a
 peak of 16.1 GB, and exited non-zero on the first verdict, which the pending
 row failed. Run 19 is not a build from an empty folder: its stages up to
 global route are run 17's. Run 20 repeats the whole flow from an empty build
-folder on 9c2fb95.
+folder (``runs/20_empty_build.rst``).

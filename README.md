@@ -68,8 +68,9 @@ Worst paths of run 19, from the sign-off timing reports:
 ## Release 1.0
 
 Release 1.0 is run 19's build: SIGNOFF PASS with nothing pending, on the
-flow of commit a4496b8. `signoff run --release` on that build is recorded in
-`runs/19_release_run.rst`. The release holds the frozen RTL (commit
+flow of commit a4496b8, and `signoff run signoff/taranaki_dpd.toml --release`
+on that build gave `SIGNOFF PASS taranaki_dpd: 29 passed`
+(`runs/19_release_run.rst`). The release holds the frozen RTL (commit
 4f3daa8), the testbench and cases, the constraints of the three modes, the
 flow from synthesis to GDS with its settings, the sign-off configuration and
 the own checks. Nothing built is committed: `make signoff` rebuilds the GDS,
