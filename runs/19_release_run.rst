@@ -161,8 +161,9 @@ item comparing the figures with ``runs/signoff.csv``::
   rebuilt, levels, faults
 
 Its first attempt failed ``gatesim`` on the build of the final netlist's
-simulator (``make: *** wait: No child processes``), because another job on
-the machine had stopped that compile's process group by mistake at 05:20.
+simulator (``make: *** wait: No child processes``, its compile jobs
+``Terminated``), because another job on the machine stopped a compile of
+this run from outside at 05:20.
 The item passed in the second attempt, with nothing changed in between.
 
 ``make signoff`` took 2 h 37 min wall time from the port buffer stage, with a
