@@ -94,7 +94,7 @@ Known limits of 1.0:
   lags 1 to 6, so the host must set `COARSE_DELAY` to within about three
   cycles of the loop delay.
 - The SRAMs have a typical timing view only, so every path through them,
-  their share of power (57.7 mW of 85.1 mW in mode W) and of IR drop are
+  their share of power (57.7 mW of 85.1 mW in mode W, run 19) and of IR drop are
   estimates, derated by 10% in timing.
 - No ATPG pattern set or fault coverage figure is part of 1.0.
 
@@ -153,7 +153,7 @@ block off. What stands open:
   added or cut to reach a size, and `CORR_LAGS` is already at its minimum of
   8 (`runs/sizing.rst`).
 - The SRAMs have a typical timing view only, so every path through them, the
-  accumulate loop among them, and their share of power (57.7 mW of 85.1 mW)
+  accumulate loop among them, and their share of power (57.7 mW of 85.1 mW, run 19)
   and IR drop are estimates.
 - No ATPG pattern set or fault coverage figure exists.
 - Run 20, the whole flow from an empty build folder on the release flow, had
