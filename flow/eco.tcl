@@ -74,11 +74,28 @@ global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORT_DIR)/8_eco_congestion.rpt
 global_connect
 
-# Route the changed nets
-detailed_route \
-  -droute_end_iter $::env(ROUTE_END_ITERATION) \
-  -output_drc $::env(REPORT_DIR)/8_eco_drc.rpt \
-  -verbose 1
+# Route the changed nets. The router can stop on a pin of an untouched cell
+# that the routed wires around it leave without an access point (DRT-1231,
+# run 20). Then free every signal wire and hand the block to
+# flow/eco_reroute.tcl, which routes it whole from its guides in a new session.
+if {[catch {detailed_route \
+      -droute_end_iter $::env(ROUTE_END_ITERATION) \
+      -output_drc $::env(REPORT_DIR)/8_eco_drc.rpt \
+      -verbose 1} message]} {
+  if {![string match *DRT-1231* $message]} {
+    error $message
+  }
+  set freed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr freed
+    }
+  }
+  puts "\[flow\] detailed route stopped on $message: freed the wires of $freed nets for a whole route"
+  write_stage 8_eco_unrouted.odb
+  exit 3
+}
 if {![design_is_routed]} {
   error "design has unrouted nets after the ECO"
 }

@@ -68,7 +68,7 @@ $(BUILD_DIR)/detail_route.hash: $(BUILD_DIR)/port_buffers.hash FORCE
 	$(call stage_hash,$< flow/detail_route.tcl flow/backend.tcl,$(call settings,$(DETAIL_ROUTE_SETTINGS)))
 
 $(BUILD_DIR)/eco.hash: $(BUILD_DIR)/detail_route.hash FORCE
-	$(call stage_hash,$< flow/eco.tcl flow/backend.tcl,$(call settings,$(ECO_SETTINGS)))
+	$(call stage_hash,$< flow/eco.tcl flow/eco_reroute.tcl flow/backend.tcl,$(call settings,$(ECO_SETTINGS)))
 
 $(BUILD_DIR)/finish.hash: $(BUILD_DIR)/eco.hash FORCE
 	$(call stage_hash,$< flow/finish.tcl flow/backend.tcl scripts/stream_gds.py,$(call settings,$(FINISH_SETTINGS)))
@@ -86,8 +86,12 @@ $(BUILD_DIR)/7_1_port_buffers.odb: $(BUILD_DIR)/port_buffers.hash | $(BUILD_DIR)
 $(BUILD_DIR)/7_2_detail_route.odb: $(BUILD_DIR)/detail_route.hash | $(BUILD_DIR)/7_1_port_buffers.odb
 	$(TIMED) $(OPENROAD_RUN) -log $(LOG_DIR)/7_2_detail_route.log flow/detail_route.tcl
 
+# Exit code 3 from the ECO asks for a whole route of its freed database
 $(BUILD_DIR)/8_eco.odb: $(BUILD_DIR)/eco.hash | $(BUILD_DIR)/7_2_detail_route.odb
-	$(TIMED) $(OPENROAD_RUN) -log $(LOG_DIR)/8_eco.log flow/eco.tcl
+	rm -f $(BUILD_DIR)/8_eco_unrouted.odb
+	$(TIMED) $(OPENROAD_RUN) -log $(LOG_DIR)/8_eco.log flow/eco.tcl || { status=$$?; \
+	  test $$status -eq 3 -a -s $(BUILD_DIR)/8_eco_unrouted.odb || exit $$status; \
+	  $(TIMED) $(OPENROAD_RUN) -log $(LOG_DIR)/8_eco_reroute.log flow/eco_reroute.tcl; }
 
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/finish.hash | $(BUILD_DIR)/8_eco.odb
 	$(TIMED) $(OPENROAD_RUN) -log $(LOG_DIR)/9_finish.log flow/finish.tcl
