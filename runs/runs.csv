@@ -26,3 +26,5 @@ run,date,tree,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cells,n
 17_release_run,2026-12-20,1c6ce70 clean clone,signoff,9.4,0.0,10.2,0,0,10024,78517,27 checks pass; electrical fails on 32 scan_out ports without a buffer; clock slew 46.5 ps; IR 1.57%
 18_port_buffers,2026-12-21,0254088 on run 17's build,8_1_port_buffers,,,,,,,,32 buffers placed; detailed route stopped on DRT-1231 at u_config.u_register_file.shape_table[368]_reg/SE; the retry rerouted the whole block (14728 violations in its first pass) and the run was stopped before sign-off
 19_release_run,2026-12-21,a4496b8 on run 17's build (stages to global route kept),signoff,8.6,0.0,10.3,0,0,10028,78571,SIGNOFF PASS (28 checks) once the stale pending row was removed; 32 scan_out port buffers added between global and detailed route; every own check passes
+20_empty_build,2026-12-21,a4496b8 clean clone from an empty build,8_eco,12.1,0.0,-1.4,,0,9968,77748,release flow from an empty build; synthesis named nets differently from run 17 (77716 cells at global route against 77715); ECO stopped on GRT-0116 (congestion in its incremental global route); figures are the detailed route's
+20_empty_build,2026-12-21,9e70aa6 on run 20's build,8_eco,,,,,,,,ECO restarted with local overflow allowed; its detailed route went from 396 to 59 violations and stopped on DRT-1231 at u_update.u_block_control.tau[4]_reg/SI

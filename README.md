@@ -22,9 +22,9 @@ gave `SIGNOFF PASS taranaki_dpd: 28 passed`, and every own check passed on
 its final layout and netlist. It added a BUFx2 behind each of the 32
 `scan_out` gates in a stage between global and detailed routing, which
 closed run 17's one miss, and it kept run 17's databases up to global route,
-whose inputs were unchanged. Run 20 repeats the whole flow from an empty
-build folder. The table gives each target against run 19 unless it names
-another.
+whose inputs were unchanged. Run 20, the same flow from an empty build
+folder, has not yet reached sign-off (see the open items). The table gives
+each target against run 19 unless it names another.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -156,9 +156,14 @@ block off. What stands open:
   accumulate loop among them, and their share of power (57.7 mW of 85.1 mW, run 19)
   and IR drop are estimates.
 - No ATPG pattern set or fault coverage figure exists.
-- Run 20, the whole flow from an empty build folder on the release flow, had
-  not finished when this was written, so 1.0 rests on run 19, whose stages up
-  to global route are run 17's.
+- A rebuild from an empty folder is not yet shown. Run 20, the release flow
+  from an empty build, stopped twice in the ECO, once on congestion in its
+  incremental global route and once on a pin without an access point in its
+  detailed route (`runs/20_empty_build.rst`). Synthesis had named nets
+  differently from run 17, so its hold buffers differed. Commits 9e70aa6 and
+  ae3de91 handle both stops, acting only when the step fails, and the run
+  from ae3de91 had not finished at this writing. 1.0 rests on run 19, whose
+  stages up to global route are run 17's, built from an empty folder.
 - The port buffers are added between global and detailed routing. The
   stitching stage still places each `scan_out` gate at its port, so a later
   flow could add the buffer there, which needs a run from placement.
