@@ -5,9 +5,11 @@ Integration notes
 copies of it, one for each transmit chain. These notes give what you need to
 place, feed, clock, constrain and test each copy. The ports, packets and
 registers are in the interface specification, and the function in the
-specification. Every figure names the run that made it. Release 1.0 is the
-build of run 19, which passed sign-off, and its figures stand in these notes.
-Where a figure still comes from an earlier run, the text says which run and
+specification. Every figure names the run that made it. Most figures come
+from run 19, the first build that passed sign-off. Release 1.0 is the build
+of run 20, the same flow from an empty build folder, which passed sign-off
+too and matches run 19 within 1.3 ps of slack and 1.2 ps of insertion and
+skew. Where a figure comes from another run, the text says which run and
 why.
 
 Outline and pins

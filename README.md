@@ -12,65 +12,68 @@ SS, 0.63 V, 100 C.
 
 ![Routed layout](runs/layout_routed.png)
 
-The picture shows the routed block of run 19: the eight table banks as four
+The picture shows the routed block of run 20: the eight table banks as four
 mirrored pairs across the middle, the three capture macros on the south edge,
 the forward path in the north band and the clock muxes in the centre gap.
 `runs/layout.png` and `runs/layout_density.png` show the placement of run 05.
 
-The block passes sign-off. Run 19 (commit a4496b8, `runs/19_release_run.rst`)
-gave `SIGNOFF PASS taranaki_dpd: 28 passed`, and every own check passed on
-its final layout and netlist. It added a BUFx2 behind each of the 32
-`scan_out` gates in a stage between global and detailed routing, which
-closed run 17's one miss, and it kept run 17's databases up to global route,
-whose inputs were unchanged. Run 20, the same flow from an empty build
-folder, has not yet reached sign-off (see the open items). The table gives
-each target against run 19 unless it names another.
+The block passes sign-off. Run 20, a full `make signoff` from an empty build
+folder in a clean clone of commit ae3de91 (`runs/20_empty_build.rst`), gave
+`SIGNOFF PASS taranaki_dpd: 28 passed`, and every own check passed on its
+final layout and netlist. Run 19 (`runs/19_release_run.rst`) had passed
+first on run 17's databases up to global route. Both runs carry a BUFx2
+behind each of the 32 `scan_out` gates, added in a stage between global and
+detailed routing, which closed run 17's one miss. The table gives each
+target against run 20 unless it names another.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Setup, mode W | no negative slack at 904.2 ps | +8.6 ps at SS, extracted, 5% OCV | sign-off, run 19 |
-| Setup, mode N | no negative slack at 1356.3 ps | +113.1 ps at SS | sign-off, run 19 |
-| Setup, mode shift | no negative slack at 5 ns | +167.6 ps at SS | sign-off, run 19 |
-| Hold, every mode | no negative slack | +10.3 ps at FF in every mode | sign-off, run 19 |
-| Hold margin left for the top | at least 10 ps at FF in every mode (sign-off goal) | +10.3 ps in `func_w`, `func_n` and `shift` | sign-off, run 19 |
+| Setup, mode W | no negative slack at 904.2 ps | +9.2 ps at SS, extracted, 5% OCV | sign-off, run 20 |
+| Setup, mode N | no negative slack at 1356.3 ps | +113.5 ps at SS | sign-off, run 20 |
+| Setup, mode shift | no negative slack at 5 ns | +168.9 ps at SS | sign-off, run 20 |
+| Hold, every mode | no negative slack | +10.3 ps at FF in every mode | sign-off, run 20 |
+| Hold margin left for the top | at least 10 ps at FF in every mode (sign-off goal) | +10.3 ps in `func_w`, `func_n` and `shift` | sign-off, run 20 |
 | Throughput | 1 sample a cycle | 1.0 (4,183 samples in 4,183 cycles) | bench run `workload` |
 | Block update | at most 2200 cycles | 2010 | bench run `workload` |
-| Latency, port register to port register | at most 17 cycles | 17 in both modes on the RTL and on the final netlist | bench; `make latency-final`, run 19 |
-| Switchover | no `clk_core` phase under 452 ps, bit-exact | shortest phase 452.112 ps, windows of 32 edges, all records equal at latency 17, on the RTL and on the final netlist | `make switchover`; `make switchover-final`, run 19 |
-| Insertion delay, W and N | at most 380 ps | 302.0 ps in W and 291.5 ps in N at SS | `make clock-report`, run 19 |
-| Skew within `clk_core`, W and N | at most 80 ps | 43.6 ps in W and 43.6 ps in N at SS | `make clock-report`, run 19 |
-| Clock slew at registers, TT | at most 60 ps (design target 50 ps) | 47.1 ps, on the register leaf beside `u_pair_2.u_sram_b` | sign-off, run 19 |
-| Static IR drop | at most 3% a rail | 1.57% (11.0 mV), SRAM power as stated (estimate) | sign-off, run 19 |
-| Routing | M1 to M7, M8 and M9 power only | 338.5 mm of signal wire on M2 to M7 (197 um on M7), none on M8 or M9, no router violation | sign-off, run 19 |
-| DRC and LVS | no class of error beyond a stock block's | 0 violations beyond the stock classes; LVS 7 of 7 | sign-off, run 19 |
-| Cells | about 50,000 placed | 78,571 placed, with `CORR_LAGS` = 8 | sign-off, run 19 |
-| Outline | fixed at the freeze, 27,590 to 27,870 um2 | core 197.856 x 132.840 um (1.489:1), die 27,730 um2, 54.0% at start | sign-off goals, run 19 |
-| Scan chains | at most 400 flops | 32 chains, 7,832 flops, longest 266, all shifted on the final netlist, every scan select on `scan_en` | `make scan-shift-final`, run 19 |
-| Timing models | within 3 ps of the netlist timing | 0.00 ps on every arc of the late and early models of `func_w` and `func_n` at SS and FF | `make model-check`, run 19 |
-| Coverage | 90% lines and branches | 99.1% lines, 98.0% branches | sign-off, run 19 |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20, the survivor proved equivalent | sign-off, run 19 |
+| Latency, port register to port register | at most 17 cycles | 17 in both modes on the RTL and on the final netlist | bench; `make latency-final`, run 20 |
+| Switchover | no `clk_core` phase under 452 ps, bit-exact | shortest phase 452.112 ps, windows of 32 edges, all records equal at latency 17, on the RTL and on the final netlist | `make switchover`; `make switchover-final`, run 20 |
+| Insertion delay, W and N | at most 380 ps | 302.8 ps in W and 292.3 ps in N at SS | `make clock-report`, run 20 |
+| Skew within `clk_core`, W and N | at most 80 ps | 44.7 ps in W and 44.8 ps in N at SS | `make clock-report`, run 20 |
+| Clock slew at registers, TT | at most 60 ps (design target 50 ps) | 47.1 ps, on the register leaf beside `u_pair_2.u_sram_b` | sign-off, run 20 |
+| Static IR drop | at most 3% a rail | 1.57% (11.0 mV), SRAM power as stated (estimate) | sign-off, run 20 |
+| Routing | M1 to M7, M8 and M9 power only | 338.5 mm of signal wire on M2 to M7 (204 um on M7), none on M8 or M9, no router violation | sign-off, run 20 |
+| DRC and LVS | no class of error beyond a stock block's | 0 violations beyond the stock classes; LVS 7 of 7 | sign-off, run 20 |
+| Cells | about 50,000 placed | 78,542 placed, with `CORR_LAGS` = 8 | sign-off, run 20 |
+| Outline | fixed at the freeze, 27,590 to 27,870 um2 | core 197.856 x 132.840 um (1.489:1), die 27,730 um2, 54.0% at start | sign-off goals, run 20 |
+| Scan chains | at most 400 flops | 32 chains, 7,832 flops, longest 266, all shifted on the final netlist, every scan select on `scan_en` | `make scan-shift-final`, run 20 |
+| Timing models | within 3 ps of the netlist timing | 0.00 ps on every arc of the late and early models of `func_w` and `func_n` at SS and FF | `make model-check`, run 20 |
+| Coverage | 90% lines and branches | 99.1% lines, 98.0% branches | sign-off, run 20 |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20, the survivor proved equivalent | sign-off, run 20 |
 
-Runs 17 and 19 are recorded in `runs/17_release_run.rst` and
-`runs/19_release_run.rst`. Every own check of run 19 passed on its final
-layout and netlist: clock report (insertion 302.0 ps and skew 43.6 ps at SS
-in W, every clock pin under the 50 ps target), cell check, switchover,
-latency, scan shift through 32 chains, four-state reset, the hand-off views
-with late and early models, and the model check (every arc within 0.00 ps).
+Runs 17, 19 and 20 are recorded in `runs/17_release_run.rst`,
+`runs/19_release_run.rst` and `runs/20_empty_build.rst`. Every own check of
+run 20 passed on its final layout and netlist: clock report (insertion
+302.8 ps and skew 44.7 ps at SS in W, every clock pin under the 50 ps
+target), cell check, switchover, latency, scan shift through 32 chains,
+four-state reset, the hand-off views with late and early models, and the
+model check (every arc within 0.00 ps).
 
-Worst paths of run 19, from the sign-off timing reports:
+Worst paths of run 20, from the sign-off timing reports:
 
 | Mode | Setup at SS | Hold at FF |
 | --- | --- | --- |
-| func_w | +8.6 ps, `s_axis_tuser` to `u_config.credit[4]_reg`, through the hold buffers that the port's hold needs | +10.3 ps, `u_capture.feedback_even[19]_reg` to the feedback SRAM's `wd_in[19]` |
-| func_n | +113.1 ps, `rst_n` to `u_clk_mux_func.request_b_reg` | +10.3 ps |
-| shift | +167.6 ps, `u_switch.mux_select_reg` to `u_clk_mux_func.request_b_reg` | +10.3 ps |
+| func_w | +9.2 ps, `s_axis_tuser` to `u_config.credit[4]_reg`, through the hold buffers that the port's hold needs | +10.3 ps, `u_gain.stage10_xa[6]_reg` to the forward capture SRAM's `wd_in[38]` |
+| func_n | +113.5 ps, `rst_n` to `u_clk_mux_func.request_b_reg` | +10.3 ps |
+| shift | +168.9 ps, `u_switch.mux_select_reg` to `u_clk_mux_func.request_b_reg` | +10.3 ps |
 
 ## Release 1.0
 
-Release 1.0 is run 19's build: SIGNOFF PASS with nothing pending, on the
-flow of commit a4496b8, and `signoff run signoff/taranaki_dpd.toml --release`
-on that build gave `SIGNOFF PASS taranaki_dpd: 29 passed`
-(`runs/19_release_run.rst`). The release holds the frozen RTL (commit
+Release 1.0 is run 20's build, from an empty folder on commit ae3de91: SIGNOFF
+PASS with nothing pending, and `signoff run signoff/taranaki_dpd.toml
+--release` on that build gave `SIGNOFF PASS taranaki_dpd: 29 passed`
+(`runs/20_empty_build.rst`). The
+integration notes give run 19's figures, which run 20 matches within 1.3 ps
+of slack and 1.2 ps of insertion and skew. The release holds the frozen RTL (commit
 4f3daa8), the testbench and cases, the constraints of the three modes, the
 flow from synthesis to GDS with its settings, the sign-off configuration and
 the own checks. Nothing built is committed: `make signoff` rebuilds the GDS,
@@ -80,21 +83,21 @@ them.
 `doc/integration.rst` lists every view with its path under `build/`.
 
 To rebuild it, clone the repository, make `build/` a folder or a link to a
-cache folder with about 10 GB free, and run `make signoff` (4 h 37 min at
-14 threads and 16 GB of memory at its peak in run 17, the last full run
-recorded; run 19 took 2 h 37 min from the port buffer stage). The machine's tools listed under
+cache folder with about 10 GB free, and run `make signoff` (about 4 h 40 min
+at 14 threads and 16 GB of memory at its peak, from run 17's stage times and
+run 20's whole route in the ECO). The machine's tools listed under
 Tools must be installed. `make ci` runs the checks of CI in about 27 minutes.
 
 Known limits of 1.0:
 
-- The block has 78,571 placed cells (run 19) against about 50,000 in the requirements.
+- The block has 78,542 placed cells (run 20) against about 50,000 in the requirements.
   Every unit came out above the plan's estimate, and nothing is added or cut
   to reach a size (`runs/sizing.rst`).
 - `CORR_LAGS` is 8, the fewest the plan accepts. The correlator then accepts
   lags 1 to 6, so the host must set `COARSE_DELAY` to within about three
   cycles of the loop delay.
 - The SRAMs have a typical timing view only, so every path through them,
-  their share of power (57.7 mW of 85.1 mW in mode W, run 19) and of IR drop are
+  their share of power (57.7 mW of 85.1 mW in mode W, run 20) and of IR drop are
   estimates, derated by 10% in timing.
 - No ATPG pattern set or fault coverage figure is part of 1.0.
 
@@ -145,25 +148,22 @@ Thread counts are pinned by `THREADS` (default 12; CI uses 8). Build products go
 Only a `SIGNOFF PASS` from `signoff run signoff/taranaki_dpd.toml` signs the
 block off. What stands open:
 
-- Setup in mode W is +8.6 ps (run 19), down from +22.2 ps in run 15. The
+- Setup in mode W is +9.2 ps (run 20), down from +22.2 ps in run 15. The
   worst path is the `s_axis_tuser` port path, which carries about 78 ps of
   hold buffers that the 15 ps hold margin put there.
-- The block has 78,571 placed cells (run 19) against about 50,000 in the
+- The block has 78,542 placed cells (run 20) against about 50,000 in the
   requirements. Every unit came out above the plan's estimate, nothing is
   added or cut to reach a size, and `CORR_LAGS` is already at its minimum of
   8 (`runs/sizing.rst`).
 - The SRAMs have a typical timing view only, so every path through them, the
-  accumulate loop among them, and their share of power (57.7 mW of 85.1 mW, run 19)
+  accumulate loop among them, and their share of power (57.7 mW of 85.1 mW, run 20)
   and IR drop are estimates.
 - No ATPG pattern set or fault coverage figure exists.
-- A rebuild from an empty folder is not yet shown. Run 20, the release flow
-  from an empty build, stopped twice in the ECO, once on congestion in its
-  incremental global route and once on a pin without an access point in its
-  detailed route (`runs/20_empty_build.rst`). Synthesis had named nets
-  differently from run 17, so its hold buffers differed. Commits 9e70aa6 and
-  ae3de91 handle both stops, acting only when the step fails, and the run
-  from ae3de91 had not finished at this writing. 1.0 rests on run 19, whose
-  stages up to global route are run 17's, built from an empty folder.
+- Synthesis does not repeat its netlist byte for byte between builds (net
+  names in the adder trees differ), so two builds of one commit can differ
+  from global route on. Run 20's ECO then needed its whole-route fallback,
+  which took 34 minutes more than an incremental route
+  (`runs/20_empty_build.rst`).
 - The port buffers are added between global and detailed routing. The
   stitching stage still places each `scan_out` gate at its port, so a later
   flow could add the buffer there, which needs a run from placement.
@@ -172,8 +172,9 @@ block off. What stands open:
 - The block is one flat level, so the sign-off checks of hardened levels and
   flat timing across levels do not apply.
 
-Closed in this milestone: the electrical port-buffer item (run 19, a BUFx2
-behind each `scan_out` gate, added before detailed routing), clock slew at TT (67.5 to 46.5 ps, each SRAM pin on
+Closed in this milestone: the electrical port-buffer item (runs 19 and 20, a
+BUFx2 behind each `scan_out` gate, added before detailed routing), a full
+build from an empty folder that ends in SIGNOFF PASS (run 20), clock slew at TT (67.5 to 46.5 ps, each SRAM pin on
 a buffer of its own), hold margin (+3.2 to +10.2 ps at FF in every mode, held
 as sign-off goals), the outline fixed in the settings, the two surviving
 control mutants (one caught by a new bench check, one proved equivalent), the
