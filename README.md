@@ -18,7 +18,8 @@ the forward path in the north band and the clock muxes in the centre gap.
 `runs/layout.png` and `runs/layout_density.png` show the placement of run 05.
 
 The block passes sign-off. Run 20, a full `make signoff` from an empty build
-folder in a clean clone of commit ae3de91 (`runs/20_empty_build.rst`), gave
+folder in a clean clone, on the flow of commit ae3de91 (the clone began at
+a4496b8 and took the ECO fixes when its ECO stopped, `runs/20_empty_build.rst`), gave
 `SIGNOFF PASS taranaki_dpd: 28 passed`, and every own check passed on its
 final layout and netlist. Run 19 (`runs/19_release_run.rst`) had passed
 first on run 17's databases up to global route. Both runs carry a BUFx2
@@ -68,7 +69,7 @@ Worst paths of run 20, from the sign-off timing reports:
 
 ## Release 1.0
 
-Release 1.0 is run 20's build, from an empty folder on commit ae3de91: SIGNOFF
+Release 1.0 is run 20's build, from an empty folder on the flow of ae3de91: SIGNOFF
 PASS with nothing pending, and `signoff run signoff/taranaki_dpd.toml
 --release` on that build gave `SIGNOFF PASS taranaki_dpd: 29 passed`
 (`runs/20_empty_build.rst`). The
