@@ -136,6 +136,10 @@ map_for_delay loop $::env(ABC_LOOP_DELAY_PS) $::env(LOOP_VT) {*}$loop_modules
 # Map the rest, which leaves the table pairs alone as they hold no generic gates
 map_for_delay logic $::env(ABC_DELAY_PS) $::env(LOGIC_VT)
 splitnets
+# splitnets adds its bit wires in the order of the buses' memory addresses,
+# which differs from run to run and sets the names that insbuf gives below,
+# so put the mapped design in name order
+sort
 opt_clean -purge
 
 # Merge the arithmetic blocks into their units
