@@ -135,6 +135,97 @@ project overview.
        insertion for the transceiver's clock balancing.
      - port budgets and port register skew in the sign-off timing check
 
+Release 1.1
+-----------
+
+The sign-off of release 1.0 found that the response credit count broke the
+rule that every port is registered (E1). The change counts from registers and
+alters the interface, so the changed sections of the specification and the
+interface specification were reviewed before the patch was written, against
+the requirements alone. The reviewer modelled the stated rules in a short
+script and searched every reachable state (275,458) of reads, writes,
+samples, ``rsp_axis_tready``, reset and switchover. It found no overflow, no
+lost or repeated word and no deadlock, and it raised E2 to E4. Its search
+was run again on the rules with the store of 19 (E2): 1,178,517 states, the
+counter within 0 to 19, the store never above 19 words, and every state back
+to a full count with ``s_axis_tready`` high within 40 edges of the host
+taking words. Its one remaining case is E3. The input register check and the
+new bench cases raised E5 and E6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - ``s_axis_tvalid``, ``s_axis_tuser`` and ``s_axis_tlast`` reach
+       ``u_config.credit`` and the ``s_axis_tready`` register through several
+       levels of logic, and ``rsp_axis_tready`` reaches them through the
+       taken-word signal. The input budget leaves 55% of the cycle, and the
+       path from ``s_axis_tuser`` to ``u_config.credit[4]_reg`` was release
+       1.0's worst in mode W (+9.2 ps at SS in run 20, with about 78 ps of
+       hold buffers on it).
+     - moderate
+     - Count a last beat from the input register and a word from a store read
+       register, one edge later, with a threshold of 6 while
+       ``s_axis_tready`` is high. Only the two uses of the AXI4-Stream
+       handshake stay at the ports (interface, section Ports).
+     - input register check on both final netlists; bench run
+       ``credit_stall``; the ECO's sign-off run
+   * - E2
+     - With ``rsp_axis_tready`` high, four reads accepted back to back leave
+       the counter at 3 for about ten edges while their responses are on the
+       way. The threshold of 6 then lets samples in only every other edge,
+       where release 1.0 took one a cycle.
+     - moderate
+     - The store grows from 15 to 19 words, so that the counter keeps 6
+       credits wherever release 1.0 kept 3 (specification, section Response
+       credits).
+     - bench runs ``credit_stall`` and ``workload``; model self-tests
+   * - E3
+     - The changed sections did not say that ``s_axis_tready`` falls when a
+       reset begins, so a beat could seem to be taken at the first edge of
+       reset and never answered.
+     - minor
+     - No change: ``rst_n`` clears ``s_axis_tready`` asynchronously, two
+       edges before the synchronous reset acts (interface, section Reset and
+       switchover at the ports). The specification's section on credits now
+       says so.
+     - bench runs ``reset`` and ``reset_last_beat``; four-state reset
+       simulation
+   * - E4
+     - A host that holds ``rsp_axis_tready`` low during a switchover holds
+       off the mode change and the input, since the switchover waits until
+       the last response word is taken.
+     - minor
+     - No change: release 1.0 drains the responses on purpose, so that no
+       word is offered while ``clk_core`` stops. The interface now says that
+       the host must keep taking words during a mode change.
+     - bench runs ``switchover`` and ``switch_last_beat``
+   * - E5
+     - The input register check, run on release 1.0's netlist, finds an
+       inverter and a NOR2 between ``fb_tvalid`` and ``u_capture.fb_valid``:
+       the register's synchronous reset.
+     - minor
+     - The feedback valid register has no reset. The capture reads it only
+       while a capture runs, and a reset stops any capture.
+     - input register check on both final netlists; bench runs ``reset``
+       and ``loop_window``; four-state reset simulation
+   * - E6
+     - The specification let a switchover select the new clock only once
+       configuration beats had left stage 16, while the RTL's drain waits
+       for them to pass stage 12, where their responses are pushed. A case
+       whose last slot is a configuration beat, with ``rsp_axis_tready``
+       high, saw ``s_axis_tready`` rise two edges early against the model.
+     - minor
+     - The specification and the model follow the RTL, since a
+       configuration beat past stage 12 has no effect left.
+     - bench run ``switch_last_beat``
+
 Surviving mutants
 -----------------
 

@@ -8,7 +8,15 @@ every rule that a testbench or a host driver needs. Times are in cycles of
 Ports
 -----
 
-Every port is registered at the block boundary.
+Every port is registered at the block boundary. Each input goes through
+buffers alone to its first register, with two exceptions that every
+AXI4-Stream interface needs. ``s_axis_tvalid`` is combined with the
+``s_axis_tready`` register into the input valid register, so that a beat is
+taken only when it is offered and accepted. ``rsp_axis_tready`` decides the
+load of the ``rsp_axis`` port register and the read of the response FIFO behind
+it, because a word that the host takes must be replaced at the same edge to
+keep one word a cycle. The response credits (below) are counted from registers
+only.
 
 .. list-table::
    :header-rows: 1
@@ -244,20 +252,91 @@ stage 13 edge *t + 13*.
 Response FIFO and back-pressure
 -------------------------------
 
-The response FIFO holds 16 words. Its head is the ``rsp_axis`` port register:
-at each edge the head word is removed if ``rsp_axis_tvalid`` and
-``rsp_axis_tready`` are both high, then the port register takes the next word
-that was in the FIFO before that edge. A word pushed at edge *e* therefore
-appears on the port at edge *e + 1* at the earliest, so with an empty FIFO and
-``rsp_axis_tready`` high the first response word leaves at edge *t + 14*.
+The response FIFO holds 20 words: a store of 19 words and the ``rsp_axis``
+port register at its head. At each edge the head word is removed if
+``rsp_axis_tvalid`` and ``rsp_axis_tready`` are both high, then the port
+register takes the oldest word that was in the store before that edge (a
+store read). A word pushed at edge *e* therefore appears on the port at edge
+*e + 1* at the earliest, so with an empty FIFO and ``rsp_axis_tready`` high the
+first response word leaves at edge *t + 14*.
 
-A credit counter, 16 after reset, keeps the FIFO from overflowing (design
-review R7). At each edge it loses 3 when a packet's last beat is accepted, gains
-1 for each word the host takes, and gains 2 when a one-word response is pushed.
-``s_axis_tready`` is loaded at each edge with 1 only if the counter, after that
-edge's changes, is at least 3, the block is out of reset and no switchover is
-in progress. A burst of reads with ``rsp_axis_tready`` low therefore stalls the
-input after five packets, and samples wait with them.
+A credit counter keeps the store from overflowing (design review R7 and E1).
+It is 19 after reset, the size of the store, and at each edge it changes as
+follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event before the edge
+     - Change
+   * - the input register holds a packet's last beat, accepted at the edge
+       before
+     - -3
+   * - a word was read from the store at the edge before
+     - +1
+   * - a one-word response is pushed at this edge
+     - +2
+
+``s_axis_tready`` is loaded at each edge with 1 only if the block is out of
+reset, no switchover is in progress, and the counter after that edge's changes
+is at least 3, or at least 6 while ``s_axis_tready`` is high. The counter sees
+a last beat one edge after it is accepted, so the higher threshold leaves room
+for a last beat accepted at the same edge.
+
+The counter never falls below 0, so the store never holds more than 19 words
+(the derivation is in the specification, section Response credits). With
+``rsp_axis_tready`` low, one-beat reads offered at every edge are accepted at
+six consecutive edges and the input stalls from the seventh. The 18 words of
+their responses then fill the port register and 17 words of the store, and
+the counter rests at 2. Samples wait with the packets, since they share the
+port. Once ``rsp_axis_tready`` rises, each word leaves once and in order, and
+``s_axis_tready`` rises again at the edge at which the counter reaches 3.
+
+.. list-table:: Worst case, ``rsp_axis_tready`` low, reads offered at every edge from edge 1
+   :header-rows: 1
+
+   * - Edge
+     - Packet accepted
+     - Counter after the edge
+     - ``s_axis_tready`` after the edge
+   * - 1
+     - read 1
+     - 19
+     - 1
+   * - 2
+     - read 2
+     - 16
+     - 1
+   * - 3
+     - read 3
+     - 13
+     - 1
+   * - 4
+     - read 4
+     - 10
+     - 1
+   * - 5
+     - read 5
+     - 7
+     - 1
+   * - 6
+     - read 6
+     - 4
+     - 0
+   * - 7
+     - none
+     - 1
+     - 0
+   * - 16
+     - none
+     - 2 (read 1 is pushed at edge 14, and its first word moves into the
+       port register at edge 15)
+     - 0
+
+With ``rsp_axis_tready`` high, four reads back to back leave
+``s_axis_tready`` high throughout, as release 1.0's count at the ports did.
+After a fifth, the input takes a beat every other edge until the first
+responses have left the store, where release 1.0 stalled it.
 
 Registers
 ---------
@@ -399,11 +478,14 @@ first two edges after ``rst_n`` falls the data outputs are unspecified.
 ``rsp_axis_tdata`` and ``rsp_axis_tlast`` hold their values while
 ``rsp_axis_tvalid`` is low. ``s_axis_tready`` rises at the third
 rising edge after ``rst_n`` rises, and the first beat can be accepted at the
-fourth. Responses owed before the reset are dropped.
+fourth. Responses owed before the reset are dropped, and so is a packet whose
+last beat was not accepted before the reset: the first configuration beat
+after it starts a new packet.
 
 When ``mode_sel`` changes, ``s_axis_tready`` falls and the pipeline drains. The
-host should keep ``rsp_axis_tready`` high, because the clock switches only once
-the last response word is taken. ``s_axis_tready`` rises again 32
+host must keep taking response words, because the clock switches only once the
+last response word is taken. While it holds ``rsp_axis_tready`` low, the mode
+change and the input wait. ``s_axis_tready`` rises again 32
 ``clk_core`` edges after the select changes. Any configuration beat, including a
 ``STATUS`` poll, leaves an empty sample slot and so restarts a capture in
 progress: poll after the capture has ended.

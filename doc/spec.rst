@@ -442,6 +442,68 @@ active. It does not clear the tables. A reset during an update or replay pass
 leaves the tables different, so the host must write the whole table before it
 enables adaptation again.
 
+Response credits
+----------------
+
+Each configuration packet returns one or three words through the response
+FIFO (a store of 19 words behind the ``rsp_axis`` port register), and the host
+may hold ``rsp_axis_tready`` low for as long as it likes. The block therefore
+reserves three words for a packet before it takes the packet, and the input
+stalls when no reservation is left. The counter and the rule for
+``s_axis_tready`` are given in the interface specification, section Response
+FIFO and back-pressure. This section derives them.
+
+The counter is fed from registers only. A packet's last beat is counted when
+it stands in the input register (stage 0), one edge after it was accepted, and
+a word leaves the count one edge after it was read from the store. Let *C(e)*
+be the counter after edge *e*, *A(e)* be 1 if a last beat is accepted at edge
+*e*, and *R(e)* be the value loaded into ``s_axis_tready`` at edge *e*, so that
+*A(e + 1)* can be 1 only if *R(e)* is. Then
+
+*C(e + 1) >= C(e) - 3 A(e)*
+
+because the only loss at edge *e + 1* is the beat accepted at edge *e*. The
+rule loads *R(e)* = 1 only if *C(e) >= 3 + 3 R(e - 1)*, and *A(e) <= R(e - 1)*.
+Assume *C(e) - 3 A(e) >= 0*, which holds after reset with *C* = 19 and no beat
+accepted. If *R(e)* = 1, then *C(e + 1) - 3 A(e + 1) >= C(e) - 3 A(e) - 3 >= 0*,
+since *C(e) >= 3 + 3 A(e)*. If *R(e)* = 0, no beat is accepted at *e + 1*, and
+*C(e + 1) >= C(e) - 3 A(e) >= 0*. The counter therefore never falls below 0,
+including after the last beat still in flight is counted.
+
+The counter equals 19, less the words in the store, less three for every
+counted packet whose response is not yet pushed, less one for a store read at
+the edge before. A response that is pushed needs at most the three words
+reserved for it, so a counter that stays at 0 or above keeps the store at 19
+words or fewer, and every response word is kept. The counter never exceeds
+19, so it fits in 5 bits.
+
+The store size follows from the threshold. A count at the ports, as in release
+1.0, needs 3 credits to take a packet, and its 16 words (a store of 15 and the
+port register) kept ``s_axis_tready`` high while the port register held a word
+and at most 12 more were owed, in the store or reserved. Counted one edge
+later, a packet needs 6 credits while ``s_axis_tready`` is high. A store of 19
+leaves 19 - 12 - 1 = 6 credits when 12 words are owed and a word left the
+store at the edge before, so ``s_axis_tready`` stays high wherever release 1.0
+kept it high. With a store of 15 the input would take a beat only every other
+edge after four reads, even with the host taking every word (design review
+E2).
+
+With ``rsp_axis_tready`` low and one-beat reads offered at every edge, the
+counter runs 19, 16, 13, 10, 7, 4, 1 over the edges that accept reads 1 to 6
+and the edge after. ``s_axis_tready`` is loaded with 0 at the sixth edge,
+because 4 is below the threshold of 6. Six packets, 18 words, are accepted.
+A read needs one beat, so its last beats can come at consecutive edges. A
+write needs two, so two last beats of writes are never closer than two edges.
+
+A reset clears ``s_axis_tready`` at once through ``rst_n``, and the
+synchronous reset then sets the counter to 19 and clears the input register,
+the slot pipeline, the store, the store read register and the port register
+together, so no reservation outlives the responses that it was made for. A
+switchover lowers ``s_axis_tready`` but does not stop the count: a last beat
+accepted at the edge at which the switchover begins is counted at the next
+edge, and the switchover waits for its response to leave (section
+Switchover).
+
 Clocks and modes
 ----------------
 
@@ -563,9 +625,10 @@ current mode, the block:
 #. drops ``s_axis_tready`` and accepts nothing more,
 #. abandons a capture or alignment in progress (outcome 4), while an update or
    replay pass runs to its end,
-#. waits until every accepted slot has left the pipeline (all samples,
-   supply codes and configuration beats), the response FIFO is empty and the
-   host has taken the last response word from ``rsp_axis``,
+#. waits until every accepted sample and supply code has left the pipeline,
+   every configuration beat has passed stage 12, where its response is pushed,
+   the response FIFO is empty and the host has taken the last response word
+   from ``rsp_axis``,
 #. drives the select of ``u_clk_mux_func`` to the new source,
 #. counts 32 ``clk_core`` edges and raises ``s_axis_tready`` again.
 
@@ -580,7 +643,8 @@ current mode, the block:
        edge), capture or alignment abandoned
      - *e + 2*
    * - select and ``STATUS.mode`` change
-     - the first edge *S* before which stages 0 to 16, the response FIFO and the
+     - the first edge *S* before which stages 0 to 16 hold no sample, stages 0
+       to 12 hold no configuration beat, the response FIFO and the
        ``rsp_axis`` port register are empty and no update or replay pass runs
    * - ``s_axis_tready`` loaded with 1
      - *S + 32*, counting every ``clk_core`` edge of either source

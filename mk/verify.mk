@@ -1,7 +1,7 @@
 # Verification targets
 
 .PHONY: ci model test-model cases cases-check bench function clock-mux switchover \
-        reset-x scan-shift latency early formal-proofs
+        reset-x scan-shift latency early formal-proofs port-registers
 
 SIGNOFF_CONFIG := signoff/taranaki_dpd.toml
 
@@ -26,7 +26,7 @@ cases:
 cases-check:
 	@rm -rf build/cases && mkdir -p build/cases
 	python3 model/generate_cases.py --out build/cases
-	diff -r -q --exclude=README.md tests/cases build/cases
+	diff -r -q --exclude=README.md --exclude=port_registers_good.v tests/cases build/cases
 
 # Sign-off function checks
 bench:
@@ -59,6 +59,14 @@ scan-shift: $(BUILD_DIR)/5_3_detail_place.odb
 
 latency: $(BUILD_DIR)/synth.v
 	python3 scripts/check_latency.py $(BUILD_DIR)/synth.v
+
+# Logic between the functional inputs and their first registers, on the
+# routed database by default or on a netlist (PORT_DESIGN=build/flow/synth.v).
+# tests/cases/port_registers_good.v is a small netlist that passes.
+PORT_DESIGN ?= $(BUILD_DIR)/final.odb
+port-registers: $(PORT_DESIGN)
+	@mkdir -p $(REPORT_DIR)
+	PORT_DESIGN=$(PORT_DESIGN) $(OPENROAD) -no_init -no_splash -exit -threads 1 scripts/check_input_registers.tcl
 
 # Constraints and taps on the placed database
 early: $(BUILD_DIR)/5_1_global_place.odb
