@@ -3,7 +3,8 @@ Closure run 17
 
 ``make signoff`` ran at 14 threads from an empty build folder, in a clean
 clone of commit 1c6ce70 beside the working folder, so that the lock check ran
-(2 of 2 items passed). The commit holds every fix of the closure milestone:
+(2 of 2 items passed). The commit holds every fix made for the misses of run
+15's sign-off:
 
 - each SRAM clock pin has a BUFx12f of its own at the pin, and its capture
   registers a sibling leaf from the same parent net;
@@ -236,4 +237,4 @@ block, so run 18 was stopped before sign-off for lack of time. The stage
 was taken out of the flow again, so that main rebuilds run 17, and the
 port-buffer item stays in ``signoff/pending``. The clean fix is
 to put the buffer behind the gate in the stitching stage, as the buffer was
-before this milestone, which needs a full run from placement.
+before run 17, which needs a full run from placement.

@@ -173,7 +173,7 @@ block off. What stands open:
 - The block is one flat level, so the sign-off checks of hardened levels and
   flat timing across levels do not apply.
 
-Closed in this milestone: the electrical port-buffer item (runs 19 and 20, a
+Closed between run 15, the first release run, and release 1.0 (run 20): the electrical port-buffer item (runs 19 and 20, a
 BUFx2 behind each `scan_out` gate, added before detailed routing), a full
 build from an empty folder that ends in SIGNOFF PASS (run 20), clock slew at TT (67.5 to 46.5 ps, each SRAM pin on
 a buffer of its own), hold margin (+3.2 to +10.2 ps at FF in every mode, held
