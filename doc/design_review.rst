@@ -218,12 +218,16 @@ new bench cases raised E5 and E6.
    * - E6
      - The specification let a switchover select the new clock only once
        configuration beats had left stage 16, while the RTL's drain waits
-       for them to pass stage 12, where their responses are pushed. A case
-       whose last slot is a configuration beat, with ``rsp_axis_tready``
-       high, saw ``s_axis_tready`` rise two edges early against the model.
+       for a packet's last beat to pass stage 12, where its response is
+       pushed, and for a header still waiting for its second beat only while
+       it is in stage 0. Cases whose last slot is a configuration beat, with
+       ``rsp_axis_tready`` high, saw ``s_axis_tready`` rise two edges early
+       against the model, and 14 edges early for a header accepted at the
+       last edge before the drain.
      - minor
-     - The specification and the model follow the RTL, since a
-       configuration beat past stage 12 has no effect left.
+     - The specification and the model follow the RTL. A packet past stage
+       12 has no effect left, and a header's second beat can come only after
+       the switch.
      - bench run ``switch_last_beat``
 
 Surviving mutants

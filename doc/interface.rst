@@ -335,8 +335,9 @@ port. Once ``rsp_axis_tready`` rises, each word leaves once and in order, and
 
 With ``rsp_axis_tready`` high, four reads back to back leave
 ``s_axis_tready`` high throughout, as release 1.0's count at the ports did.
-After a fifth, the input takes a beat every other edge until the first
-responses have left the store, where release 1.0 stalled it.
+If samples follow a fifth read, the input takes a beat every other edge
+until the first responses have left the store, where release 1.0 stalled
+it.
 
 Registers
 ---------

@@ -626,9 +626,9 @@ current mode, the block:
 #. abandons a capture or alignment in progress (outcome 4), while an update or
    replay pass runs to its end,
 #. waits until every accepted sample and supply code has left the pipeline,
-   every configuration beat has passed stage 12, where its response is pushed,
-   the response FIFO is empty and the host has taken the last response word
-   from ``rsp_axis``,
+   every packet whose last beat was accepted has passed stage 12, where its
+   response is pushed, the response FIFO is empty and the host has taken the
+   last response word from ``rsp_axis``,
 #. drives the select of ``u_clk_mux_func`` to the new source,
 #. counts 32 ``clk_core`` edges and raises ``s_axis_tready`` again.
 
@@ -643,9 +643,10 @@ current mode, the block:
        edge), capture or alignment abandoned
      - *e + 2*
    * - select and ``STATUS.mode`` change
-     - the first edge *S* before which stages 0 to 16 hold no sample, stages 0
-       to 12 hold no configuration beat, the response FIFO and the
-       ``rsp_axis`` port register are empty and no update or replay pass runs
+     - the first edge *S*, *e + 3* or later, before which stages 0 to 16 hold
+       no sample, stage 0 holds no configuration beat, stages 1 to 12 hold no
+       packet's last beat, the response FIFO and the ``rsp_axis`` port
+       register are empty and no update or replay pass runs
    * - ``s_axis_tready`` loaded with 1
      - *S + 32*, counting every ``clk_core`` edge of either source
 
