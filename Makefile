@@ -124,3 +124,4 @@ clean-flow:
 include mk/verify.mk
 include mk/backend.mk
 include mk/handoff.mk
+include mk/eco.mk

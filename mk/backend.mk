@@ -141,11 +141,13 @@ scan-shift-final: $(BUILD_DIR)/final.odb
 final-checks: clock-report cell-check switchover-final reset-x-final latency-final scan-shift-final
 
 # Full sign-off on the flow's own build, recorded in runs/signoff.csv, then
-# the own checks; every part runs even when an earlier one fails
+# the own checks, then the same for release 1.1's ECO on that build; every
+# part runs even when an earlier one fails
 signoff: $(BUILD_DIR)/final.gds
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff_full --record -j $(THREADS) || status=1; \
 	for check in clock-report cell-check switchover-final latency-final scan-shift-final reset-x-final handoff model-check; do \
 	  $(MAKE) $$check || { echo "[signoff] $$check failed"; status=1; }; \
 	done; \
+	$(MAKE) eco-signoff || { echo "[signoff] the ECO failed"; status=1; }; \
 	exit $$status

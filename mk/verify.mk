@@ -33,7 +33,7 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff_bench
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_function -j $(THREADS)
 
 # Project checks
 CLOCK_MUX_DIR := build/clock_mux_tb
@@ -78,4 +78,4 @@ formal-proofs:
 
 # Everything that CI runs. scan-shift needs the detailed-placed database, so
 # it stays outside CI, which stops at global placement.
-ci: test-model cases-check function clock-mux switchover reset-x formal-proofs ci-flow early latency
+ci: test-model cases-check function eco-bench clock-mux switchover reset-x formal-proofs ci-flow early latency

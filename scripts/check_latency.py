@@ -32,9 +32,10 @@ def latency(arguments):
     # Run both modes
     results = {}
     period = first_period_ns()
+    extra = [f"+cases={arguments.cases}"] if arguments.cases else []
     for mode, test in RUNS:
-        code, lines = run_simulation([binary, f"+test={test}", f"+period_ns={period}"], build_dir / f"{test}.log",
-                                     arguments.run_timeout)
+        code, lines = run_simulation([binary, f"+test={test}", *extra, f"+period_ns={period}"],
+                                     build_dir / f"{test}.log", arguments.run_timeout)
         if code != 0:
             raise CheckError(f"run {test} exited with {code}")
         failures = [line for line in lines if "BENCH FAIL" in line or line.startswith("%Error")]
@@ -61,6 +62,7 @@ def main():
     parser = argparse.ArgumentParser(description="Run the bench on a netlist and check the latency in both modes")
     parser.add_argument("netlist", nargs="?", default="build/flow/synth.v")
     parser.add_argument("--bench", default="tb/taranaki_dpd_tb.sv")
+    parser.add_argument("--cases", default="", help="case folder of a bench that reads +cases, tests/cases when empty")
     parser.add_argument("--build-timeout", type=int, default=5400)
     parser.add_argument("--run-timeout", type=int, default=1800)
     arguments = parser.parse_args()
