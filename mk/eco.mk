@@ -45,15 +45,19 @@ $(ECO_BUILD_DIR)/eco_frozen.toml $(ECO_BUILD_DIR)/eco_targets.toml:
 
 eco-source: $(ECO_DIR)/design.json $(ECO_BUILD_DIR)/eco_frozen.toml $(ECO_BUILD_DIR)/eco_targets.toml
 
-# Synthesis of the patched RTL by the release flow
+# Synthesis of the patched RTL by the release flow, in a make of its own
+# whose synthesis rule builds this same file
+ifneq ($(BUILD_DIR),$(ECO_SYNTH_DIR))
 $(ECO_SYNTH_DIR)/synth.v: $(ECO_SOURCE)/design.json FORCE
 	$(MAKE) --no-print-directory synth RTL_DIR=$(ECO_SOURCE)/rtl BUILD_DIR=$(ECO_SYNTH_DIR)
+endif
 
 eco-synth: $(ECO_SYNTH_DIR)/synth.v
 
 # Registers whose inputs changed, found by simulating both netlists, and
 # their cones in the patched netlist
-ECO_LIBERTY := $(sort $(foreach vt,$(LOGIC_VT) $(EXTRA_VT),$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_$(SLOW_CORNER)_nldm_*.lib*)))
+ECO_LIBERTY := $(sort $(foreach vt,$(LOGIC_VT) $(EXTRA_VT),$(foreach family,AO INVBUF OA SIMPLE SEQ, \
+                 $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(family)_$(vt)_$(SLOW_CORNER)_nldm_*.lib*))))
 ECO_MACRO_LIBERTY := $(foreach macro,$(MACRO_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 ECO_JSON = $(YOSYS) -q -p "read_liberty -lib $(ECO_LIBERTY) $(ECO_MACRO_LIBERTY); read_verilog $(1); hierarchy -top $(DESIGN_NAME); write_json $(2)"
 
