@@ -406,7 +406,8 @@ When ``mode_sel`` changes in operation, the block drops ``s_axis_tready`` at the
 second edge after it samples the change, drains every accepted slot at the
 fixed latency of 17 cycles, and switches ``clk_core`` only once the host has
 taken the last response word. Keep ``rsp_axis_tready`` high during a switch,
-since the drain waits on it. ``m_axis_tvalid`` and ``et_valid`` are not forced
+since the drain waits on it: while you hold it low, the mode change and the
+input wait. ``m_axis_tvalid`` and ``et_valid`` are not forced
 low, no response word is offered while ``clk_core`` is stopped, and
 ``s_axis_tready`` rises 32 ``clk_core`` edges after the select changes. The
 upstream must hold its samples for the whole window.
@@ -443,9 +444,11 @@ Table loading
 
 The gain tables power up unknown and are not cleared by reset. Write all 1024
 cells before the first sample that matters, and again after any reset that
-may have hit an adaptation block. A table write takes about three cycles at
-full rate, because each packet reserves three response words until its
-response is taken, so a full load takes about 3,100 cycles.
+may have hit an adaptation block. Each packet reserves three response words
+until its response is pushed, so writes cannot run at one beat a cycle. With
+the host taking every response word, a full load takes about 2,880 cycles in
+release 1.1 and took about 3,080 in release 1.0 (reference model, back-to-back
+``TABLE_WRITE`` packets, first beat to last response word).
 
 Test
 ----

@@ -97,6 +97,7 @@ dict for {name register} $registers {
 
 # Map the cones' leaves to nets of the database
 set net_of {}
+set port_nets {}
 dict for {bit leaf} $leaves {
   switch [dict get $leaf kind] {
     register {
@@ -118,6 +119,7 @@ dict for {bit leaf} $leaves {
       }
       # Tap the port after its input buffer, where the released loads sit
       set net [$bterm getNet]
+      lappend port_nets [$net getName]
       set loads [$net getITerms]
       if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
         set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
@@ -455,10 +457,64 @@ foreach corner [list [slow_corner] [fast_corner]] {
   read_spef -corner $corner $::env(ECO_START_SPEF)
 }
 puts [format "\[eco\] edited: setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
+# Let repair change only the new cells, the released cells that meet them and
+# their nets, so that the rest of the block keeps its cells and wires
+set eco_nets {}
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set eco_nets [$net getName] 1
+    }
+  }
+}
+foreach name $port_nets {
+  dict set eco_nets $name 1
+}
+dict for {name pins} $targets {
+  dict for {pin iterm} $pins {
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      dict set eco_nets [$net getName] 1
+    }
+  }
+}
+set new_names {}
+foreach inst $new_cells {
+  dict set new_names [$inst getName] 1
+}
+set held {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && ![dict exists $eco_nets [$net getName]] && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock] || [dict exists $new_names [$inst getName]]} {
+    continue
+  }
+  set meets 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [dict exists $eco_nets [$net getName]]} {
+      set meets 1
+      break
+    }
+  }
+  if {!$meets} {
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+}
+puts "\[eco\] [dict size $eco_nets] nets meet the new cells; [llength $held] cells and nets held for repair"
 repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
 puts [format "\[eco\] repaired: setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
+foreach object $held {
+  $object setDoNotTouch 0
+}
 legalize_new
 
 # List the cells that the ECO added, resized or moved
@@ -540,7 +596,9 @@ dict for {name net} $touched {
   }
 }
 puts "\[eco\] [dict size $touched] nets to route again"
-global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/eco_congestion.rpt
+# Accept the little overflow that the new cells leave around them, which the
+# detailed router clears, rather than let the global router iterate on it
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORT_DIR)/eco_congestion.rpt
 global_connect
 
 # Route the changed nets. Should the router still stop on a pin without an
