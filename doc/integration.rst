@@ -276,6 +276,23 @@ each output, and they count from the mean clock arrival above.
 ``mode_sel`` and ``rst_n`` are asynchronous and are bounded inside the block
 only. The minimum delays are 0 at every port.
 
+The budgets are the same in both releases. In release 1.0 the input ports
+``s_axis_tvalid``, ``s_axis_tuser``, ``s_axis_tlast``, ``rsp_axis_tready``
+and ``fb_tvalid`` met logic before their first register, and the path from
+``s_axis_tuser`` to the credit counter was the worst in mode W. In release
+1.1 each functional input meets only buffers before its first register,
+except ``s_axis_tvalid`` into the input valid register and
+``rsp_axis_tready`` into the response port register and the FIFO read
+(interface specification, section Ports). ``make eco-port-registers`` checks
+this on the ECO's final database. It has not run yet, because no release 1.1
+database has been built to the end.
+
+The top sees the response credits only through ``s_axis_tready``. With the
+host taking every response word, four read packets back to back leave it
+high, as in release 1.0, and six reads are accepted before it falls while
+``rsp_axis_tready`` is low (interface specification, section Response FIFO
+and back-pressure).
+
 Hold margin
 ~~~~~~~~~~~
 

@@ -597,8 +597,10 @@ dict for {name net} $touched {
 }
 puts "\[eco\] [dict size $touched] nets to route again"
 # Accept the little overflow that the new cells leave around them, which the
-# detailed router clears, rather than let the global router iterate on it
-global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORT_DIR)/eco_congestion.rpt
+# detailed router clears, rather than let the global router iterate on it. In
+# run 21 its maze passes over 3,977 nets ran for more than 25 minutes.
+global_route -end_incremental -allow_congestion -congestion_iterations $::env(ECO_ROUTE_PASSES) \
+  -congestion_report_file $::env(REPORT_DIR)/eco_congestion.rpt
 global_connect
 
 # Route the changed nets. Should the router still stop on a pin without an

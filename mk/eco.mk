@@ -15,7 +15,8 @@ ECO_COPIED_FILES := $(sort $(shell find $(ECO_COPIED) -type f -not -path '*/__py
 export ECO_PREFIX    := eco_1_1_
 export ECO_FIX_SETUP_MARGIN := 10
 export ECO_FIX_HOLD_MARGIN  := 15
-ECO_LAYOUT_SETTINGS := ECO_PREFIX ECO_FIX_SETUP_MARGIN ECO_FIX_HOLD_MARGIN \
+export ECO_ROUTE_PASSES     := 5
+ECO_LAYOUT_SETTINGS := ECO_PREFIX ECO_FIX_SETUP_MARGIN ECO_FIX_HOLD_MARGIN ECO_ROUTE_PASSES \
                        ROUTE_END_ITERATION ANTENNA_ITERATIONS FILL_CELLS
 
 # Patched copy of the frozen sources, with its bench cases made by its model

@@ -17,7 +17,11 @@ mirrored pairs across the middle, the three capture macros on the south edge,
 the forward path in the north band and the clock muxes in the centre gap.
 `runs/layout.png` and `runs/layout_density.png` show the placement of run 05.
 
-The block passes sign-off. Run 20, a full `make signoff` from an empty build
+Release 1.0 passes sign-off. Release 1.1, a functional ECO of it, has
+landed as a patch, an ECO stage and a sign-off configuration, and is not yet
+signed off (section Release 1.1 below).
+
+Release 1.0: run 20, a full `make signoff` from an empty build
 folder in a clean clone, on the flow of commit ae3de91 (the clone began at
 a4496b8 and took the ECO fixes when its ECO stopped, `runs/20_empty_build.rst`), gave
 `SIGNOFF PASS taranaki_dpd: 28 passed`, and every own check passed on its
@@ -102,6 +106,26 @@ Known limits of 1.0:
   estimates, derated by 10% in timing.
 - No ATPG pattern set or fault coverage figure is part of 1.0.
 
+## Release 1.1
+
+Release 1.1 is a functional ECO of release 1.0 that counts the response
+credits from registers, so that no functional input port meets logic before
+its first register (design review E1, `doc/release_notes.rst`). Its patch,
+its ECO stage and its sign-off configuration (`signoff/taranaki_dpd_eco.toml`)
+have landed, and `make signoff` builds and signs off release 1.0 and then the
+ECO on that build. Release 1.1 is not signed off: no `make signoff` on one
+commit has yet built it.
+
+What stands, and from which run:
+
+| Item | Result | Run |
+| --- | --- | --- |
+| The ECO configuration's function checks on the patched copy | 12 bench runs pass; lines 99.05%, branches 98.03%; mutants 30 of 30 and 20 of 20 | `make eco-bench` on commit ae26c43 |
+| The patched bench on release 1.0's RTL | every run fails, first at cycle 16 (`s_axis_tready` against the count) | a check of the bench, not a numbered run |
+| Input register check on release 1.0's synthesized netlist | fails on `s_axis_tvalid`, `s_axis_tuser`, `s_axis_tlast`, `rsp_axis_tready` and `fb_tvalid` | `make port-registers`, run 21's netlist |
+| Release 1.0 rebuilt from an empty folder (aa427fc) | SIGNOFF PASS (29); setup +12.7 ps in W, hold +10.2 ps | run 21 |
+| ECO stage on that database | 372 registers changed or new (72 new flops, longest chain 327), 2,459 cone cells copied and 1,668 released cells removed; repaired to +10.4 ps setup and +3.9 ps hold on estimates; stopped for lack of time in the incremental global route of 3,977 nets | run 21, `runs/21_eco_trial.rst` |
+
 ## Documents
 
 | Document | Contents |
@@ -110,6 +134,7 @@ Known limits of 1.0:
 | `doc/interface.rst` | ports, packets, registers, responses and ordering rules |
 | `doc/design_review.rst` | review findings, fixes and the tests that cover them |
 | `doc/integration.rst` | notes for the transceiver top |
+| `doc/release_notes.rst` | what each release changes, and how to rebuild each |
 | `runs/` | table of runs (`runs.csv`), a record of each run that decided something, the sizing record and the project checks with their failure tests |
 
 ## Tools
@@ -127,7 +152,7 @@ they lie under `$FLOW_HOME/platforms/asap7`.
 | `make ci` | what CI runs (about 27 minutes at 8 threads): model tests, the case currency check, `signoff --only lock,design,bench,coverage,mutants`, the clock mux, switchover and four-state reset checks, the formal proofs, the flow through global placement and scan stitching with its gates and the floorplan and scan check, `signoff --early` on the placed database, and the netlist latency check |
 | `make place` | synthesis, floorplan, power grid, scan swap, global placement, design repair and detailed placement, one checkpoint per stage |
 | `make gds` | the rest of the flow from the placed database: clock tree, global route, output port buffers, detailed route with antenna repair, the timing ECO, fill and the final database, parasitics and GDS |
-| `make signoff` | `make gds`, then `signoff run signoff/taranaki_dpd.toml` recorded in `runs/signoff.csv`, then the own checks on the final layout and the hand-off views |
+| `make signoff` | `make gds`, then `signoff run signoff/taranaki_dpd.toml` recorded in `runs/signoff.csv`, then the own checks on the final layout and the hand-off views, then the same for the release 1.1 ECO |
 | `make final-checks` | insertion, skew and clock-pin slew per mode and corner, SLVT share and utilization, switchover, four-state reset, latency and scan shift on the final netlist |
 | `make handoff` | LEF abstract, a late and an early Liberty timing model for each functional mode at SS and FF, netlist, SPEF and one SDC per mode, in `build/flow/handoff/` |
 | `make model-check` | each timing model against the netlist with SPEF under the same mode SDC, within 3 ps |
@@ -137,6 +162,9 @@ they lie under `$FLOW_HOME/platforms/asap7`.
 | `make function` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make switchover`, `make reset-x`, `make latency` | the project's own switchover, four-state reset and netlist latency checks |
 | `make cases` | regenerates `tests/cases` from the reference model |
+| `make port-registers` | the input register check, on `build/flow/final.odb` or `PORT_DESIGN=` a database or netlist |
+| `make eco-source`, `make eco-bench` | the patched copy of release 1.1 under `build/eco/source`, and its function checks as CI runs them |
+| `make eco-gds`, `make eco-signoff` | the release 1.1 ECO on the release 1.0 build, its GDS, and its sign-off and own checks |
 
 `make signoff` from an empty build took 3 h 50 min to the sign-off verdict at
 14 threads, with a peak of 16.0 GB in the ECO (run 17, stage times in its record).
@@ -146,8 +174,20 @@ Thread counts are pinned by `THREADS` (default 12; CI uses 8). Build products go
 
 ## Open items
 
-Only a `SIGNOFF PASS` from `signoff run signoff/taranaki_dpd.toml` signs the
-block off. What stands open:
+Only a `SIGNOFF PASS` from `signoff run signoff/taranaki_dpd.toml` signs
+release 1.0 off, and one from `signoff run signoff/taranaki_dpd_eco.toml`
+release 1.1. What stands open:
+
+- Release 1.1 has not been built by `make signoff`, so it has no sign-off
+  verdict, no frozen figures and no own checks on its final layout. Run 21's
+  trial of the ECO stage reached the incremental global route of 3,977 nets,
+  which ran for more than 25 minutes in one thread, and was stopped for lack
+  of time (`runs/21_eco_trial.rst`).
+- The incremental detailed route of release 1.0's timing ECO stopped on
+  DRT-1231 in two of three earlier builds. It did not stop in run 21, so its
+  cause has not been seen. The functional ECO routes again the nets of every
+  cell that stands beside a new one, and on DRT-1231 frees that pin's cell and
+  its row neighbours only, but neither has run through detailed routing yet.
 
 - Setup in mode W is +9.2 ps (run 20), down from +22.2 ps in run 15. The
   worst path is the `s_axis_tuser` port path, which carries about 78 ps of
@@ -160,11 +200,14 @@ block off. What stands open:
   accumulate loop among them, and their share of power (57.7 mW of 85.1 mW, run 20)
   and IR drop are estimates.
 - No ATPG pattern set or fault coverage figure exists.
-- Synthesis does not repeat its netlist byte for byte between builds (net
-  names in the adder trees differ), so two builds of one commit can differ
-  from global route on. Run 20's ECO then needed its whole-route fallback,
-  which took 34 minutes more than an incremental route
-  (`runs/20_empty_build.rst`).
+- Synthesis did not repeat its netlist byte for byte between builds, so two
+  builds of one commit differed from global route on (runs 17, 20 and 21).
+  The cause was the order in which `splitnets` adds bit wires, which follows
+  memory addresses and sets the names that `insbuf` gives. The flow now sorts
+  the design after it (commit 03058bb), and four syntheses of one commit in
+  two folders gave one netlist. The change renames nets and buffers of
+  release 1.0's netlist and changes no cell, but no release 1.0 build with it
+  has been signed off yet.
 - The port buffers are added between global and detailed routing. The
   stitching stage still places each `scan_out` gate at its port, so a later
   flow could add the buffer there, which needs a run from placement.
