@@ -268,3 +268,30 @@ the bench at the RTL freeze, and each was worked through again.
        units and the four table pairs, and fails on a gain unit whose valid
        pipeline ignores reset. Bench run ``reset`` with case ``reset_access``
        offers every access in the first cycle after reset ends.
+
+For release 1.1, 30 mutants were also made by hand on the changed logic:
+every threshold, reset value and term of the credit count, the store read
+flag, the store depth, the pointer wrap and the count width, and
+``fb_valid`` with its reset back. The sign-off draw of the patched copy
+caught 30 of 30 and 20 of 20. Of the hand mutants, 28 are caught by the
+patched bench. Two survive:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 14 44
+
+   * - Mutant
+     - Change
+     - Status
+     - Test or proof
+   * - hand
+     - The store holds 20 words instead of 19.
+     - survives
+     - Not proved. The counter never lets the store hold more than 19
+       words, so the 20th is never written, and no port differs in any run.
+   * - hand
+     - ``fb_valid`` keeps its synchronous reset.
+     - survives
+     - Not proved. The register is loaded at every edge and read only while
+       a capture runs, which a reset stops, so no port differs in any run.
+       The input register check tells the two apart.
