@@ -269,11 +269,11 @@ the bench at the RTL freeze, and each was worked through again.
        pipeline ignores reset. Bench run ``reset`` with case ``reset_access``
        offers every access in the first cycle after reset ends.
 
-For release 1.1, 30 mutants were also made by hand on the changed logic:
+For release 1.1, 31 mutants were also made by hand on the changed logic:
 every threshold, reset value and term of the credit count, the store read
 flag, the store depth, the pointer wrap and the count width, and
 ``fb_valid`` with its reset back. The sign-off draw of the patched copy
-caught 30 of 30 and 20 of 20. Of the hand mutants, 28 are caught by the
+caught 30 of 30 and 20 of 20. Of the hand mutants, 29 are caught by the
 patched bench. Two survive:
 
 .. list-table::
