@@ -77,7 +77,7 @@ release 1.1 on an existing release 1.0 build, use ``make eco-gds``, and
 
 Release 1.1 is not yet signed off. Its function checks pass on the patched
 copy, and its ECO stage has run on a release 1.0 database up to the
-incremental global route (run 21).
+incremental global route, which did not finish in the time given (run 21).
 
 Release 1.0
 -----------

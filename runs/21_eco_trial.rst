@@ -121,12 +121,16 @@ ps for such paths, so the stage's reading there differs from sign-off's.
 them, and 3,977 nets were freed for routing: the nets of the changed cells
 and the signal nets of their neighbours. The incremental global route of
 those nets then ran in one thread for more than 25 minutes, in the maze
-routing of the congested area around the FIFO, and the trial was stopped
-there for lack of time before the landing. A first trial without
-``-allow_congestion`` had run as long on 6,941 nets.
+routing of FastRoute (seen in a stack trace), and was stopped. A first trial
+without ``-allow_congestion`` had run as long on 6,941 nets. A third, with
+the global route bounded to 5 congestion passes, was still in the same maze
+routing after 25 minutes and was stopped for lack of time before the
+landing, so the bound does not limit that step.
 
 Not run: detailed routing of the ECO, its extraction, the ECO's sign-off
 (``signoff/taranaki_dpd_eco.toml``), the frozen figures, and every own check
-on the ECO's final layout. The next run should bound the global route's
-congestion passes, and set the layer adjustments of the release flow's global
-route stage in the ECO session, which reads them from no file.
+on the ECO's final layout. The release flow's own ECO routed 1,629 nets in
+the same way within its 42 minutes, so the next trial should first find why
+these 3,977 nets take so much longer: the congestion report around the FIFO,
+the share of the nets that only belong to neighbours, and whether the
+incremental route starts from the guides of release 1.0's global route.

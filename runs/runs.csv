@@ -30,4 +30,4 @@ run,date,tree,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cells,n
 20_empty_build,2026-12-21,9e70aa6 on run 20's build,8_eco,,,,,,,,ECO restarted with local overflow allowed; its detailed route went from 396 to 59 violations and stopped on DRT-1231 at u_update.u_block_control.tau[4]_reg/SI
 20_empty_build,2026-12-21,ae3de91 on run 20's build (empty start),signoff,9.2,0.0,10.3,0,0,10026,78542,release 1.0: SIGNOFF PASS (28) and --release PASS (29); ECO stopped on DRT-1231 again and its whole route from the guides went from 14853 violations to 0; every own check passes
 21_eco_trial,2026-12-21,aa427fc clean clone from an empty build,signoff,12.7,0.0,10.2,0,0,10028,78575,release 1.0 rebuilt: SIGNOFF PASS (29); its timing ECO routed incrementally with no DRT-1231
-21_eco_trial,2026-12-21,ECO scripts of 0b961e0 on run 21's database,eco global route,10.4,,3.9,,,,,release 1.1 ECO trial: 372 registers changed or new; 2459 cone cells added and 1668 cells removed; figures on estimates after repair; stopped in the incremental global route of 3977 nets
+21_eco_trial,2026-12-21,ECO scripts of 0b961e0 and ae138fe on run 21's database,eco global route,10.4,,3.9,,,,,release 1.1 ECO trial: 372 registers changed or new; 2459 cone cells added and 1668 cells removed; figures on estimates after repair; the incremental global route of 3977 nets ran over 25 min in one thread in each of three tries (the last bounded to 5 congestion passes) and was stopped

@@ -124,7 +124,7 @@ What stands, and from which run:
 | The patched bench on release 1.0's RTL | every run fails, first at cycle 16 (`s_axis_tready` against the count) | a check of the bench, not a numbered run |
 | Input register check on release 1.0's synthesized netlist | fails on `s_axis_tvalid`, `s_axis_tuser`, `s_axis_tlast`, `rsp_axis_tready` and `fb_tvalid` | `make port-registers`, run 21's netlist |
 | Release 1.0 rebuilt from an empty folder (aa427fc) | SIGNOFF PASS (29); setup +12.7 ps in W, hold +10.2 ps | run 21 |
-| ECO stage on that database | 372 registers changed or new (72 new flops, longest chain 327), 2,459 cone cells copied and 1,668 released cells removed; repaired to +10.4 ps setup and +3.9 ps hold on estimates; stopped for lack of time in the incremental global route of 3,977 nets | run 21, `runs/21_eco_trial.rst` |
+| ECO stage on that database | 372 registers changed or new (72 new flops, longest chain 327), 2,459 cone cells copied and 1,668 released cells removed; repaired to +10.4 ps setup and +3.9 ps hold on estimates; its incremental global route of 3,977 nets ran for more than 25 minutes in one thread, three times, and was stopped | run 21, `runs/21_eco_trial.rst` |
 
 ## Documents
 
@@ -181,8 +181,10 @@ release 1.1. What stands open:
 - Release 1.1 has not been built by `make signoff`, so it has no sign-off
   verdict, no frozen figures and no own checks on its final layout. Run 21's
   trial of the ECO stage reached the incremental global route of 3,977 nets,
-  which ran for more than 25 minutes in one thread, and was stopped for lack
-  of time (`runs/21_eco_trial.rst`).
+  which ran for more than 25 minutes in one thread in each of three tries,
+  the last with its congestion passes bounded to 5, and was stopped
+  (`runs/21_eco_trial.rst`). Why it takes so much longer than the release
+  flow's own ECO route of 1,629 nets is not yet known.
 - The incremental detailed route of release 1.0's timing ECO stopped on
   DRT-1231 in two of three earlier builds. It did not stop in run 21, so its
   cause has not been seen. The functional ECO routes again the nets of every
