@@ -142,7 +142,7 @@ The sign-off of release 1.0 found that the response credit count broke the
 rule that every port is registered (E1). The change counts from registers and
 alters the interface, so the changed sections of the specification and the
 interface specification were reviewed before the patch was written, against
-the requirements alone. The reviewer modelled the stated rules in a short
+the requirements alone. The review modelled the stated rules in a short
 script and searched every reachable state (275,458) of reads, writes,
 samples, ``rsp_axis_tready``, reset and switchover. It found no overflow, no
 lost or repeated word and no deadlock, and it raised E2 to E4. Its search
