@@ -37,8 +37,8 @@ all: place
 # on changed content and never on dates alone.
 define stage_hash
 	@mkdir -p $(BUILD_DIR) $(REPORT_DIR) $(LOG_DIR)
-	@{ for f in $(1); do echo "$$f"; cat "$$f"; done; echo '$(2)'; } | sha256sum | cut -d' ' -f1 > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "[flow] inputs of $(basename $(notdir $@)) changed"; fi
+	@{ for f in $(1); do echo "$$f"; cat "$$f"; done; echo '$(2)'; } | sha256sum | cut -d' ' -f1 > $@.$$$$.new; \
+	if cmp -s $@.$$$$.new $@; then rm -f $@.$$$$.new; else mv $@.$$$$.new $@; echo "[flow] inputs of $(basename $(notdir $@)) changed"; fi
 endef
 
 settings = $(foreach name,$(1),$(name)=$($(name)))

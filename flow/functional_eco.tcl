@@ -1,6 +1,10 @@
-# Functional ECO on the released routed block
+# Functional ECO on the released routed block: the edit stage. It edits the
+# netlist, places and repairs the new cells, frees the wires of the nets to
+# route and writes eco_placed.odb for the route stage
+# (flow/functional_eco_route.tcl).
 source flow/common.tcl
 source flow/backend.tcl
+source flow/eco_common.tcl
 package require json
 
 read_timing_libraries
@@ -51,10 +55,8 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Take the fill out and open an incremental global route, which then routes
-# every net that the edits below create or change
+# Take the fill out
 remove_fillers
-global_route -start_incremental
 
 # Read the cones of the changed registers
 set handle [open $::env(ECO_CONE)]
@@ -65,19 +67,8 @@ set cells [dict get $cone cells]
 set leaves [dict get $cone leaves]
 puts "\[eco\] [dict size $registers] registers, [llength $cells] cone cells, [dict size $leaves] leaves"
 
-# Find the scan enable and a tie for constants
-set scan_enable NULL
-foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
-    set scan_enable [[$inst findITerm SE] getNet]
-    break
-  }
-}
-if {$scan_enable eq "NULL"} {
-  error "no scan flop found"
-}
-
-# Create the new registers as scan flops; their chain place comes later
+# Create the new registers as scan flops; their chain place, clock and scan
+# enable come later
 set new_registers {}
 dict for {name register} $registers {
   set inst [find_instance $name]
@@ -90,7 +81,6 @@ dict for {name register} $registers {
   }
   set scan_master [master [regsub {_ASAP7_75t_\w+$} $::env(SCAN_FLOP) $suffix]]
   set inst [odb::dbInst_create $block $scan_master [database_name $name]]
-  [$inst findITerm SE] connect $scan_enable
   lappend new_registers $inst
   puts "\[eco\] new register $name ([$scan_master getName])"
 }
@@ -376,7 +366,9 @@ foreach inst $new_registers {
   if {$best eq "NULL"} {
     error "no chain place for $name"
   }
+  # Clock and scan enable come from the same leaf nets as the flop before it
   [$inst findITerm CLK] connect [[$best findITerm CLK] getNet]
+  [$inst findITerm SE] connect [[$best findITerm SE] getNet]
   [$inst findITerm SI] connect [[$best findITerm QN] getNet]
   $best_successor disconnect
   $best_successor connect [[$inst findITerm QN] getNet]
@@ -428,8 +420,13 @@ if {$longest > $::env(SCAN_MAX_FLOPS)} {
 }
 puts "\[eco\] chain report written, longest chain $longest flops"
 
-# Legalize the new cells alone, around the fill that they displace
-proc legalize_new {} {
+# Legalize the new cells alone, with every released cell fixed. With spread,
+# the global placer first places the new cells among the fixed ones, at a
+# density that counts only them against each region's free space
+# (ECO_PLACE_DENSITY). Legalized from the mean place of their loads alone,
+# they filled a box of 288 um2 around the response FIFO to 92% (run 22,
+# against 61% in release 1.0), which no router could clear.
+proc legalize_new {spread} {
   global before
   set block [ord::get_db_block]
   foreach inst [$block getInsts] {
@@ -439,6 +436,9 @@ proc legalize_new {} {
       $inst setPlacementStatus LOCKED
     }
   }
+  if {$spread} {
+    global_placement -density $::env(ECO_PLACE_DENSITY) -skip_io -pad_left 0 -pad_right 0
+  }
   detailed_placement
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
@@ -446,7 +446,7 @@ proc legalize_new {} {
     }
   }
 }
-legalize_new
+legalize_new 1
 
 # Repair setup and hold on the flow constraints, which bound every mode's:
 # the mode constraints add only case analysis and cuts to them. Buffers are
@@ -515,7 +515,7 @@ puts [format "\[eco\] repaired: setup %.1f ps, hold %.1f ps" [sta::worst_slack -
 foreach object $held {
   $object setDoNotTouch 0
 }
-legalize_new
+legalize_new 0
 
 # List the cells that the ECO added, resized or moved
 set changed {}
@@ -532,28 +532,7 @@ foreach inst [$block getInsts] {
 # A cell that stands against a new or moved one can lose the access point
 # that its routed pins use, and the incremental router then stops on that
 # pin (DRT-1231). Route the nets of such neighbours again with the change.
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set row_cells {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getType] in {CORE_SPACER CORE_WELLTAP} || [$master isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  dict lappend row_cells [$box yMin] [list [$box xMin] [$box xMax] $inst]
-}
-proc row_cells_near {inst} {
-  global row_cells site_width
-  set box [$inst getBBox]
-  set found {}
-  foreach entry [dict get $row_cells [$box yMin]] {
-    lassign $entry x_min x_max other
-    if {$other ne $inst && $x_min <= [$box xMax] + $site_width && $x_max >= [$box xMin] - $site_width} {
-      lappend found $other
-    }
-  }
-  return $found
-}
+index_rows
 set neighbours {}
 foreach inst $changed {
   foreach other [row_cells_near $inst] {
@@ -582,83 +561,29 @@ foreach inst [dict values $neighbours] {
     }
   }
 }
-# The incremental global route takes a net as changed when a pin is connected
-# to it, so each net is given its first pin again after its wires are gone
+# Free the wires of those nets; the route stage routes them again
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
-  set iterm [lindex [$net getITerms] 0]
-  if {$iterm ne ""} {
-    $iterm disconnect
-    $iterm connect $net
-  }
+}
+set handle [open $::env(BUILD_DIR)/eco_route_nets.txt w]
+foreach name [lsort [dict keys $touched]] {
+  puts $handle [list $name]
+}
+close $handle
+# Size of the nets to route, by pin count, and the largest of them
+set sizes {}
+foreach net [dict values $touched] {
+  lappend sizes [list [$net getName] [llength [$net getITerms]] [$net getSigType]]
+}
+set sizes [lsort -integer -decreasing -index 1 $sizes]
+foreach largest [lrange $sizes 0 14] {
+  lassign $largest net_name pins type
+  puts "\[eco\] net to route: $net_name, $pins pins, $type"
 }
 puts "\[eco\] [dict size $touched] nets to route again"
-# Accept the little overflow that the new cells leave around them, which the
-# detailed router clears, rather than let the global router iterate on it. In
-# run 21 its maze passes over 3,977 nets ran for more than 25 minutes.
-global_route -end_incremental -allow_congestion -congestion_iterations $::env(ECO_ROUTE_PASSES) \
-  -congestion_report_file $::env(REPORT_DIR)/eco_congestion.rpt
-global_connect
-
-# Route the changed nets. Should the router still stop on a pin without an
-# access point, free that pin's cell and its neighbours too and route again.
-set route_arguments [list -droute_end_iter $::env(ROUTE_END_ITERATION) \
-  -output_drc $::env(REPORT_DIR)/eco_route_drc.rpt -verbose 1]
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route {*}$route_arguments} message]} {
-    break
-  }
-  if {$attempt >= 3 || ![regexp {DRT-1231} $message]} {
-    error $message
-  }
-  if {![regexp {([^ ]+)/([A-Za-z0-9]+)} $message -> stuck_name stuck_pin]} {
-    error "no pin named in: $message"
-  }
-  puts "\[eco\] detailed route stopped on $stuck_name/$stuck_pin: $message"
-  set stuck [$block findInst $stuck_name]
-  if {$stuck eq "NULL"} {
-    error "no cell $stuck_name"
-  }
-  global_route -start_incremental
-  foreach inst [concat [list $stuck] [row_cells_near $stuck]] {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        $iterm disconnect
-        $iterm connect $net
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-  global_route -end_incremental -allow_congestion
-}
-if {![design_is_routed]} {
-  error "design has unrouted nets after the ECO"
-}
-
-# Repair antennas on the new wires as the release flow does
-for {set round 0} {$round < $::env(ANTENNA_ITERATIONS)} {incr round} {
-  set violations [check_antennas -report_file $::env(REPORT_DIR)/eco_antennas.rpt]
-  puts "\[eco\] antenna round $round: $violations nets"
-  if {$violations == 0} {
-    break
-  }
-  repair_antennas -jumper_only
-  detailed_route {*}$route_arguments
-}
-
-# Fill the sites again and write the block
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-write_stage final.odb
-write_def $::env(BUILD_DIR)/final.def
-write_verilog $::env(BUILD_DIR)/final.v
-write_sdc $::env(BUILD_DIR)/final.sdc
 
 # Report what the ECO changed against the released database
 set report [open $::env(REPORT_DIR)/eco_changes.rpt w]
@@ -685,11 +610,15 @@ foreach inst [$block getInsts] {
     puts $report "moved $name $location [$inst getLocation]"
   }
 }
-dict for {name entry} $before {
-  if {[$block findInst $name] eq "NULL" && ![string match FILLER* [lindex $entry 0]]} {
+foreach name [dict keys $before] {
+  set old_master [lindex [dict get $before $name] 0]
+  if {[$block findInst $name] eq "NULL" && [[master $old_master] getType] ne "CORE_SPACER"} {
     dict incr counts removed
-    puts $report "removed $name [lindex $entry 0]"
+    puts $report "removed $name $old_master"
   }
+}
+if {[dict get $counts removed] != [llength $removed]} {
+  error "[dict get $counts removed] cells are missing against the start, but the edit removed [llength $removed]"
 }
 foreach name [lsort [dict keys $touched]] {
   puts $report "rerouted $name"
@@ -715,11 +644,5 @@ puts $handle "  \"FILLER*\","
 puts $handle "\]"
 close $handle
 
-# Time the patched layout on new parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $::env(BUILD_DIR)/final.spef
-foreach corner [list [slow_corner] [fast_corner]] {
-  read_spef -corner $corner $::env(BUILD_DIR)/final.spef
-}
-summarize_stage eco_final
+# Write the edited block for the route stage (flow/functional_eco_route.tcl)
+write_stage eco_placed.odb

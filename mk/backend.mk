@@ -142,12 +142,19 @@ final-checks: clock-report cell-check switchover-final reset-x-final latency-fin
 
 # Full sign-off on the flow's own build, recorded in runs/signoff.csv, then
 # the own checks, then the same for release 1.1's ECO on that build; every
-# part runs even when an earlier one fails
+# part runs even when an earlier one fails. The ECO is built while release
+# 1.0 is signed off, into a log of its own, since its sign-off needs 1.0's.
+ECO_BUILD_LOG := build/eco_build.log
 signoff: $(BUILD_DIR)/final.gds
 	status=0; \
+	mkdir -p build; \
+	echo "[signoff] building the release 1.1 ECO beside release 1.0's sign-off, log $(ECO_BUILD_LOG)"; \
+	$(MAKE) --no-print-directory eco-gds > $(ECO_BUILD_LOG) 2>&1 & eco_build=$$!; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff_full --record -j $(THREADS) || status=1; \
 	for check in clock-report cell-check switchover-final latency-final scan-shift-final reset-x-final handoff model-check; do \
 	  $(MAKE) $$check || { echo "[signoff] $$check failed"; status=1; }; \
 	done; \
+	if wait $$eco_build; then echo "[signoff] the ECO build passed"; else echo "[signoff] the ECO build failed, see $(ECO_BUILD_LOG)"; status=1; fi; \
+	tail -n 20 $(ECO_BUILD_LOG); \
 	$(MAKE) eco-signoff || { echo "[signoff] the ECO failed"; status=1; }; \
 	exit $$status

@@ -15,9 +15,21 @@ ECO_COPIED_FILES := $(sort $(shell find $(ECO_COPIED) -type f -not -path '*/__py
 export ECO_PREFIX    := eco_1_1_
 export ECO_FIX_SETUP_MARGIN := 10
 export ECO_FIX_HOLD_MARGIN  := 15
-export ECO_ROUTE_PASSES     := 5
-ECO_LAYOUT_SETTINGS := ECO_PREFIX ECO_FIX_SETUP_MARGIN ECO_FIX_HOLD_MARGIN ECO_ROUTE_PASSES \
-                       ROUTE_END_ITERATION ANTENNA_ITERATIONS FILL_CELLS
+# The global placer's target for the new cells: the share of each region's
+# free space that they may take. Where release 1.0 fills 60% of the sites,
+# 0.35 of the other 40% keeps the region near 74% at most.
+export ECO_PLACE_DENSITY    := 0.35
+# Global route of the freed nets: each layer keeps the share of its tracks that
+# the release flow's adjustment (ROUTE_ADJUSTMENTS) and the released wires
+# leave free. Run 21's release global route used 42, 33, 17, 6, 14 and 0% of
+# M2 to M7 after adjustments of 0.5, 0.4 and 0.2, so M2 keeps 0.5 x 0.58 of
+# its tracks, and so on, rounded up. Passes beyond the first routing are few:
+# the new cells' own crowding is left to the detailed router.
+export ECO_ROUTE_ADJUSTMENTS := M2 0.71 M3 0.6 M4 0.34 M5 0.25 M6 0.31 M7 0.2
+export ECO_ROUTE_PASSES      := 5
+ECO_LAYOUT_SETTINGS := ECO_PREFIX ECO_FIX_SETUP_MARGIN ECO_FIX_HOLD_MARGIN ECO_PLACE_DENSITY
+ECO_TIMED = /usr/bin/time -a -o $(ECO_BUILD_DIR)/logs/stage_times.log -f '$(notdir $@) %e s %M kB'
+ECO_ROUTE_SETTINGS  := ECO_ROUTE_ADJUSTMENTS ECO_ROUTE_PASSES ROUTE_END_ITERATION ANTENNA_ITERATIONS FILL_CELLS
 
 # Patched copy of the frozen sources, with its bench cases made by its model
 $(ECO_DIR)/source.hash: FORCE
@@ -69,16 +81,25 @@ $(ECO_BUILD_DIR)/cone.json: $(ECO_SYNTH_DIR)/synth.v $(BUILD_DIR)/synth.v flow/e
 	set -o pipefail; python3 flow/eco_cone.py $(ECO_BUILD_DIR)/released.json $(ECO_BUILD_DIR)/patched.json $@ $(ECO_LIBERTY) \
 	  | tee $(ECO_BUILD_DIR)/cone.log
 
-# The ECO stage reruns when the released layout, the cones or its scripts change
+# The edit stage reruns when the released layout, the cones or its scripts
+# change, and the route stage when the edit stage or its own inputs do
 $(ECO_BUILD_DIR)/eco.hash: $(BUILD_DIR)/finish.hash $(ECO_BUILD_DIR)/cone.json FORCE
-	$(call stage_hash,$(BUILD_DIR)/finish.hash $(ECO_BUILD_DIR)/cone.json flow/functional_eco.tcl flow/backend.tcl flow/common.tcl,$(call settings,$(ECO_LAYOUT_SETTINGS)))
+	$(call stage_hash,$(BUILD_DIR)/finish.hash $(ECO_BUILD_DIR)/cone.json flow/functional_eco.tcl flow/eco_common.tcl flow/backend.tcl flow/common.tcl,$(call settings,$(ECO_LAYOUT_SETTINGS)))
 
-$(ECO_BUILD_DIR)/final.odb: $(ECO_BUILD_DIR)/eco.hash | $(BUILD_DIR)/final.odb
+$(ECO_BUILD_DIR)/eco_route.hash: $(ECO_BUILD_DIR)/eco.hash FORCE
+	$(call stage_hash,$< flow/functional_eco_route.tcl flow/eco_common.tcl flow/backend.tcl flow/common.tcl,$(call settings,$(ECO_ROUTE_SETTINGS)))
+
+$(ECO_BUILD_DIR)/eco_placed.odb: $(ECO_BUILD_DIR)/eco.hash | $(BUILD_DIR)/final.odb
 	@mkdir -p $(ECO_BUILD_DIR)/reports $(ECO_BUILD_DIR)/logs
 	BUILD_DIR=$(ECO_BUILD_DIR) REPORT_DIR=$(ECO_BUILD_DIR)/reports LOG_DIR=$(ECO_BUILD_DIR)/logs \
 	  ECO_START=$(BUILD_DIR)/final.odb ECO_START_SPEF=$(BUILD_DIR)/final.spef ECO_CONE=$(ECO_BUILD_DIR)/cone.json \
+	  ECO_START_CHAINS=$(REPORT_DIR)/scan_chains.rpt \
 	  ECO_SETUP_MARGIN=$(ECO_FIX_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_FIX_HOLD_MARGIN) \
-	  $(TIMED) $(OPENROAD_RUN) -log $(ECO_BUILD_DIR)/logs/eco.log flow/functional_eco.tcl
+	  $(ECO_TIMED) $(OPENROAD_RUN) -log $(ECO_BUILD_DIR)/logs/eco.log flow/functional_eco.tcl
+
+$(ECO_BUILD_DIR)/final.odb: $(ECO_BUILD_DIR)/eco_route.hash $(ECO_BUILD_DIR)/eco_placed.odb
+	BUILD_DIR=$(ECO_BUILD_DIR) REPORT_DIR=$(ECO_BUILD_DIR)/reports LOG_DIR=$(ECO_BUILD_DIR)/logs \
+	  $(ECO_TIMED) $(OPENROAD_RUN) -log $(ECO_BUILD_DIR)/logs/eco_route.log flow/functional_eco_route.tcl
 
 $(ECO_BUILD_DIR)/final.gds: $(ECO_BUILD_DIR)/final.odb
 	klayout -b -zz -rd in_def=$(ECO_BUILD_DIR)/final.def -rd out=$@ \
@@ -147,12 +168,16 @@ eco-checks: $(ECO_BUILD_DIR)/final.gds eco-source
 	done; \
 	exit $$status
 
-# Sign-off of the ECO, recorded in runs/signoff.csv beside release 1.0. Its
-# setup target comes from release 1.0's sign-off of the same build, which
-# must have run.
+# Sign-off of the ECO, recorded in runs/signoff.csv beside release 1.0, with
+# the own checks beside it in a log of their own. Its setup target comes from
+# release 1.0's sign-off of the same build, which must have run.
+ECO_CHECK_LOG := $(ECO_DIR)/eco_checks.log
 eco-signoff: $(ECO_BUILD_DIR)/final.gds eco-source
 	python3 flow/eco_targets.py build/signoff_full/report.json $(ECO_BUILD_DIR)/eco_targets.toml
 	status=0; \
+	echo "[eco] own checks beside the ECO's sign-off, log $(ECO_CHECK_LOG)"; \
+	$(MAKE) --no-print-directory eco-checks > $(ECO_CHECK_LOG) 2>&1 & checks=$$!; \
 	signoff run $(ECO_CONFIG) --out build/signoff_eco --record -j $(THREADS) || status=1; \
-	$(MAKE) --no-print-directory eco-checks || status=1; \
+	if wait $$checks; then echo "[eco] own checks passed"; else echo "[eco] own checks failed, see $(ECO_CHECK_LOG)"; status=1; fi; \
+	grep -E '^\[eco\]|PASS|FAIL|failed' $(ECO_CHECK_LOG) | tail -n 60; \
 	exit $$status
