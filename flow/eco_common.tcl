@@ -2,9 +2,11 @@
 
 # Index the placed logic cells by row, for row_cells_near
 proc index_rows {} {
-  global row_cells site_width
+  global row_cells site_width row_height
   set block [ord::get_db_block]
-  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set site [[lindex [$block getRows] 0] getSite]
+  set site_width [$site getWidth]
+  set row_height [$site getHeight]
   set row_cells {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -16,15 +18,22 @@ proc index_rows {} {
   }
 }
 
-# The logic cells in the same row as inst that touch it or stand within a site
+# The logic cells that touch inst or stand within a site of it, in its own
+# row and in the rows above and below. Run 23's DRT-1231 stood on a cell
+# with two new hold buffers in the row below it.
 proc row_cells_near {inst} {
-  global row_cells site_width
+  global row_cells site_width row_height
   set box [$inst getBBox]
   set found {}
-  foreach entry [dict get $row_cells [$box yMin]] {
-    lassign $entry x_min x_max other
-    if {$other ne $inst && $x_min <= [$box xMax] + $site_width && $x_max >= [$box xMin] - $site_width} {
-      lappend found $other
+  foreach row [list [$box yMin] [expr {[$box yMin] - $row_height}] [expr {[$box yMin] + $row_height}]] {
+    if {![dict exists $row_cells $row]} {
+      continue
+    }
+    foreach entry [dict get $row_cells $row] {
+      lassign $entry x_min x_max other
+      if {$other ne $inst && $x_min <= [$box xMax] + $site_width && $x_max >= [$box xMin] - $site_width} {
+        lappend found $other
+      }
     }
   }
   return $found
