@@ -40,9 +40,12 @@ export ROUTE_END_ITERATION    := 64
 export ANTENNA_ITERATIONS     := 3
 DETAIL_ROUTE_SETTINGS := ROUTE_END_ITERATION ANTENNA_ITERATIONS
 
-# ECO
+# ECO. Its hold margin is met on the parasitics of the routed block, and the
+# wires that its route then changes take part of it: from 15 ps, sign-off
+# read 10.3, 10.2 and 9.6 ps of hold at FF in runs 20, 21 and 23, against the
+# goal of 10. With 18, about 12 ps is left.
 export ECO_SETUP_MARGIN       := 0
-export ECO_HOLD_MARGIN        := 15
+export ECO_HOLD_MARGIN        := 18
 ECO_SETTINGS := ECO_SETUP_MARGIN ECO_HOLD_MARGIN
 
 # Finish
