@@ -53,3 +53,18 @@ proc unrouted_nets {} {
   return $found
 }
 
+
+# The pins of every signal and clock net, by net name, as sorted lists of
+# cell/pin names and port names
+proc net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set list [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+    lappend list {*}[lmap bterm [$net getBTerms] {$bterm getName}]
+    dict set pins [$net getName] [lsort $list]
+  }
+  return $pins
+}

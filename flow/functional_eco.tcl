@@ -49,11 +49,12 @@ set start_setup [sta::worst_slack -max]
 set start_hold [sta::worst_slack -min]
 puts [format "\[eco\] start: setup %.1f ps, hold %.1f ps" $start_setup $start_hold]
 
-# Record every cell's master and place before the edit
+# Record every cell's master and place, and every net's pins, before the edit
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
+set pins_before [net_pins]
 
 # Take the fill out
 remove_fillers
@@ -559,6 +560,15 @@ foreach inst [dict values $neighbours] {
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
       dict set touched [$net getName] $net
     }
+  }
+}
+# Also every net whose pins the edit changed without a changed cell on it.
+# In run 22 the edit joined u_capture.fb_valid_reg/D to a released hold
+# buffer's net, whose wire still ended at the removed reset gate.
+set pins_after [net_pins]
+dict for {name pins} $pins_after {
+  if {![dict exists $touched $name] && (![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins)} {
+    dict set touched $name [$block findNet $name]
   }
 }
 # Free the wires of those nets; the route stage routes them again
