@@ -229,6 +229,29 @@ new bench cases raised E5 and E6.
        12 has no effect left, and a header's second beat can come only after
        the switch.
      - bench run ``switch_last_beat``
+   * - E7
+     - Release 1.0 rebuilt from the sorted netlist (run 23, commit 8b33c94)
+       failed its own hold goal: 9.6 ps at FF in every mode, on
+       ``u_capture.feedback_even[19]_reg`` to the feedback SRAM's
+       ``wd_in[19]``, against 10 ps. The timing ECO had met its 15 ps margin
+       on the routed parasitics (15.0 ps); its own route then took 5.4 ps of
+       it. Runs 20 and 21 had passed with 10.3 and 10.2 ps.
+     - moderate
+     - The timing ECO's hold margin is 18 ps (``ECO_HOLD_MARGIN``), 3 ps
+       above the largest loss seen.
+     - a release 1.0 build with the new margin through sign-off (not yet
+       run: run 23's rebuild of the timing ECO at 18 ps had not reached it)
+   * - E8
+     - The ECO stage placed its new cells at the mean place of their loads
+       and legalized them to the nearest free sites. Around the response FIFO
+       that filled a box of 288 um2 to 92% (release 1.0: 61%), and the
+       freed nets overflowed the global router by 6,109 units, between the
+       ECO's own nets (run 22).
+     - major
+     - The global placer places the new cells among the fixed released cells
+       at a density of 0.35 of each region's free space; the box then holds
+       57% and the global route has no overflow.
+     - run 22's global route of the freed nets
 
 Surviving mutants
 -----------------

@@ -284,8 +284,9 @@ and ``fb_tvalid`` met logic before their first register, and the path from
 except ``s_axis_tvalid`` into the input valid register and
 ``rsp_axis_tready`` into the response port register and the FIFO read
 (interface specification, section Ports). ``make eco-port-registers`` checks
-this on the ECO's final database. It has not run yet, because no release 1.1
-database has been built to the end.
+this on the ECO's final database. No release 1.1 database has been built to
+the end yet; the same check passed on the detailed-routed database of run
+22's trial, which still had one open net.
 
 The top sees the response credits only through ``s_axis_tready``. With the
 host taking every response word, four read packets back to back leave it
@@ -301,8 +302,11 @@ the block alone, because the clock ports see the top's edge and the
 parasitics across the boundary differ. The block therefore leaves at least
 10 ps of hold slack at FF in every mode at sign-off, held as a sign-off goal.
 You can count on that 10 ps inside each copy. Run 19 leaves 10.3 ps in every
-mode. Run 15 left 3.2 ps and missed the goal. The figures come from the
-sign-off timing of each run, with extracted parasitics.
+mode. Run 15 left 3.2 ps and missed the goal, and so did run 23, a rebuild
+of release 1.0 from the sorted netlist, with 9.6 ps; the timing ECO has
+repaired hold to 18 ps instead of 15 since then, and no build with that
+margin has been signed off yet. The figures come from the sign-off timing of
+each run, with extracted parasitics.
 
 .. list-table::
    :header-rows: 1

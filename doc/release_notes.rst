@@ -38,11 +38,12 @@ derives them (section Response credits).
 How it is built
 ~~~~~~~~~~~~~~~
 
-The release 1.0 RTL, bench and flow stay as they are, so that ``make``
-rebuilds release 1.0's database. The change is a patch in ``eco/``, which
+The release 1.0 RTL and bench stay as they are, and so does the release
+flow but for two fixes that a rebuild needed (section Release 1.0), so that
+``make`` rebuilds release 1.0's database. The change is a patch in ``eco/``, which
 ``make eco-source`` applies to a copy of the RTL, model and bench under
 ``build/eco/source``, where the copy's model writes its bench cases. The
-release flow synthesizes the patched RTL. The ECO stage
+release flow synthesizes the patched RTL. The ECO's edit stage
 (``flow/functional_eco.tcl``) then works on release 1.0's routed database:
 
 #. Both synthesized netlists are simulated from the same values at every
@@ -52,13 +53,16 @@ release flow synthesizes the patched RTL. The ECO stage
    into the database, and the released logic that no longer drives anything
    is removed.
 #. New flops become scan flops in the nearest chain of their clock domain,
-   clocked from their neighbour's leaf net.
-#. New cells are placed beside their loads and legalized with every other
-   cell fixed. Setup and hold are repaired on the flow constraints, which
-   bound every mode's.
-#. The changed nets, and the nets of the cells beside the new ones, are
-   routed again incrementally. The stage then fills, extracts and writes the
-   database. ``make eco-gds`` streams the GDS.
+   with clock and scan enable from the leaf nets of the flop before them.
+#. New cells are placed beside their loads by the global placer, with every
+   released cell fixed and a density that leaves them about a third of each
+   region's free space, then legalized. Setup and hold are repaired on the
+   flow constraints, which bound every mode's. The edit stage writes this
+   block, with the wires of the changed nets and of the nets of the cells
+   beside the new ones freed, as ``eco_placed.odb``.
+#. The route stage (``flow/functional_eco_route.tcl``) routes the freed nets
+   globally and in detail, around every wire that stands, then fills,
+   extracts and writes the database. ``make eco-gds`` streams the GDS.
 
 ``signoff/taranaki_dpd_eco.toml`` signs the ECO off against the same limits
 as release 1.0, with a ``[frozen]`` table that holds the ports, pins, pin
@@ -76,8 +80,10 @@ release 1.1 on an existing release 1.0 build, use ``make eco-gds``, and
 ``make eco-signoff`` to sign it off.
 
 Release 1.1 is not yet signed off. Its function checks pass on the patched
-copy, and its ECO stage has run on a release 1.0 database up to the
-incremental global route, which did not finish in the time given (run 21).
+copy. On run 21's release 1.0 database its edit stage ran, and its route
+stage took the detailed route to 0 violations, but left one net open that
+the edit stage had not freed (run 22); the edit stage has been mended and
+has not run since.
 
 Release 1.0
 -----------
@@ -90,5 +96,9 @@ Since commit 03058bb, synthesis sorts the design after splitting its nets, so
 that one commit gives one netlist in any folder. A release 1.0 build from
 this repository then differs from run 20's in the names of nets and
 buffers, with the same cells. Run 21 rebuilt release 1.0 from commit
-aa427fc, before that change, and passed sign-off again. No build with the
-sorted netlist has been signed off yet.
+aa427fc, before that change, and passed sign-off again. Run 23, the first
+build with the sorted netlist, passed every locked limit but missed the
+project's hold goal of 10 ps at FF by 0.4 ps (design review E7). The release
+flow's timing ECO now repairs hold to 18 ps instead of 15, which changes
+release 1.0's database from the timing ECO on; no build with that margin has
+reached sign-off yet.

@@ -31,3 +31,6 @@ run,date,tree,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cells,n
 20_empty_build,2026-12-21,ae3de91 on run 20's build (empty start),signoff,9.2,0.0,10.3,0,0,10026,78542,release 1.0: SIGNOFF PASS (28) and --release PASS (29); ECO stopped on DRT-1231 again and its whole route from the guides went from 14853 violations to 0; every own check passes
 21_eco_trial,2026-12-21,aa427fc clean clone from an empty build,signoff,12.7,0.0,10.2,0,0,10028,78575,release 1.0 rebuilt: SIGNOFF PASS (29); its timing ECO routed incrementally with no DRT-1231
 21_eco_trial,2026-12-21,ECO scripts of 0b961e0 and ae138fe on run 21's database,eco global route,10.4,,3.9,,,,,release 1.1 ECO trial: 372 registers changed or new; 2459 cone cells added and 1668 cells removed; figures on estimates after repair; the incremental global route of 3977 nets ran over 25 min in one thread in each of three tries (the last bounded to 5 congestion passes) and was stopped
+22_eco_route,2026-12-21,ECO scripts of b8bfdc2 on run 21's database,eco detailed route,12.0,,10.2,0,0,,,release 1.1 ECO trial: new cells placed by the global placer at 0.35 (FIFO box 57% against 92%); 2658 cells added and 1668 removed; timing figures are the edit stage's estimates; global route of 5120 nets with no overflow; detailed route to 0 violations in six passes; one released net left open (net17102) since the edit changed its pins without a changed cell on it; not extracted or signed off
+23_sorted_rebuild,2026-12-21,8b33c94 clean clone from an empty build,signoff,11.1,0.0,9.6,0,0,10030,78598,release 1.0 from the sorted netlist: SIGNOFF FAIL (27 passed) on the own hold goal of 10 ps; every locked limit passed
+23_sorted_rebuild,2026-12-21,8b33c94 with the timing ECO's hold margin at 18 ps (1973487),eco detailed route,,,,,,,,3505 cells changed and 6958 nets freed; the incremental route stopped on DRT-1231 at u_update.u_scatter.rounded[41]_reg/SE and the whole route ran; not finished at the landing

@@ -111,10 +111,11 @@ Known limits of 1.0:
 Release 1.1 is a functional ECO of release 1.0 that counts the response
 credits from registers, so that no functional input port meets logic before
 its first register (design review E1, `doc/release_notes.rst`). Its patch,
-its ECO stage and its sign-off configuration (`signoff/taranaki_dpd_eco.toml`)
-have landed, and `make signoff` builds and signs off release 1.0 and then the
-ECO on that build. Release 1.1 is not signed off: no `make signoff` on one
-commit has yet built it.
+its two ECO stages (edit, then route) and its sign-off configuration
+(`signoff/taranaki_dpd_eco.toml`) have landed, and `make signoff` builds and
+signs off release 1.0, builds the ECO on that build beside 1.0's sign-off,
+and signs off the ECO with its own checks beside. Release 1.1 is not signed
+off: no `make signoff` on one commit has yet built it.
 
 What stands, and from which run:
 
@@ -124,7 +125,11 @@ What stands, and from which run:
 | The patched bench on release 1.0's RTL | every run fails, first at cycle 16 (`s_axis_tready` against the count) | a check of the bench, not a numbered run |
 | Input register check on release 1.0's synthesized netlist | fails on `s_axis_tvalid`, `s_axis_tuser`, `s_axis_tlast`, `rsp_axis_tready` and `fb_tvalid` | `make port-registers`, run 21's netlist |
 | Release 1.0 rebuilt from an empty folder (aa427fc) | SIGNOFF PASS (29); setup +12.7 ps in W, hold +10.2 ps | run 21 |
-| ECO stage on that database | 372 registers changed or new (72 new flops, longest chain 327), 2,459 cone cells copied and 1,668 released cells removed; repaired to +10.4 ps setup and +3.9 ps hold on estimates; its incremental global route of 3,977 nets ran for more than 25 minutes in one thread, three times, and was stopped | run 21, `runs/21_eco_trial.rst` |
+| Release 1.0 rebuilt from the sorted netlist (8b33c94) | SIGNOFF FAIL (27 passed): the own hold goal of 10 ps missed at 9.6 ps, at an SRAM input (design review E7); every locked limit passed | run 23, `runs/23_sorted_rebuild.rst` |
+| Release 1.0's timing ECO again at a hold margin of 18 ps, on run 23's routed database | 3,505 cells changed and 6,958 nets freed; the incremental route stopped on DRT-1231 at `u_update.u_scatter.rounded[41]_reg/SE`, a flop whose SI and QN nets got new hold buffers in the row below while its SE net kept its wires; the whole route from the guides was still running at the landing | run 23 |
+| ECO edit stage on run 21's database | 372 registers changed or new; new cells placed by the global placer at 0.35 of the free space; 2,658 cells added, 1,668 removed, 1 resized, 0 moved; +12.0 ps setup and +10.2 ps hold on estimates; 5,121 nets freed | run 22, `runs/22_eco_route.rst` |
+| ECO route stage on that edit | global route of 5,120 nets in 7 s with no overflow; detailed route to 0 violations in six passes (52 min at 6 threads); one net left open, a released net whose pins the edit changed with no changed cell on it (fixed in the edit stage, not yet run); no extraction, sign-off or own check on a final layout | run 22 |
+| Input register check on the ECO's routed database | passes on all 65 functional input ports | run 22 |
 
 ## Documents
 
@@ -152,7 +157,7 @@ they lie under `$FLOW_HOME/platforms/asap7`.
 | `make ci` | what CI runs (about 27 minutes at 8 threads): model tests, the case currency check, `signoff --only lock,design,bench,coverage,mutants`, the clock mux, switchover and four-state reset checks, the formal proofs, the flow through global placement and scan stitching with its gates and the floorplan and scan check, `signoff --early` on the placed database, and the netlist latency check |
 | `make place` | synthesis, floorplan, power grid, scan swap, global placement, design repair and detailed placement, one checkpoint per stage |
 | `make gds` | the rest of the flow from the placed database: clock tree, global route, output port buffers, detailed route with antenna repair, the timing ECO, fill and the final database, parasitics and GDS |
-| `make signoff` | `make gds`, then `signoff run signoff/taranaki_dpd.toml` recorded in `runs/signoff.csv`, then the own checks on the final layout and the hand-off views, then the same for the release 1.1 ECO |
+| `make signoff` | `make gds`, then `signoff run signoff/taranaki_dpd.toml` recorded in `runs/signoff.csv` and the own checks on the final layout and the hand-off views, with the release 1.1 ECO built beside them (log `build/eco_build.log`), then the ECO's sign-off with its own checks beside it (log `build/eco/eco_checks.log`) |
 | `make final-checks` | insertion, skew and clock-pin slew per mode and corner, SLVT share and utilization, switchover, four-state reset, latency and scan shift on the final netlist |
 | `make handoff` | LEF abstract, a late and an early Liberty timing model for each functional mode at SS and FF, netlist, SPEF and one SDC per mode, in `build/flow/handoff/` |
 | `make model-check` | each timing model against the netlist with SPEF under the same mode SDC, within 3 ps |
@@ -166,8 +171,11 @@ they lie under `$FLOW_HOME/platforms/asap7`.
 | `make eco-source`, `make eco-bench` | the patched copy of release 1.1 under `build/eco/source`, and its function checks as CI runs them |
 | `make eco-gds`, `make eco-signoff` | the release 1.1 ECO on the release 1.0 build, its GDS, and its sign-off and own checks |
 
-`make signoff` from an empty build took 3 h 50 min to the sign-off verdict at
-14 threads, with a peak of 16.0 GB in the ECO (run 17, stage times in its record).
+`make signoff` from an empty build took 3 h 50 min to release 1.0's sign-off
+verdict at 14 threads, with a peak of 16.0 GB in the timing ECO (run 17, stage
+times in its record). Release 1.1's ECO adds its two stages (10 and 63
+minutes at 5 and 6 threads beside other runs, run 22), its sign-off and its
+own checks; `make signoff` has not yet run through both releases.
 It exits non-zero while the sign-off verdict is not PASS.
 Thread counts are pinned by `THREADS` (default 12; CI uses 8). Build products go to
 `build/`, which you can make a link to a cache folder.
@@ -178,19 +186,27 @@ Only a `SIGNOFF PASS` from `signoff run signoff/taranaki_dpd.toml` signs
 release 1.0 off, and one from `signoff run signoff/taranaki_dpd_eco.toml`
 release 1.1. What stands open:
 
-- Release 1.1 has not been built by `make signoff`, so it has no sign-off
-  verdict, no frozen figures and no own checks on its final layout. Run 21's
-  trial of the ECO stage reached the incremental global route of 3,977 nets,
-  which ran for more than 25 minutes in one thread in each of three tries,
-  the last with its congestion passes bounded to 5, and was stopped
-  (`runs/21_eco_trial.rst`). Why it takes so much longer than the release
-  flow's own ECO route of 1,629 nets is not yet known.
-- The incremental detailed route of release 1.0's timing ECO stopped on
-  DRT-1231 in two of three earlier builds. It did not stop in run 21, so its
-  cause has not been seen. The functional ECO routes again the nets of every
-  cell that stands beside a new one, and on DRT-1231 frees that pin's cell and
-  its row neighbours only, but neither has run through detailed routing yet.
-
+- Release 1.1 has not been built by `make signoff` on one commit, so it has
+  no sign-off verdict, no frozen figures and no own checks on a final
+  layout. Run 22 took the ECO on run 21's database through its detailed
+  route to 0 violations, with one net left open by the edit stage; the two
+  rules added after it (nets whose pins changed, and cells in the rows above
+  and below a new cell) have not run (`runs/22_eco_route.rst`).
+- Release 1.0 with the sorted netlist is not signed off: run 23 failed the
+  own hold goal at 9.6 ps (E7). The timing ECO's hold margin is now 18 ps;
+  its rerun on run 23's routed database had not reached sign-off at the
+  landing (`runs/23_sorted_rebuild.rst`).
+- DRT-1231: the case of run 23 was read (a flop with new hold buffers in the
+  row below it, whose SE net kept its wires). The functional ECO now reroutes
+  the nets of cells in the rows above and below each new cell, and its route
+  stage frees a stuck cell's nets and routes again, but neither has met a
+  failing case. The release flow's own timing ECO still frees every wire on
+  DRT-1231, as release 1.0's flow did.
+- `make signoff` through both releases has not been timed. Its parts: release
+  1.0 to its verdict 3 h 50 min at 14 threads (run 17), then 1.0's own
+  checks; the ECO's edit and route stages 10 and 63 minutes at 5 and 6
+  threads beside other runs (run 22), built beside 1.0's sign-off; then the
+  ECO's sign-off with its own checks beside it. Neither overlap has run yet.
 - Setup in mode W is +9.2 ps (run 20), down from +22.2 ps in run 15. The
   worst path is the `s_axis_tuser` port path, which carries about 78 ps of
   hold buffers that the 15 ps hold margin put there.
@@ -208,8 +224,9 @@ release 1.1. What stands open:
   memory addresses and sets the names that `insbuf` gives. The flow now sorts
   the design after it (commit 03058bb), and four syntheses of one commit in
   two folders gave one netlist. The change renames nets and buffers of
-  release 1.0's netlist and changes no cell, but no release 1.0 build with it
-  has been signed off yet.
+  release 1.0's netlist and changes no cell. The first release 1.0 build
+  with it (run 23) failed the own hold goal by 0.4 ps (E7); see the second
+  open item.
 - The port buffers are added between global and detailed routing. The
   stitching stage still places each `scan_out` gate at its port, so a later
   flow could add the buffer there, which needs a run from placement.
