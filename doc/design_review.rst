@@ -239,8 +239,9 @@ new bench cases raised E5 and E6.
      - moderate
      - The timing ECO's hold margin is 18 ps (``ECO_HOLD_MARGIN``), 3 ps
        above the largest loss seen.
-     - a release 1.0 build with the new margin through sign-off (not yet
-       run: run 23's rebuild of the timing ECO at 18 ps had not reached it)
+     - sign-off's timing checks on run 23's layout rebuilt from the timing
+       ECO at 18 ps: +11.9 ps at FF in every mode (the whole sign-off not
+       yet run)
    * - E8
      - The ECO stage placed its new cells at the mean place of their loads
        and legalized them to the nearest free sites. Around the response FIFO

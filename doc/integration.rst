@@ -303,9 +303,10 @@ parasitics across the boundary differ. The block therefore leaves at least
 10 ps of hold slack at FF in every mode at sign-off, held as a sign-off goal.
 You can count on that 10 ps inside each copy. Run 19 leaves 10.3 ps in every
 mode. Run 15 left 3.2 ps and missed the goal, and so did run 23, a rebuild
-of release 1.0 from the sorted netlist, with 9.6 ps; the timing ECO has
-repaired hold to 18 ps instead of 15 since then, and no build with that
-margin has been signed off yet. The figures come from the sign-off timing of
+of release 1.0 from the sorted netlist, with 9.6 ps. The timing ECO has
+repaired hold to 18 ps instead of 15 since then; sign-off's timing checks
+read +11.9 ps on run 23's layout so rebuilt, but no build with that margin
+has been through the whole sign-off yet. The figures come from the sign-off timing of
 each run, with extracted parasitics.
 
 .. list-table::

@@ -100,5 +100,6 @@ aa427fc, before that change, and passed sign-off again. Run 23, the first
 build with the sorted netlist, passed every locked limit but missed the
 project's hold goal of 10 ps at FF by 0.4 ps (design review E7). The release
 flow's timing ECO now repairs hold to 18 ps instead of 15, which changes
-release 1.0's database from the timing ECO on; no build with that margin has
-reached sign-off yet.
+release 1.0's database from the timing ECO on. On run 23's layout, sign-off's
+timing checks then read +11.9 ps of hold at FF and +8.0 ps of setup in mode
+W; no build with that margin has been through the whole sign-off yet.

@@ -107,6 +107,44 @@ that retry has not yet met a failing case. Its edit stage also frees the
 nets of the cells beside each new cell in the same row only, not in the
 rows above and below, which this case shows to be a gap (open item).
 
-The whole route was still running when this record landed. Its result, the
-hold that sign-off reads with the margin of 18 ps, and the own checks on
-that layout are open.
+The incremental route had passed two passes (1,833 and 257 violations) when
+it stopped; the stage took 45 minutes to there. The whole route from the
+guides then cleared 14,967 violations to 0 in seven passes (45 minutes at 10
+threads, 54 for the session), and the finish wrote the final database:
+81,252 cells (2,654 more than at 15 ps, nearly all hold buffers).
+
+Sign-off of the timing checks on that layout, ``signoff run
+signoff/taranaki_dpd.toml --only slack,corners,parasitics,goals``::
+
+    PASS  parasitics   3 of 3 items passed
+    PASS  slack        63 of 63 items passed
+    PASS  corners      14 of 14 items passed
+    ERROR goals        3 of 8 items passed
+    SIGNOFF FAIL taranaki_dpd (not signed off): 3 passed; failed: goals; not run: ...
+
+The three hold goals passed; the five others had no figure, because the
+checks that measure them (bench, layout) were left out of this run, and the
+command counts that as an error. This is not a sign-off: lock, function,
+equivalence, layout, DRC, LVS, power and the other checks did not run on
+this layout, and neither did the own checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Margin 15 ps (run 23)
+     - Margin 18 ps
+   * - Hold, FF, every mode
+     - +9.6 ps
+     - +11.9 ps
+   * - Setup, SS, ``func_w`` / ``func_n`` / ``shift``
+     - +11.1 / +114.4 / +169.0 ps
+     - +8.0 / +114.4 / +168.4 ps
+   * - Placed cells
+     - 78,598
+     - 81,252
+
+The margin bought 2.3 ps of hold at FF for 3.1 ps of setup in mode W and
+2,654 cells. Release 1.1's ECO starts from this database in the next build,
+so its setup goal in mode W (above release 1.0's of the same build) starts
+from +8.0 ps.

@@ -33,4 +33,4 @@ run,date,tree,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cells,n
 21_eco_trial,2026-12-21,ECO scripts of 0b961e0 and ae138fe on run 21's database,eco global route,10.4,,3.9,,,,,release 1.1 ECO trial: 372 registers changed or new; 2459 cone cells added and 1668 cells removed; figures on estimates after repair; the incremental global route of 3977 nets ran over 25 min in one thread in each of three tries (the last bounded to 5 congestion passes) and was stopped
 22_eco_route,2026-12-21,ECO scripts of b8bfdc2 on run 21's database,eco detailed route,12.0,,10.2,0,0,,,release 1.1 ECO trial: new cells placed by the global placer at 0.35 (FIFO box 57% against 92%); 2658 cells added and 1668 removed; timing figures are the edit stage's estimates; global route of 5120 nets with no overflow; detailed route to 0 violations in six passes; one released net left open (net17102) since the edit changed its pins without a changed cell on it; not extracted or signed off
 23_sorted_rebuild,2026-12-21,8b33c94 clean clone from an empty build,signoff,11.1,0.0,9.6,0,0,10030,78598,release 1.0 from the sorted netlist: SIGNOFF FAIL (27 passed) on the own hold goal of 10 ps; every locked limit passed
-23_sorted_rebuild,2026-12-21,8b33c94 with the timing ECO's hold margin at 18 ps (1973487),eco detailed route,,,,,,,,3505 cells changed and 6958 nets freed; the incremental route stopped on DRT-1231 at u_update.u_scatter.rounded[41]_reg/SE and the whole route ran; not finished at the landing
+23_sorted_rebuild,2026-12-21,8b33c94 with the timing ECO's hold margin at 18 ps (1973487),signoff --only slack corners parasitics goals,8.0,0.0,11.9,0,0,10224,81252,timing ECO at 18 ps: 3505 cells changed; the incremental route stopped on DRT-1231 at u_update.u_scatter.rounded[41]_reg/SE and the whole route cleared to 0; hold goals pass; not a sign-off (other checks not run)

@@ -126,7 +126,7 @@ What stands, and from which run:
 | Input register check on release 1.0's synthesized netlist | fails on `s_axis_tvalid`, `s_axis_tuser`, `s_axis_tlast`, `rsp_axis_tready` and `fb_tvalid` | `make port-registers`, run 21's netlist |
 | Release 1.0 rebuilt from an empty folder (aa427fc) | SIGNOFF PASS (29); setup +12.7 ps in W, hold +10.2 ps | run 21 |
 | Release 1.0 rebuilt from the sorted netlist (8b33c94) | SIGNOFF FAIL (27 passed): the own hold goal of 10 ps missed at 9.6 ps, at an SRAM input (design review E7); every locked limit passed | run 23, `runs/23_sorted_rebuild.rst` |
-| Release 1.0's timing ECO again at a hold margin of 18 ps, on run 23's routed database | 3,505 cells changed and 6,958 nets freed; the incremental route stopped on DRT-1231 at `u_update.u_scatter.rounded[41]_reg/SE`, a flop whose SI and QN nets got new hold buffers in the row below while its SE net kept its wires; the whole route from the guides was still running at the landing | run 23 |
+| Release 1.0's timing ECO again at a hold margin of 18 ps, on run 23's routed database | the incremental route stopped on DRT-1231 at `u_update.u_scatter.rounded[41]_reg/SE`, a flop whose SI and QN nets got new hold buffers in the row below while its SE net kept its wires, and the whole route cleared to 0; timing checks of sign-off only (`--only slack,corners,parasitics,goals`): hold +11.9 ps at FF, setup +8.0 ps in W, 81,252 cells; not signed off | run 23 |
 | ECO edit stage on run 21's database | 372 registers changed or new; new cells placed by the global placer at 0.35 of the free space; 2,658 cells added, 1,668 removed, 1 resized, 0 moved; +12.0 ps setup and +10.2 ps hold on estimates; 5,121 nets freed | run 22, `runs/22_eco_route.rst` |
 | ECO route stage on that edit | global route of 5,120 nets in 7 s with no overflow; detailed route to 0 violations in six passes (52 min at 6 threads); one net left open, a released net whose pins the edit changed with no changed cell on it (fixed in the edit stage, not yet run); no extraction, sign-off or own check on a final layout | run 22 |
 | Input register check on the ECO's routed database | passes on all 65 functional input ports | run 22 |
@@ -193,9 +193,10 @@ release 1.1. What stands open:
   rules added after it (nets whose pins changed, and cells in the rows above
   and below a new cell) have not run (`runs/22_eco_route.rst`).
 - Release 1.0 with the sorted netlist is not signed off: run 23 failed the
-  own hold goal at 9.6 ps (E7). The timing ECO's hold margin is now 18 ps;
-  its rerun on run 23's routed database had not reached sign-off at the
-  landing (`runs/23_sorted_rebuild.rst`).
+  own hold goal at 9.6 ps (E7). With the timing ECO's hold margin at 18 ps,
+  sign-off's timing checks alone read +11.9 ps of hold and +8.0 ps of setup
+  in W on run 23's layout, with 2,654 more cells; the full sign-off and the
+  own checks have not run on it (`runs/23_sorted_rebuild.rst`).
 - DRT-1231: the case of run 23 was read (a flop with new hold buffers in the
   row below it, whose SE net kept its wires). The functional ECO now reroutes
   the nets of cells in the rows above and below each new cell, and its route
