@@ -147,12 +147,14 @@ final-checks: clock-report cell-check switchover-final reset-x-final latency-fin
 # the own checks, then the same for release 1.1's ECO on that build; every
 # part runs even when an earlier one fails. The ECO is built while release
 # 1.0 is signed off, into a log of its own, since its sign-off needs 1.0's.
+# The two share the cores: the ECO build takes half the threads.
 ECO_BUILD_LOG := build/eco_build.log
+ECO_BUILD_THREADS ?= $(shell echo $$(( ($(THREADS) + 1) / 2 )))
 signoff: $(BUILD_DIR)/final.gds
 	status=0; \
 	mkdir -p build; \
 	echo "[signoff] building the release 1.1 ECO beside release 1.0's sign-off, log $(ECO_BUILD_LOG)"; \
-	$(MAKE) --no-print-directory eco-gds > $(ECO_BUILD_LOG) 2>&1 & eco_build=$$!; \
+	$(MAKE) --no-print-directory eco-gds THREADS=$(ECO_BUILD_THREADS) > $(ECO_BUILD_LOG) 2>&1 & eco_build=$$!; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff_full --record -j $(THREADS) || status=1; \
 	for check in clock-report cell-check switchover-final latency-final scan-shift-final reset-x-final handoff model-check; do \
 	  $(MAKE) $$check || { echo "[signoff] $$check failed"; status=1; }; \
