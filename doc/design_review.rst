@@ -253,6 +253,23 @@ new bench cases raised E5 and E6.
        at a density of 0.35 of each region's free space; the box then holds
        57% and the global route has no overflow.
      - run 22's global route of the freed nets
+   * - E9
+     - The ECO stage clocked each new flop from the leaf net of its nearest
+       scan flop. The 69 new FIFO flops all joined ``clknet_leaf_121_clk``,
+       a leaf of 24 sinks, whose one buffer then drove 93. Its extracted
+       clock slew reached 237 ps at TT (limit 60) and its latency rose by
+       about 100 ps at FF, and sign-off read hold -44.3 ps at FF and setup
+       -12.9 ps in ``func_w`` (run 25a). The edit stage had estimated +11.9
+       ps of hold, because it timed that leaf on release 1.0's extraction,
+       which held only the 24 old pins.
+     - major
+     - Where more than a sixth of a cluster of new flops joins a full leaf,
+       the ECO halves the group along its longer side until each part fits
+       the clock tree builder's cluster size, and gives each part a copy of
+       the leaf's buffer, driven from that buffer's own input. Released nets
+       whose pins the edit changed are timed on placement estimates, not on
+       the released extraction.
+     - run 25b
 
 Surviving mutants
 -----------------

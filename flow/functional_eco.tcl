@@ -449,13 +449,107 @@ proc legalize_new {spread} {
 }
 legalize_new 1
 
+# Clock the new flops from leaf buffers of their own wherever their leaf net
+# would grow past the clock tree builder's cluster size. The released leaves
+# hold about CLOCK_CLUSTER_SIZE sinks; in run 25, on run 23's database, 69 new
+# FIFO flops joined one leaf of 24, whose extracted latency then rose by about
+# 100 ps at FF, and hold missed by 44 ps. A leaf keeps up to a sixth of a
+# cluster of new flops, as a few pins more change its delay by little (run
+# 23's leaves hold 24 to 26). Each larger group of new flops on a full
+# leaf is halved along its longer side until every part fits a cluster, and
+# each part gets a copy of the leaf's buffer, driven from the leaf buffer's
+# own input net and placed at the part's centre.
+proc split_box {flops} {
+  set xs [lmap inst $flops {lindex [centre $inst] 0}]
+  set ys [lmap inst $flops {lindex [centre $inst] 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set keyed [lmap inst $flops {list [lindex [centre $inst] $axis] [$inst getName] $inst}]
+  set sorted [lmap entry [lsort -index 0 -integer [lsort -index 1 $keyed]] {lindex $entry 2}]
+  set half [expr {[llength $sorted] / 2}]
+  return [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+}
+proc clock_parts {flops size} {
+  if {[llength $flops] <= $size} {
+    return [list $flops]
+  }
+  lassign [split_box $flops] first second
+  return [concat [clock_parts $first $size] [clock_parts $second $size]]
+}
+set cluster_size $::env(CLOCK_CLUSTER_SIZE)
+set new_on_leaf {}
+foreach inst $new_registers {
+  dict lappend new_on_leaf [[[$inst findITerm CLK] getNet] getName] $inst
+}
+set new_clock_buffers {}
+foreach leaf_name [lsort [dict keys $new_on_leaf]] {
+  set flops [dict get $new_on_leaf $leaf_name]
+  set leaf [$block findNet $leaf_name]
+  set sinks [expr {[llength [$leaf getITerms]] - 1}]
+  if {$sinks <= $cluster_size || [llength $flops] <= $cluster_size / 6} {
+    puts "\[eco\] leaf $leaf_name keeps its [llength $flops] new flops, $sinks sinks"
+    continue
+  }
+  set driver NULL
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "NULL" || [$driver findITerm A] eq "NULL" || [$driver findITerm Y] eq "NULL"} {
+    error "leaf $leaf_name has no buffer driver to copy"
+  }
+  set source [[$driver findITerm A] getNet]
+  foreach part [clock_parts $flops $cluster_size] {
+    set index [llength $new_clock_buffers]
+    set buffer [odb::dbInst_create $block [$driver getMaster] ${prefix}clkbuf_$index]
+    set net [odb::dbNet_create $block ${prefix}clknet_$index]
+    $net setSigType CLOCK
+    if {[$leaf getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule [$leaf getNonDefaultRule]
+    }
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $net
+    set sum_x 0
+    set sum_y 0
+    foreach inst $part {
+      [$inst findITerm CLK] disconnect
+      [$inst findITerm CLK] connect $net
+      lassign [centre $inst] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set master [$buffer getMaster]
+    $buffer setLocation [expr {$sum_x / [llength $part] - [$master getWidth] / 2}] \
+      [expr {$sum_y / [llength $part] - [$master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    lappend new_clock_buffers $buffer
+    lappend new_cells $buffer
+    puts "\[eco\] [$buffer getName] ([$master getName]) from [$source getName] clocks [llength $part] new flops of $leaf_name"
+  }
+}
+if {[llength $new_clock_buffers] > 0} {
+  legalize_new 0
+}
+
 # Repair setup and hold on the flow constraints, which bound every mode's:
 # the mode constraints add only case analysis and cuts to them. Buffers are
 # not removed and pins not swapped, so released cells keep their function.
-# New nets get placement estimates and the rest keep the released extraction
+# New nets, and released nets whose pins the edit changed, get placement
+# estimates; the rest keep the released extraction.
+set changed_nets [open $::env(BUILD_DIR)/eco_estimated_nets.txt w]
+dict for {name pins} [net_pins] {
+  if {[dict exists $pins_before $name] && [dict get $pins_before $name] ne $pins} {
+    puts $changed_nets $name
+  }
+}
+close $changed_nets
+exec python3 flow/eco_spef_filter.py $::env(BUILD_DIR)/eco_estimated_nets.txt $::env(ECO_START_SPEF) \
+  $::env(BUILD_DIR)/eco_start.spef >@ stdout
 estimate_parasitics -placement
 foreach corner [list [slow_corner] [fast_corner]] {
-  read_spef -corner $corner $::env(ECO_START_SPEF)
+  read_spef -corner $corner $::env(BUILD_DIR)/eco_start.spef
 }
 puts [format "\[eco\] edited: setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 # Let repair change only the new cells, the released cells that meet them and
@@ -640,17 +734,16 @@ puts "\[eco\] changes: $counts, [dict size $touched] nets rerouted (reports/eco_
 # that the clock tree gains
 set handle [open $::env(BUILD_DIR)/eco_frozen.toml w]
 puts $handle "# Written by flow/functional_eco.tcl: the released cells that the ECO removed,"
-puts $handle "# the resized cells that legalization moved, the fill that it placed again and"
-puts $handle "# the flops that it added to the clock tree"
+puts $handle "# the resized cells that legalization moved, and the flops and leaf buffers"
+puts $handle "# that it added to the clock tree. Sign-off counts no fill as a change."
 puts $handle "\[frozen\]"
 puts $handle "except = \["
 foreach name [lsort [concat $removed $moved]] {
   puts $handle "  \"[string map {\\ {}} $name]\","
 }
-foreach inst $new_registers {
+foreach inst [concat $new_registers $new_clock_buffers] {
   puts $handle "  \"[string map {\\ {}} [$inst getName]]\","
 }
-puts $handle "  \"FILLER*\","
 puts $handle "\]"
 close $handle
 

@@ -11,9 +11,13 @@ ECO_PATCHES    := $(sort $(wildcard eco/*.patch))
 ECO_COPIED     := rtl tb tests model
 ECO_COPIED_FILES := $(sort $(shell find $(ECO_COPIED) -type f -not -path '*/__pycache__/*'))
 
-# Names of the ECO's cells, and its repair settings
+# Names of the ECO's cells, and its repair settings. The edit stage repairs
+# on placement estimates; in run 25b the ECO's worst setup path lost 16.4 ps
+# from the estimate (+15.5 ps after repair at a margin of 10) to the routed
+# extraction (-0.9 ps), through weak new cells on long nets. The setup margin
+# covers that loss and leaves the 10 ps that the repair aimed at.
 export ECO_PREFIX    := eco_1_1_
-export ECO_FIX_SETUP_MARGIN := 10
+export ECO_FIX_SETUP_MARGIN := 30
 export ECO_FIX_HOLD_MARGIN  := 15
 # The global placer's target for the new cells: the share of each region's
 # free space that they may take. Where release 1.0 fills 60% of the sites,
@@ -27,7 +31,7 @@ export ECO_PLACE_DENSITY    := 0.35
 # the new cells' own crowding is left to the detailed router.
 export ECO_ROUTE_ADJUSTMENTS := M2 0.71 M3 0.6 M4 0.34 M5 0.25 M6 0.31 M7 0.2
 export ECO_ROUTE_PASSES      := 5
-ECO_LAYOUT_SETTINGS := ECO_PREFIX ECO_FIX_SETUP_MARGIN ECO_FIX_HOLD_MARGIN ECO_PLACE_DENSITY
+ECO_LAYOUT_SETTINGS := ECO_PREFIX ECO_FIX_SETUP_MARGIN ECO_FIX_HOLD_MARGIN ECO_PLACE_DENSITY CLOCK_CLUSTER_SIZE
 ECO_TIMED = /usr/bin/time -a -o $(ECO_BUILD_DIR)/logs/stage_times.log -f '$(notdir $@) %e s %M kB'
 ECO_ROUTE_SETTINGS  := ECO_ROUTE_ADJUSTMENTS ECO_ROUTE_PASSES ROUTE_END_ITERATION ANTENNA_ITERATIONS FILL_CELLS
 
@@ -84,7 +88,7 @@ $(ECO_BUILD_DIR)/cone.json: $(ECO_SYNTH_DIR)/synth.v $(BUILD_DIR)/synth.v flow/e
 # The edit stage reruns when the released layout, the cones or its scripts
 # change, and the route stage when the edit stage or its own inputs do
 $(ECO_BUILD_DIR)/eco.hash: $(BUILD_DIR)/finish.hash $(ECO_BUILD_DIR)/cone.json FORCE
-	$(call stage_hash,$(BUILD_DIR)/finish.hash $(ECO_BUILD_DIR)/cone.json flow/functional_eco.tcl flow/eco_common.tcl flow/backend.tcl flow/common.tcl,$(call settings,$(ECO_LAYOUT_SETTINGS)))
+	$(call stage_hash,$(BUILD_DIR)/finish.hash $(ECO_BUILD_DIR)/cone.json flow/functional_eco.tcl flow/eco_spef_filter.py flow/eco_common.tcl flow/backend.tcl flow/common.tcl,$(call settings,$(ECO_LAYOUT_SETTINGS)))
 
 $(ECO_BUILD_DIR)/eco_route.hash: $(ECO_BUILD_DIR)/eco.hash FORCE
 	$(call stage_hash,$< flow/functional_eco_route.tcl flow/eco_common.tcl flow/backend.tcl flow/common.tcl,$(call settings,$(ECO_ROUTE_SETTINGS)))

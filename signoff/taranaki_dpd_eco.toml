@@ -14,4 +14,4 @@ gds = "build/eco/flow/final.gds"
 [frozen]
 start = "build/flow/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "Release 1.1 is a functional ECO of release 1.0. Removed cells are the released credit and FIFO logic that the patched cones replace, listed by the ECO stage. Fill is taken out and placed again around the new cells. New flops join the clock tree at the leaf of their chain neighbour."
+reason = "Release 1.1 is a functional ECO of release 1.0. Removed cells are the released credit and FIFO logic that the patched cones replace, listed by the ECO stage. Fill is taken out and placed again around the new cells. New flops join the clock tree at the leaf of their chain neighbour, or, where that leaf is full, at copies of its leaf buffer driven from the leaf buffer's own input, which the ECO stage lists too."
