@@ -240,8 +240,10 @@ new bench cases raised E5 and E6.
      - The timing ECO's hold margin is 18 ps (``ECO_HOLD_MARGIN``), 3 ps
        above the largest loss seen.
      - sign-off's timing checks on run 23's layout rebuilt from the timing
-       ECO at 18 ps: +11.9 ps at FF in every mode (the whole sign-off not
-       yet run)
+       ECO at 18 ps: +11.9 ps at FF in every mode; run 24 rebuilt the same
+       database and its sign-off recorded +11.9 ps, but its verdict was lost
+       (``runs/24_release_rebuild.rst``), so no whole sign-off verdict
+       stands on it
    * - E8
      - The ECO stage placed its new cells at the mean place of their loads
        and legalized them to the nearest free sites. Around the response FIFO
@@ -269,7 +271,11 @@ new bench cases raised E5 and E6.
        the leaf's buffer, driven from that buffer's own input. Released nets
        whose pins the edit changed are timed on placement estimates, not on
        the released extraction.
-     - run 25b
+     - run 25b (``runs/25_eco_clock_leaf.rst``): the route stage's own
+       report read hold +10.4 ps at FF and setup -0.9 ps at SS, with the
+       slew no longer among its worst figures; its sign-off was stopped
+       before a verdict, so the ``clocks`` check has not passed on an ECO
+       layout yet
 
 Surviving mutants
 -----------------

@@ -77,13 +77,19 @@ Rebuilding
 own checks, then builds the ECO on that database, signs it off and runs the
 own checks on it. To build only release 1.0, use ``make gds``. To build
 release 1.1 on an existing release 1.0 build, use ``make eco-gds``, and
-``make eco-signoff`` to sign it off.
+``make eco-signoff`` to sign it off; that sign-off runs at the release bars
+(``--release``) and records its figures. The whole ``make signoff`` takes
+about 6 h 35 min at 14 threads (release 1.0 to its GDS in 4 h 05 min in run
+24, and about 2 h 30 min for the ECO from run 25's stage times); if it is
+stopped, ``make signoff`` in the same folder resumes from the last stage
+whose inputs are unchanged.
 
 Release 1.1 is not yet signed off. Its function checks pass on the patched
-copy. On run 21's release 1.0 database its edit stage ran, and its route
-stage took the detailed route to 0 violations, but left one net open that
-the edit stage had not freed (run 22); the edit stage has been mended and
-has not run since.
+copy. Its first sign-off, on run 23's release 1.0 database, failed on a
+full clock leaf to which the edit had added 69 flops (run 25a, design
+review E9); the edit now gives such flops copies of the leaf's buffer, and
+with that fix the route stage read -0.9 ps of setup at SS at a setup margin
+of 10 ps (run 25b). The margin is now 30 ps, which has not run.
 
 Release 1.0
 -----------
@@ -102,4 +108,6 @@ project's hold goal of 10 ps at FF by 0.4 ps (design review E7). The release
 flow's timing ECO now repairs hold to 18 ps instead of 15, which changes
 release 1.0's database from the timing ECO on. On run 23's layout, sign-off's
 timing checks then read +11.9 ps of hold at FF and +8.0 ps of setup in mode
-W; no build with that margin has been through the whole sign-off yet.
+W; run 24 rebuilt the same database at 14 threads, and its sign-off
+verdict was lost with the machine, so no build with that margin has a
+whole sign-off verdict yet.

@@ -34,3 +34,6 @@ run,date,tree,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cells,n
 22_eco_route,2026-12-21,ECO scripts of b8bfdc2 on run 21's database,eco detailed route,12.0,,10.2,0,0,,,release 1.1 ECO trial: new cells placed by the global placer at 0.35 (FIFO box 57% against 92%); 2658 cells added and 1668 removed; timing figures are the edit stage's estimates; global route of 5120 nets with no overflow; detailed route to 0 violations in six passes; one released net left open (net17102) since the edit changed its pins without a changed cell on it; not extracted or signed off
 23_sorted_rebuild,2026-12-21,8b33c94 clean clone from an empty build,signoff,11.1,0.0,9.6,0,0,10030,78598,release 1.0 from the sorted netlist: SIGNOFF FAIL (27 passed) on the own hold goal of 10 ps; every locked limit passed
 23_sorted_rebuild,2026-12-21,8b33c94 with the timing ECO's hold margin at 18 ps (1973487),signoff --only slack corners parasitics goals,8.0,0.0,11.9,0,0,10224,81252,timing ECO at 18 ps: 3505 cells changed; the incremental route stopped on DRT-1231 at u_update.u_scatter.rounded[41]_reg/SE and the whole route cleared to 0; hold goals pass; not a sign-off (other checks not run)
+24_release_rebuild,2026-12-22,5a0a530 clean clone from an empty build at 14 threads,final (sign-off verdict lost),8.0,,11.9,0,0,10223.6,81252,release 1.0 rebuilt: final netlist DEF and SPEF the same as run 23's at 18 ps; timing ECO stopped on DRT-1231 at the same pin; figures from the sign-off's record in the clone; its verdict and the own checks were lost with the machine; the ECO was not built
+25_eco_clock_leaf,2026-12-22,ECO stages of 5a0a530 on run 23's database (25a),eco sign-off (not recorded),-12.9,,-44.3,0,0,,82131,release 1.1 ECO trial: SIGNOFF FAIL (25 passed; frozen slack clocks goals record); 69 new flops on one clock leaf of 24 sinks gave 237 ps of slew at TT; 2548 cells added 1669 removed 2 resized 0 moved; 7859 nets rerouted
+25_eco_clock_leaf,2026-12-22,ECO stages of baf4646 at a setup margin of 10 ps on run 23's database (25b),eco route (stage report),-0.9,,10.4,0,0,,82133,release 1.1 ECO trial: four leaf buffer copies for the 69 new flops; setup lost 16.4 ps from the estimate to the routed extraction; sign-off stopped before its verdict

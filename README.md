@@ -114,8 +114,11 @@ its first register (design review E1, `doc/release_notes.rst`). Its patch,
 its two ECO stages (edit, then route) and its sign-off configuration
 (`signoff/taranaki_dpd_eco.toml`) have landed, and `make signoff` builds and
 signs off release 1.0, builds the ECO on that build beside 1.0's sign-off,
-and signs off the ECO with its own checks beside. Release 1.1 is not signed
-off: no `make signoff` on one commit has yet built it.
+and signs off the ECO with its own checks beside, at the release bars
+(`--release`). Release 1.1 is not signed off: no `make signoff` on one
+commit has yet built it. Run 26, that release run, started from an empty
+folder on commit 2611dca at 14 threads; it had not reached the ECO when this
+table was last written.
 
 What stands, and from which run:
 
@@ -130,6 +133,9 @@ What stands, and from which run:
 | ECO edit stage on run 21's database | 372 registers changed or new; new cells placed by the global placer at 0.35 of the free space; 2,658 cells added, 1,668 removed, 1 resized, 0 moved; +12.0 ps setup and +10.2 ps hold on estimates; 5,121 nets freed | run 22, `runs/22_eco_route.rst` |
 | ECO route stage on that edit | global route of 5,120 nets in 7 s with no overflow; detailed route to 0 violations in six passes (52 min at 6 threads); one net left open, a released net whose pins the edit changed with no changed cell on it (fixed in the edit stage, not yet run); no extraction, sign-off or own check on a final layout | run 22 |
 | Input register check on the ECO's routed database | passes on all 65 functional input ports | run 22 |
+| Release 1.0 rebuilt at 14 threads from an empty folder (5a0a530) | to its GDS in 4 h 05 min, peak 16.6 GB; final netlist, DEF and SPEF the same as run 23's at 18 ps; the timing ECO stopped on DRT-1231 at the same pin; the sign-off recorded setup +8.0 ps in W and hold +11.9 ps, but its verdict and the own checks were lost with the machine | run 24, `runs/24_release_rebuild.rst` |
+| ECO of 5a0a530 on run 23's database, through its sign-off | SIGNOFF FAIL (25 passed; failed frozen, slack, clocks, goals, record): 69 new flops joined one clock leaf of 24 sinks, 237 ps of clock slew at TT, hold -44.3 ps at FF, setup -12.9 ps in W (design review E9); equiv, lvs, drc, bench, rtl, mutants and coverage passed; 2,548 cells added, 1,669 removed, 2 resized, 0 moved, 7,859 nets rerouted | run 25a, `runs/25_eco_clock_leaf.rst` |
+| ECO of baf4646 with leaf buffer copies, at a setup margin of 10 ps | route stage's report: setup -0.9 ps at SS, hold +10.4 ps at FF, 82,133 cells; sign-off stopped before its verdict; the margin of 30 ps that baf4646 sets has not run | run 25b |
 
 ## Documents
 
@@ -187,31 +193,38 @@ release 1.0 off, and one from `signoff run signoff/taranaki_dpd_eco.toml`
 release 1.1. What stands open:
 
 - Release 1.1 has not been built by `make signoff` on one commit, so it has
-  no sign-off verdict, no frozen figures and no own checks on a final
-  layout. Run 22 took the ECO on run 21's database through its detailed
-  route to 0 violations, with one net left open by the edit stage; the two
-  rules added after it (nets whose pins changed, and cells in the rows above
-  and below a new cell) have not run (`runs/22_eco_route.rst`).
-- Release 1.0 with the sorted netlist is not signed off: run 23 failed the
-  own hold goal at 9.6 ps (E7). With the timing ECO's hold margin at 18 ps,
-  sign-off's timing checks alone read +11.9 ps of hold and +8.0 ps of setup
-  in W on run 23's layout, with 2,654 more cells; the full sign-off and the
-  own checks have not run on it (`runs/23_sorted_rebuild.rst`).
-- DRT-1231: the case of run 23 was read (a flop with new hold buffers in the
-  row below it, whose SE net kept its wires). The functional ECO now reroutes
-  the nets of cells in the rows above and below each new cell, and its route
-  stage frees a stuck cell's nets and routes again, but neither has met a
-  failing case. The release flow's own timing ECO still frees every wire on
-  DRT-1231, as release 1.0's flow did.
-- `make signoff` through both releases has not been timed. Its parts: release
-  1.0 to its verdict 3 h 50 min at 14 threads (run 17), then 1.0's own
-  checks; the ECO's edit and route stages 10 and 63 minutes at 5 and 6
-  threads beside other runs (run 22), built beside 1.0's sign-off; then the
-  ECO's sign-off with its own checks beside it. Neither overlap has run yet.
-- Setup in mode W is +9.2 ps (run 20), down from +22.2 ps in run 15. The
+  no sign-off verdict, no frozen figures from a release run and no own checks
+  on a final layout. Its one sign-off so far (run 25a, on run 23's database)
+  failed on a full clock leaf (E9); the fixed edit (run 25b) reached -0.9 ps
+  of setup at SS in its route stage's report at a setup margin of 10 ps, and
+  the margin of 30 ps now set has not run (`runs/25_eco_clock_leaf.rst`).
+  Hold at FF in run 25b was +10.4 ps, on a released path that the ECO's
+  repair does not change, 0.4 ps above the goal.
+- Release 1.0 with the sorted netlist and the timing ECO at 18 ps has no
+  sign-off verdict: run 23 read its timing checks only, and run 24, which
+  rebuilt the same database, lost its verdict with the machine
+  (`runs/24_release_rebuild.rst`). Both read +11.9 ps of hold at FF and
+  +8.0 ps of setup in W, with 81,252 cells.
+- DRT-1231: the release flow's timing ECO stops on it at
+  `u_update.u_scatter.rounded[41]_reg/SE` on every build of release 1.0 from
+  the sorted netlist (runs 23 and 24), and frees every wire for its whole
+  route, as release 1.0's flow did; that flow is frozen with release 1.0.
+  The functional ECO reroutes the nets of cells in the rows above and below
+  each new cell and did not stop on DRT-1231 in runs 25a and 25b; its
+  retry on that stop has not met a failing case.
+- `make signoff` through both releases takes longer than one working stretch
+  of the machine: release 1.0 to its GDS took 4 h 05 min at 14 threads (run
+  24), and the ECO's build beside 1.0's sign-off and then its sign-off about
+  2 h 30 min more, from run 25's stage times. Run 26 (2611dca) is that run;
+  if it is stopped before its end, `make` resumes it in the same folder from
+  the last stage whose inputs are unchanged, and its record will say so.
+- Setup in mode W is +9.2 ps (run 20), down from +22.2 ps in run 15, and
+  +8.0 ps on the sorted netlist's database with the timing ECO at 18 ps
+  (runs 23 and 24). The
   worst path is the `s_axis_tuser` port path, which carries about 78 ps of
   hold buffers that the 15 ps hold margin put there.
-- The block has 78,542 placed cells (run 20) against about 50,000 in the
+- The block has 78,542 placed cells (run 20), and 81,252 with the timing
+  ECO at 18 ps (runs 23 and 24), against about 50,000 in the
   requirements. Every unit came out above the plan's estimate, nothing is
   added or cut to reach a size, and `CORR_LAGS` is already at its minimum of
   8 (`runs/sizing.rst`).
