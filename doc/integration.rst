@@ -284,9 +284,11 @@ and ``fb_tvalid`` met logic before their first register, and the path from
 except ``s_axis_tvalid`` into the input valid register and
 ``rsp_axis_tready`` into the response port register and the FIFO read
 (interface specification, section Ports). ``make eco-port-registers`` checks
-this on the ECO's final database. No release 1.1 database has been built to
-the end yet; the same check passed on the detailed-routed database of run
-22's trial, which still had one open net.
+this on the ECO's final database. No release 1.1 database has been signed
+off yet (runs 25a and 25b, on run 23's database, were trials, and no
+result of this check on their final databases is on record); the same check
+passed on the detailed-routed database of run 22's trial, which still had
+one open net.
 
 The top sees the response credits only through ``s_axis_tready``. With the
 host taking every response word, four read packets back to back leave it
@@ -305,8 +307,9 @@ You can count on that 10 ps inside each copy. Run 19 leaves 10.3 ps in every
 mode. Run 15 left 3.2 ps and missed the goal, and so did run 23, a rebuild
 of release 1.0 from the sorted netlist, with 9.6 ps. The timing ECO has
 repaired hold to 18 ps instead of 15 since then; sign-off's timing checks
-read +11.9 ps on run 23's layout so rebuilt, but no build with that margin
-has been through the whole sign-off yet. The figures come from the sign-off timing of
+read +11.9 ps on run 23's layout so rebuilt, and run 24's sign-off of the
+same database recorded +11.9 ps, but its verdict was lost, so no build with
+that margin has a whole sign-off verdict yet. The figures come from the sign-off timing of
 each run, with extracted parasitics.
 
 .. list-table::
