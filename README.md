@@ -117,8 +117,11 @@ signs off release 1.0, builds the ECO on that build beside 1.0's sign-off,
 and signs off the ECO with its own checks beside, at the release bars
 (`--release`). Release 1.1 is not signed off: no `make signoff` on one
 commit has yet built it. Run 26, that release run, started from an empty
-folder on commit 2611dca at 14 threads; it had not reached the ECO when this
-table was last written.
+folder on commit 2611dca at 14 threads. When this table was last written it
+had routed release 1.0 with the figures of runs 23 and 24 (setup -66.3 ps at
+the start of global route, then +22.1 ps of setup and -1.4 ps of hold after
+detailed route) and was in release 1.0's timing ECO; it had not reached the
+release 1.1 ECO.
 
 What stands, and from which run:
 
