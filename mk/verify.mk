@@ -72,8 +72,9 @@ port-registers: $(PORT_DESIGN)
 early: $(BUILD_DIR)/5_1_global_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/5_1_global_place.odb --out build/signoff_early
 
-# Reset-value proofs for the two control registers whose mutants no test sees
-formal-proofs:
+# Reset-value proofs for the two control registers whose mutants no test sees,
+# and the response FIFO's address range in both releases
+formal-proofs: eco-source
 	$(MAKE) -C formal all
 
 # Everything that CI runs. scan-shift needs the detailed-placed database, so
