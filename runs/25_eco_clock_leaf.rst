@@ -129,4 +129,9 @@ What went unchecked
 - The ECO with the setup margin of 30 ps, on any database.
 - The sign-off and the own checks of run 25b's layout.
 - The 884 undriven-wire warnings of the patched synthesis, beyond their
-  location.
+  location. After this run they were traced to the read multiplexer that
+  Yosys builds over the whole 5-bit address space of the 19-word store: the
+  leaves for addresses 19 to 31 have no driver (13 addresses, 17 bits, two
+  read ports, each warned twice). Release 1.0's store of 15 gives 68 for
+  address 15. The proof ``fifo-pointers`` in ``make formal-proofs`` shows
+  that no store address reaches the depth in either release.

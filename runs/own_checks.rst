@@ -92,10 +92,13 @@ input, as listed. CI runs every one marked "CI".
      - outside CI, in ``make signoff``
    * - ``make -C formal all``
      - ``settle_count`` and ``forward_valid`` are loaded before any use after
-       reset (k-induction, with covers)
-     - a sequencer whose reset state is the settle state, and a gain unit
-       whose valid pipeline ignores reset: each proof FAILs, which the
-       target requires
+       reset; every read and write address of the response FIFO's store stays
+       below its depth, in release 1.0's RTL (15) and release 1.1's patched
+       copy (19), with free inputs (k-induction, with covers)
+     - a sequencer whose reset state is the settle state, a gain unit
+       whose valid pipeline ignores reset, and a response FIFO whose pointer
+       wraps at its depth instead of one below: each proof FAILs, which the
+       target requires (the FIFO's at step 6, on ``write_pointer_2``)
      - CI
    * - clock slew in ``make clock-report``
      - worst clock-pin slew at TT per leaf class at most the 50 ps design

@@ -37,3 +37,4 @@ run,date,tree,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cells,n
 24_release_rebuild,2026-12-22,5a0a530 clean clone from an empty build at 14 threads,final (sign-off verdict lost),8.0,,11.9,0,0,10223.6,81252,release 1.0 rebuilt: final netlist DEF and SPEF the same as run 23's at 18 ps; timing ECO stopped on DRT-1231 at the same pin; figures from the sign-off's record in the clone; its verdict and the own checks were lost with the machine; the ECO was not built
 25_eco_clock_leaf,2026-12-22,ECO stages of 5a0a530 on run 23's database (25a),eco sign-off (not recorded),-12.9,,-44.3,0,0,,82131,release 1.1 ECO trial: SIGNOFF FAIL (25 passed; frozen slack clocks goals record); 69 new flops on one clock leaf of 24 sinks gave 237 ps of slew at TT; 2548 cells added 1669 removed 2 resized 0 moved; 7859 nets rerouted
 25_eco_clock_leaf,2026-12-22,ECO stages of baf4646 at a setup margin of 10 ps on run 23's database (25b),eco route (stage report),-0.9,,10.4,0,0,,82133,release 1.1 ECO trial: four leaf buffer copies for the 69 new flops; setup lost 16.4 ps from the estimate to the routed extraction; sign-off stopped before its verdict
+26_release_run,2026-12-22,2611dca clean clone from an empty build at 14 threads,release 1.0 timing ECO (stopped),22.1,,-1.4,,,,,release 1.1 release run: release 1.0 routed with run 23's figures (setup -66.3 ps and TNS -6287.9 ps at the start of global route; +22.1 ps setup and -1.4 ps hold after detailed route); stopped in release 1.0's timing ECO by the end of the working stretch and its build folder lost with the machine; no verdict

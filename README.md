@@ -116,12 +116,14 @@ its two ECO stages (edit, then route) and its sign-off configuration
 signs off release 1.0, builds the ECO on that build beside 1.0's sign-off,
 and signs off the ECO with its own checks beside, at the release bars
 (`--release`). Release 1.1 is not signed off: no `make signoff` on one
-commit has yet built it. Run 26, that release run, started from an empty
-folder on commit 2611dca at 14 threads. When this table was last written it
-had routed release 1.0 with the figures of runs 23 and 24 (setup -66.3 ps at
-the start of global route, then +22.1 ps of setup and -1.4 ps of hold after
-detailed route) and was in release 1.0's timing ECO; it had not reached the
-release 1.1 ECO.
+commit has yet built it. Run 26, the first such run, started from an empty
+folder on commit 2611dca at 14 threads and routed release 1.0 with the
+figures of runs 23 and 24 (setup -66.3 ps at the start of global route, then
++22.1 ps of setup and -1.4 ps of hold after detailed route). It was stopped
+in release 1.0's timing ECO, and its build folder was lost with the machine,
+so it has no verdict. Run 27, the next release run, started from an empty
+folder on commit bc006b6, whose flow, ECO and sign-off files are those of
+2611dca.
 
 What stands, and from which run:
 
@@ -170,7 +172,7 @@ they lie under `$FLOW_HOME/platforms/asap7`.
 | `make final-checks` | insertion, skew and clock-pin slew per mode and corner, SLVT share and utilization, switchover, four-state reset, latency and scan shift on the final netlist |
 | `make handoff` | LEF abstract, a late and an early Liberty timing model for each functional mode at SS and FF, netlist, SPEF and one SDC per mode, in `build/flow/handoff/` |
 | `make model-check` | each timing model against the netlist with SPEF under the same mode SDC, within 3 ps |
-| `make formal-proofs` | the k-induction proofs that two control registers are loaded before use |
+| `make formal-proofs` | the k-induction proofs that two control registers are loaded before use and that the response FIFO's store addresses stay below its depth in both releases |
 | `make model` | the two Murphi models of the table protocol (outside CI) |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make function` | `signoff run --only lock,design,bench,coverage,mutants` |
@@ -218,9 +220,10 @@ release 1.1. What stands open:
 - `make signoff` through both releases takes longer than one working stretch
   of the machine: release 1.0 to its GDS took 4 h 05 min at 14 threads (run
   24), and the ECO's build beside 1.0's sign-off and then its sign-off about
-  2 h 30 min more, from run 25's stage times. Run 26 (2611dca) is that run;
-  if it is stopped before its end, `make` resumes it in the same folder from
-  the last stage whose inputs are unchanged, and its record will say so.
+  2 h 30 min more, from run 25's stage times. Run 26 (2611dca) was stopped
+  before the ECO and its folder lost; run 27 (bc006b6) is the next try. A
+  stopped run resumes by `make` in the same folder from the last stage whose
+  inputs are unchanged, but not on a new machine, which starts empty.
 - Setup in mode W is +9.2 ps (run 20), down from +22.2 ps in run 15, and
   +8.0 ps on the sorted netlist's database with the timing ECO at 18 ps
   (runs 23 and 24). The
