@@ -141,7 +141,7 @@ eco-clock-report:
 	python3 scripts/clock_report.py --build $(ECO_BUILD_DIR) --database final.odb --spef final.spef
 
 eco-cell-check:
-	$(OPENROAD) -python -no_splash -exit scripts/check_cells.py $(ECO_BUILD_DIR) final.odb flow/config.mk
+	$(OPENROAD) -python -no_splash -exit scripts/check_cells.py $(ECO_BUILD_DIR) final.odb flow/config.mk $(BUILD_DIR)/4_scan.odb
 
 eco-switchover:
 	python3 scripts/run_switchover.py --netlist $(ECO_BUILD_DIR)/final.v --case $(ECO_CASES)/switchover
@@ -174,17 +174,18 @@ eco-checks: $(ECO_BUILD_DIR)/final.gds eco-source
 
 # Sign-off of the ECO, recorded in runs/signoff.csv beside release 1.0, with
 # the own checks beside it in a log of their own. Its setup target comes from
-# release 1.0's sign-off of the same build, which must have run. The run takes
-# the release bars (--release: nothing may be open, and the gate-level
-# simulation runs), so that one make signoff also gives release 1.1's
-# release verdict.
+# release 1.0's sign-off of the same build, which must have run. A second
+# run then takes the release bars (nothing may be open, and the figures must
+# match the record), so that one make signoff also gives release 1.1's
+# release verdict. The command refuses --record and --release in one run.
 ECO_CHECK_LOG := $(ECO_DIR)/eco_checks.log
 eco-signoff: $(ECO_BUILD_DIR)/final.gds eco-source
 	python3 flow/eco_targets.py build/signoff_full/report.json $(ECO_BUILD_DIR)/eco_targets.toml
 	status=0; \
 	echo "[eco] own checks beside the ECO's sign-off, log $(ECO_CHECK_LOG)"; \
 	$(MAKE) --no-print-directory eco-checks > $(ECO_CHECK_LOG) 2>&1 & checks=$$!; \
-	signoff run $(ECO_CONFIG) --out build/signoff_eco --record --release -j $(THREADS) || status=1; \
+	signoff run $(ECO_CONFIG) --out build/signoff_eco --record -j $(THREADS) || status=1; \
+	signoff run $(ECO_CONFIG) --out build/signoff_eco_release --release -j $(THREADS) || status=1; \
 	if wait $$checks; then echo "[eco] own checks passed"; else echo "[eco] own checks failed, see $(ECO_CHECK_LOG)"; status=1; fi; \
 	grep -E '^\[eco\]|PASS|FAIL|failed' $(ECO_CHECK_LOG) | tail -n 60; \
 	exit $$status

@@ -131,6 +131,25 @@ input, as listed. CI runs every one marked "CI".
      - an SDC with ``source /opt/signoff/sdc.tcl`` appended: "names
        ['/opt/signoff/sdc.tcl']", FAIL
      - outside CI, in ``make signoff``
+   * - ``make port-registers``, ``eco-port-registers``
+     - every functional input port meets only buffers, inverter pairs, the
+       scan mux and the two protocol uses of ports before its first register
+     - release 1.0's final database of run 27: "5 of 65 ports failed"
+       (``s_axis_tvalid``, ``s_axis_tuser``, ``s_axis_tlast``,
+       ``rsp_axis_tready``, ``fb_tvalid``), PORT REGISTERS FAIL; the ECO's
+       final database of the same build: PASS on all 65
+     - outside CI, in ``make signoff`` (on the ECO)
+   * - ``eco-mode-timing`` (``scripts/mode_timing.tcl``)
+     - slack of each mode in a session of its own on the ECO's final
+       database; in mode W the worst setup path at SS must not start at an
+       input port
+     - release 1.0's final database of run 27: "func_w ss setup 11.8 ps from
+       s_axis_tuser (input port)", MODE TIMING FAIL. The first version took
+       the first path group's worst path, not the worst of all groups, and
+       so failed on the ECO too (``rst_n`` at +98.6 ps, with the worst path at
+       +12.3 ps from ``u_reset_sync.reset_reg``); it now takes the worst of
+       the groups and fails if that path's slack is not the mode's worst
+     - outside CI, in ``make signoff`` (on the ECO)
    * - fixed outline in ``scripts/check_floorplan.py``
      - core and die equal the fixed sizes of the settings
      - settings with a core width of 197.8 um: "core width 197.856 um (fixed

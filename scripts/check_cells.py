@@ -44,8 +44,9 @@ database = sys.argv[2]
 settings_path = sys.argv[3]
 settings = dict(re.findall(r"^(?:export\s+)?([A-Z0-9_]+)\s*[:?]?=\s*(.*)$", open(settings_path).read(), re.M))
 
-# Start utilization, before placement
-start = load(f"{build}/4_scan.odb")
+# Start utilization, before placement. An ECO build has no placement stage
+# of its own, so it names release 1.0's.
+start = load(sys.argv[4] if len(sys.argv) > 4 else f"{build}/4_scan.odb")
 print(f"INFO start utilization {utilization(start, False):.1f}% (target {settings['CORE_UTILIZATION'].strip()}%)")
 
 # Final utilization and the threshold flavours of the logic cells

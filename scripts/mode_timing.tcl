@@ -18,7 +18,18 @@ set status 0
 foreach corner [list [slow_corner] [fast_corner]] {
   set setup [sta::worst_slack -max -scene $corner]
   set hold [sta::worst_slack -min -scene $corner]
-  set path [lindex [find_timing_paths -path_delay max -scenes $corner -group_path_count 1] 0]
+  # Take the worst of the path groups' worst paths, since the first group
+  # returned is not always the worst (rst_n has a group of its own)
+  set path {}
+  foreach candidate [find_timing_paths -path_delay max -scenes $corner -group_path_count 1] {
+    if {$path eq {} || [get_property $candidate slack] < [get_property $path slack]} {
+      set path $candidate
+    }
+  }
+  if {abs([get_property $path slack] - $setup) > 0.05} {
+    puts "\[timing\] the worst path found does not carry the worst slack"
+    set status 1
+  }
   set start [get_full_name [get_property $path startpoint]]
   set from_port [expr {[llength [get_ports -quiet $start]] > 0}]
   puts [format "\[timing\] %s %s setup %.1f ps from %s%s, hold %.1f ps" $::env(TIMING_MODE) $corner $setup \
