@@ -174,8 +174,10 @@ new bench cases raised E5 and E6.
        register, one edge later, with a threshold of 6 while
        ``s_axis_tready`` is high. Only the two uses of the AXI4-Stream
        handshake stay at the ports (interface, section Ports).
-     - input register check on both final netlists; bench run
-       ``credit_stall``; the ECO's sign-off run
+     - input register check on both final databases of run 28 (FAIL on 5
+       ports of release 1.0, PASS on release 1.1); bench run
+       ``credit_stall``; the ECO's sign-off in run 28, where the worst setup
+       path in ``func_w`` starts at ``u_reset_sync.reset_reg``
    * - E2
      - With ``rsp_axis_tready`` high, four reads accepted back to back leave
        the counter at 3 for about ten edges while their responses are on the
@@ -242,8 +244,8 @@ new bench cases raised E5 and E6.
      - sign-off's timing checks on run 23's layout rebuilt from the timing
        ECO at 18 ps: +11.9 ps at FF in every mode; run 24 rebuilt the same
        database and its sign-off recorded +11.9 ps, but its verdict was lost
-       (``runs/24_release_rebuild.rst``), so no whole sign-off verdict
-       stands on it
+       (``runs/24_release_rebuild.rst``); runs 27 and 28 rebuilt it again
+       and signed it off with +11.9 ps (``runs/28_release_1_1.rst``)
    * - E8
      - The ECO stage placed its new cells at the mean place of their loads
        and legalized them to the nearest free sites. Around the response FIFO
@@ -273,9 +275,9 @@ new bench cases raised E5 and E6.
        the released extraction.
      - run 25b (``runs/25_eco_clock_leaf.rst``): the route stage's own
        report read hold +10.4 ps at FF and setup -0.9 ps at SS, with the
-       slew no longer among its worst figures; its sign-off was stopped
-       before a verdict, so the ``clocks`` check has not passed on an ECO
-       layout yet
+       slew no longer among its worst figures; run 28, the release run
+       (``runs/28_release_1_1.rst``): four leaf buffer copies, clock slew
+       46.5 ps at TT, and sign-off's ``clocks`` check passed on the ECO
 
 Surviving mutants
 -----------------

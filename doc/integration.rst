@@ -9,8 +9,11 @@ specification. Every figure names the run that made it. Most figures come
 from run 19, the first build that passed sign-off. Release 1.0 is the build
 of run 20, the same flow from an empty build folder, which passed sign-off
 too and matches run 19 within 1.3 ps of slack and 1.2 ps of insertion and
-skew. Where a figure comes from another run, the text says which run and
-why.
+skew. Release 1.1 is the ECO built and signed off in run 28, on that run's
+rebuild of release 1.0. It keeps the outline, pins, clock tree and power
+grid, and changes the port timing, the credit count and the hold margin
+below, which name run 28. Where a figure comes from another run, the text
+says which run and why.
 
 Outline and pins
 ----------------
@@ -278,23 +281,45 @@ only. The minimum delays are 0 at every port.
 
 The budgets are the same in both releases. In release 1.0 the input ports
 ``s_axis_tvalid``, ``s_axis_tuser``, ``s_axis_tlast``, ``rsp_axis_tready``
-and ``fb_tvalid`` met logic before their first register, and the path from
-``s_axis_tuser`` to the credit counter was the worst in mode W. In release
+and ``fb_tvalid`` meet logic before their first register, and the path from
+``s_axis_tuser`` to the credit counter is the worst in mode W. In release
 1.1 each functional input meets only buffers before its first register,
 except ``s_axis_tvalid`` into the input valid register and
 ``rsp_axis_tready`` into the response port register and the FIFO read
-(interface specification, section Ports). ``make eco-port-registers`` checks
-this on the ECO's final database. No release 1.1 database has been signed
-off yet (runs 25a and 25b, on run 23's database, were trials, and no
-result of this check on their final databases is on record); the same check
-passed on the detailed-routed database of run 22's trial, which still had
-one open net.
+(interface specification, section Ports). On the final databases of run 28
+the input register check fails on release 1.0 (5 of 65 ports) and passes on
+release 1.1 (65 of 65).
 
-The top sees the response credits only through ``s_axis_tready``. With the
-host taking every response word, four read packets back to back leave it
-high, as in release 1.0, and six reads are accepted before it falls while
-``rsp_axis_tready`` is low (interface specification, section Response FIFO
-and back-pressure).
+The worst paths from the functional inputs in mode W, as ``make
+port-timing`` reads them on run 28's final databases with extracted
+parasitics (OpenROAD's timer, which read the release 1.0 port path 3.8 ps
+more optimistic than sign-off's +8.0 ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Release 1.0
+     - Release 1.1
+   * - setup at SS
+     - +11.8 ps, ``s_axis_tuser`` to ``u_config.credit[4]_reg``
+     - +28.4 ps, ``rsp_axis_tready`` to the response port register
+       (``rsp_axis_tdata[5]_reg``)
+   * - hold at FF
+     - +21.8 ps, ``s_axis_tdata[7]`` to the input register
+     - +14.4 ps, ``rsp_axis_tready`` to ``rsp_axis_tvalid_reg``
+
+The top sees the response credits only through ``s_axis_tready``. In
+release 1.1 the block counts them from registers: the counter loses 3 one
+edge after the input register holds a packet's last beat, gains 1 one edge
+after a store read and gains 2 for a one-word answer, and ``s_axis_tready``
+stays high while 6 or more credits are left and rises again at 3 or more
+when it is low. The response FIFO holds 20 words, a store of 19 and the port
+register. With the host taking every response word, four read packets back
+to back leave ``s_axis_tready`` high, as in release 1.0. With
+``rsp_axis_tready`` held low, six reads are accepted before it falls, one
+more than in release 1.0, and 18 words are then owed (interface
+specification, section Response FIFO and back-pressure).
 
 Hold margin
 ~~~~~~~~~~~
@@ -303,38 +328,41 @@ Flat timing at the top reads hold inside a copy a few picoseconds worse than
 the block alone, because the clock ports see the top's edge and the
 parasitics across the boundary differ. The block therefore leaves at least
 10 ps of hold slack at FF in every mode at sign-off, held as a sign-off goal.
-You can count on that 10 ps inside each copy. Run 19 leaves 10.3 ps in every
-mode. Run 15 left 3.2 ps and missed the goal, and so did run 23, a rebuild
-of release 1.0 from the sorted netlist, with 9.6 ps. The timing ECO has
-repaired hold to 18 ps instead of 15 since then; sign-off's timing checks
-read +11.9 ps on run 23's layout so rebuilt, and run 24's sign-off of the
-same database recorded +11.9 ps, but its verdict was lost, so no build with
-that margin has a whole sign-off verdict yet. The figures come from the sign-off timing of
-each run, with extracted parasitics.
+You can count on that 10 ps inside each copy. Run 28, the release run of
+release 1.1, leaves +11.9 ps in every mode in release 1.0 of that build and
++11.4 ps in release 1.1. Run 15 left 3.2 ps and missed the goal, and so did
+run 23, a rebuild of release 1.0 from the sorted netlist, with 9.6 ps,
+before the timing ECO repaired hold to 18 ps instead of 15. The figures come
+from the sign-off timing of each run, with extracted parasitics.
 
 .. list-table::
    :header-rows: 1
 
    * - Hold slack at FF
      - Target
-     - Run 19
+     - Release 1.1, run 28
+     - Release 1.0, run 28
      - Run 15
    * - inside the block, ``func_w``
      - at least 10 ps
-     - +10.3 ps
+     - +11.4 ps
+     - +11.9 ps
      - +3.2 ps, target missed
    * - inside the block, ``func_n``
      - at least 10 ps
-     - +10.3 ps
+     - +11.4 ps
+     - +11.9 ps
      - +3.2 ps, target missed
    * - inside the block, ``shift``
      - at least 10 ps
-     - +10.3 ps
+     - +11.4 ps
+     - +11.9 ps
      - +3.2 ps, target missed
    * - output ports, every mode
      - no negative slack
-     - +45.7 ps
-     - +45.7 ps
+     - not read
+     - not read
+     - +45.7 ps (and run 19)
 
 Power and IR drop
 -----------------

@@ -74,22 +74,21 @@ Rebuilding
 ~~~~~~~~~~
 
 ``make signoff`` builds release 1.0 from the RTL, signs it off and runs the
-own checks, then builds the ECO on that database, signs it off and runs the
+own checks, then builds the ECO on that database, signs it off with
+``--record`` and again at the release bars (``--release``), and runs the
 own checks on it. To build only release 1.0, use ``make gds``. To build
 release 1.1 on an existing release 1.0 build, use ``make eco-gds``, and
-``make eco-signoff`` to sign it off; that sign-off runs at the release bars
-(``--release``) and records its figures. The whole ``make signoff`` takes
-about 6 h 35 min at 14 threads (release 1.0 to its GDS in 4 h 05 min in run
-24, and about 2 h 30 min for the ECO from run 25's stage times); if it is
+``make eco-signoff`` to sign it off. The whole ``make signoff`` took
+2 h 34 min at 14 threads in run 28, with a peak of 16.3 GB. If it is
 stopped, ``make signoff`` in the same folder resumes from the last stage
 whose inputs are unchanged.
 
-Release 1.1 is not yet signed off. Its function checks pass on the patched
-copy. Its first sign-off, on run 23's release 1.0 database, failed on a
-full clock leaf to which the edit had added 69 flops (run 25a, design
-review E9); the edit now gives such flops copies of the leaf's buffer, and
-with that fix the route stage read -0.9 ps of setup at SS at a setup margin
-of 10 ps (run 25b). The margin is now 30 ps, which has not run.
+Release 1.1 is signed off by run 28 (``runs/28_release_1_1.rst``), one
+``make signoff`` from an empty build folder on commit 29a34e0. Setup in mode
+W at SS rose from +8.0 ps in release 1.0 of the same build to +12.3 ps, and
+its worst path now starts at the reset synchronizer, not at an input port.
+Hold at FF is +11.4 ps in every mode. The ECO added 2,563 cells, removed
+1,669, resized 5 and moved none, and sign-off counted 7,911 nets rerouted.
 
 Release 1.0
 -----------

@@ -1,7 +1,7 @@
 # Verification targets
 
 .PHONY: ci model test-model cases cases-check bench function clock-mux switchover \
-        reset-x scan-shift latency early formal-proofs port-registers
+        reset-x scan-shift latency early formal-proofs port-registers port-timing
 
 SIGNOFF_CONFIG := signoff/taranaki_dpd.toml
 
@@ -67,6 +67,13 @@ PORT_DESIGN ?= $(BUILD_DIR)/final.odb
 port-registers: $(PORT_DESIGN)
 	@mkdir -p $(REPORT_DIR)
 	PORT_DESIGN=$(PORT_DESIGN) $(OPENROAD) -no_init -no_splash -exit -threads 1 scripts/check_input_registers.tcl
+
+# Worst setup and hold paths from the functional inputs in mode W, on a
+# routed database and its SPEF (release 1.0's final by default)
+TIMING_DATABASE ?= $(BUILD_DIR)/final.odb
+TIMING_SPEF ?= $(BUILD_DIR)/final.spef
+port-timing:
+	TIMING_DATABASE=$(TIMING_DATABASE) TIMING_SPEF=$(TIMING_SPEF) $(OPENROAD_RUN) scripts/port_timing.tcl
 
 # Constraints and taps on the placed database
 early: $(BUILD_DIR)/5_1_global_place.odb

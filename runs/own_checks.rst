@@ -134,16 +134,16 @@ input, as listed. CI runs every one marked "CI".
    * - ``make port-registers``, ``eco-port-registers``
      - every functional input port meets only buffers, inverter pairs, the
        scan mux and the two protocol uses of ports before its first register
-     - release 1.0's final database of run 27: "5 of 65 ports failed"
+     - release 1.0's final database of runs 27 and 28: "5 of 65 ports failed"
        (``s_axis_tvalid``, ``s_axis_tuser``, ``s_axis_tlast``,
        ``rsp_axis_tready``, ``fb_tvalid``), PORT REGISTERS FAIL; the ECO's
-       final database of the same build: PASS on all 65
+       final database of each build: PASS on all 65
      - outside CI, in ``make signoff`` (on the ECO)
    * - ``eco-mode-timing`` (``scripts/mode_timing.tcl``)
      - slack of each mode in a session of its own on the ECO's final
        database; in mode W the worst setup path at SS must not start at an
        input port
-     - release 1.0's final database of run 27: "func_w ss setup 11.8 ps from
+     - release 1.0's final database of runs 27 and 28: "func_w ss setup 11.8 ps from
        s_axis_tuser (input port)", MODE TIMING FAIL. The first version took
        the first path group's worst path, not the worst of all groups, and
        so failed on the ECO too (``rst_n`` at +98.6 ps, with the worst path at

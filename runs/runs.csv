@@ -38,3 +38,6 @@ run,date,tree,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cells,n
 25_eco_clock_leaf,2026-12-22,ECO stages of 5a0a530 on run 23's database (25a),eco sign-off (not recorded),-12.9,,-44.3,0,0,,82131,release 1.1 ECO trial: SIGNOFF FAIL (25 passed; frozen slack clocks goals record); 69 new flops on one clock leaf of 24 sinks gave 237 ps of slew at TT; 2548 cells added 1669 removed 2 resized 0 moved; 7859 nets rerouted
 25_eco_clock_leaf,2026-12-22,ECO stages of baf4646 at a setup margin of 10 ps on run 23's database (25b),eco route (stage report),-0.9,,10.4,0,0,,82133,release 1.1 ECO trial: four leaf buffer copies for the 69 new flops; setup lost 16.4 ps from the estimate to the routed extraction; sign-off stopped before its verdict
 26_release_run,2026-12-22,2611dca clean clone from an empty build at 14 threads,release 1.0 timing ECO (stopped),22.1,,-1.4,,,,,release 1.1 release run: release 1.0 routed with run 23's figures (setup -66.3 ps and TNS -6287.9 ps at the start of global route; +22.1 ps setup and -1.4 ps hold after detailed route); stopped in release 1.0's timing ECO by the end of the working stretch and its build folder lost with the machine; no verdict
+27_release_run,2026-12-22,bc006b6 clean clone from an empty build at 14 threads,signoff,8.0,0.0,11.9,0,0,10223.6,81252,release 1.0 SIGNOFF PASS (28) on the sorted netlist with the timing ECO at 18 ps; ECO built (setup +12.3 ps and hold +11.4 ps in an unrecorded sign-off that failed only on record); the ECO's sign-off refused --record with --release (SIGNOFF ERROR) and two own checks of the ECO had faults (mode timing took the first path group; cell check wanted the ECO's own 4_scan.odb); 2 h 54 min
+28_release_1_1,2026-12-22,29a34e0 clean clone from an empty build at 14 threads,signoff,8.0,0.0,11.9,0,0,10223.6,81252,release 1.0 SIGNOFF PASS (28); same final netlist and DEF as run 27
+28_release_1_1,2026-12-22,29a34e0 (same run),eco signoff --record and --release,12.3,0.0,11.4,0,0,10310.7,82146,release 1.1: SIGNOFF PASS (29) and at the release bars SIGNOFF PASS (30); every own check passed on the ECO; 2563 cells added 1669 removed 5 resized 0 moved; 7911 nets rerouted; make signoff 2 h 33 min 58 s and 16.3 GB peak

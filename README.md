@@ -17,9 +17,10 @@ mirrored pairs across the middle, the three capture macros on the south edge,
 the forward path in the north band and the clock muxes in the centre gap.
 `runs/layout.png` and `runs/layout_density.png` show the placement of run 05.
 
-Release 1.0 passes sign-off. Release 1.1, a functional ECO of it, has
-landed as a patch, an ECO stage and a sign-off configuration, and is not yet
-signed off (section Release 1.1 below).
+Release 1.0 passes sign-off. Release 1.1, a functional ECO of it that
+takes the response credit count off the input ports, passes sign-off too:
+run 28, one `make signoff` from an empty build folder on commit 29a34e0,
+signed off both (section Release 1.1 below).
 
 Release 1.0: run 20, a full `make signoff` from an empty build
 folder in a clean clone, on the flow of commit ae3de91 (the clone began at
@@ -110,37 +111,45 @@ Known limits of 1.0:
 
 Release 1.1 is a functional ECO of release 1.0 that counts the response
 credits from registers, so that no functional input port meets logic before
-its first register (design review E1, `doc/release_notes.rst`). Its patch,
-its two ECO stages (edit, then route) and its sign-off configuration
-(`signoff/taranaki_dpd_eco.toml`) have landed, and `make signoff` builds and
-signs off release 1.0, builds the ECO on that build beside 1.0's sign-off,
-and signs off the ECO with its own checks beside, at the release bars
-(`--release`). Release 1.1 is not signed off: no `make signoff` on one
-commit has yet built it. Run 26, the first such run, started from an empty
-folder on commit 2611dca at 14 threads and routed release 1.0 with the
-figures of runs 23 and 24 (setup -66.3 ps at the start of global route, then
-+22.1 ps of setup and -1.4 ps of hold after detailed route). It was stopped
-in release 1.0's timing ECO, and its build folder was lost with the machine,
-so it has no verdict. Run 27, the next release run, started from an empty
-folder on commit bc006b6, whose flow, ECO and sign-off files are those of
-2611dca.
+its first register (design review E1, `doc/release_notes.rst`). The frozen
+RTL and the release flow stay as they are. The RTL and test changes are a
+patch in `eco/` that make applies to a copy, the ECO is two scripted stages
+on release 1.0's routed database (edit, then route), and it has its own
+sign-off configuration, `signoff/taranaki_dpd_eco.toml`, with the same
+locked limits, a `[frozen]` table and its own goals.
 
-What stands, and from which run:
+Release 1.1 is signed off. Run 28, one `make signoff THREADS=14` from an
+empty build folder on commit 29a34e0, rebuilt release 1.0 and gave
+`SIGNOFF PASS taranaki_dpd: 28 passed`, built the ECO on that database and gave `SIGNOFF PASS taranaki_dpd_eco: 29 passed`, and
+at the release bars `SIGNOFF PASS taranaki_dpd_eco: 30 passed`. Every own check passed on the
+ECO's final layout and netlist (`runs/28_release_1_1.rst`).
 
-| Item | Result | Run |
-| --- | --- | --- |
-| The ECO configuration's function checks on the patched copy | 12 bench runs pass; lines 99.05%, branches 98.03%; mutants 30 of 30 and 20 of 20 | `make eco-bench` on commit ae26c43 |
-| The patched bench on release 1.0's RTL | every run fails, first at cycle 16 (`s_axis_tready` against the count) | a check of the bench, not a numbered run |
-| Input register check on release 1.0's synthesized netlist | fails on `s_axis_tvalid`, `s_axis_tuser`, `s_axis_tlast`, `rsp_axis_tready` and `fb_tvalid` | `make port-registers`, run 21's netlist |
-| Release 1.0 rebuilt from an empty folder (aa427fc) | SIGNOFF PASS (29); setup +12.7 ps in W, hold +10.2 ps | run 21 |
-| Release 1.0 rebuilt from the sorted netlist (8b33c94) | SIGNOFF FAIL (27 passed): the own hold goal of 10 ps missed at 9.6 ps, at an SRAM input (design review E7); every locked limit passed | run 23, `runs/23_sorted_rebuild.rst` |
-| Release 1.0's timing ECO again at a hold margin of 18 ps, on run 23's routed database | the incremental route stopped on DRT-1231 at `u_update.u_scatter.rounded[41]_reg/SE`, a flop whose SI and QN nets got new hold buffers in the row below while its SE net kept its wires, and the whole route cleared to 0; timing checks of sign-off only (`--only slack,corners,parasitics,goals`): hold +11.9 ps at FF, setup +8.0 ps in W, 81,252 cells; not signed off | run 23 |
-| ECO edit stage on run 21's database | 372 registers changed or new; new cells placed by the global placer at 0.35 of the free space; 2,658 cells added, 1,668 removed, 1 resized, 0 moved; +12.0 ps setup and +10.2 ps hold on estimates; 5,121 nets freed | run 22, `runs/22_eco_route.rst` |
-| ECO route stage on that edit | global route of 5,120 nets in 7 s with no overflow; detailed route to 0 violations in six passes (52 min at 6 threads); one net left open, a released net whose pins the edit changed with no changed cell on it (fixed in the edit stage, not yet run); no extraction, sign-off or own check on a final layout | run 22 |
-| Input register check on the ECO's routed database | passes on all 65 functional input ports | run 22 |
-| Release 1.0 rebuilt at 14 threads from an empty folder (5a0a530) | to its GDS in 4 h 05 min, peak 16.6 GB; final netlist, DEF and SPEF the same as run 23's at 18 ps; the timing ECO stopped on DRT-1231 at the same pin; the sign-off recorded setup +8.0 ps in W and hold +11.9 ps, but its verdict and the own checks were lost with the machine | run 24, `runs/24_release_rebuild.rst` |
-| ECO of 5a0a530 on run 23's database, through its sign-off | SIGNOFF FAIL (25 passed; failed frozen, slack, clocks, goals, record): 69 new flops joined one clock leaf of 24 sinks, 237 ps of clock slew at TT, hold -44.3 ps at FF, setup -12.9 ps in W (design review E9); equiv, lvs, drc, bench, rtl, mutants and coverage passed; 2,548 cells added, 1,669 removed, 2 resized, 0 moved, 7,859 nets rerouted | run 25a, `runs/25_eco_clock_leaf.rst` |
-| ECO of baf4646 with leaf buffer copies, at a setup margin of 10 ps | route stage's report: setup -0.9 ps at SS, hold +10.4 ps at FF, 82,133 cells; sign-off stopped before its verdict; the margin of 30 ps that baf4646 sets has not run | run 25b |
+The ECO's targets, with release 1.0 of the same build and run 20 beside
+them:
+
+| Target | Goal or limit | Release 1.1 (run 28) | Release 1.0, same build (run 28) | Release 1.0 (run 20) |
+| --- | --- | --- | --- | --- |
+| Setup, mode W at SS | above release 1.0's of the same build | +12.3 ps | +8.0 ps | +9.2 ps |
+| Worst setup path, mode W | not from an input port | `u_reset_sync.reset_reg` to `u_config.u_response_fifo.store[5][9]_reg` | `s_axis_tuser` to `u_config.credit[4]_reg` | `s_axis_tuser` to `u_config.credit[4]_reg` |
+| Hold at FF, every mode | at least 10 ps | +11.4 ps | +11.9 ps | +10.3 ps |
+| Input register check | only buffers, inverter pairs and the two protocol uses before the first register | PASS, 65 of 65 ports | FAIL, 5 of 65 ports | FAIL on run 21's netlist of the same RTL |
+| Frozen figures | each class reported with its reason | 2,563 cells added, 1,669 removed, 5 resized, 0 moved; 7,911 nets rerouted (reasons in the release record) | | |
+| Setup, mode N and `shift` at SS | no negative slack | +108.5 ps and +159.4 ps | +114.4 ps and +168.4 ps | +113.5 ps and +168.9 ps |
+| Insertion and skew, mode W at SS | at most 380 ps and 80 ps | 305.2 ps and 47.8 ps | 305.4 ps and 47.5 ps | 302.8 ps and 44.7 ps |
+| Clock slew at registers, TT | at most 60 ps | 46.5 ps | 46.4 ps | 47.1 ps |
+| Latency, both modes | at most 17 cycles | 17 on the final netlist | 17 | 17 |
+| Scan chains | at most 400 flops | 32 chains, 7,904 flops, longest 328 | 32, 7,832, longest 266 | 32, 7,832, longest 266 |
+| Cells | about 50,000 placed | 82,146 | 81,252 | 78,542 |
+| Cell area | | 10,310.7 um2 | 10,223.6 um2 | 10,026.1 um2 |
+| Power, mode W | | 86.3 mW | 85.5 mW | 85.1 mW |
+| Static IR drop | at most 3% a rail | 1.58% | 1.57% | 1.57% |
+| Coverage and mutants | 90% lines and branches; 85% of 30, 70% of 20 | 99.1% and 98.0%; 30 of 30, 20 of 20 | 99.1% and 98.0%; 30 of 30, 19 of 20 | 99.1% and 98.0%; 30 of 30, 19 of 20 |
+
+Release 1.0's figures in the middle column are those of the sorted netlist
+and the timing ECO at 18 ps, which run 28 signed off for the first time
+(runs 23 and 24 built the same database). Runs 21 to 27 were the trials and
+the first tries of the release run (`runs/21_eco_trial.rst` to
+`runs/25_eco_clock_leaf.rst`, and run 27 in the release record).
 
 ## Documents
 
@@ -168,7 +177,7 @@ they lie under `$FLOW_HOME/platforms/asap7`.
 | `make ci` | what CI runs (about 27 minutes at 8 threads): model tests, the case currency check, `signoff --only lock,design,bench,coverage,mutants`, the clock mux, switchover and four-state reset checks, the formal proofs, the flow through global placement and scan stitching with its gates and the floorplan and scan check, `signoff --early` on the placed database, and the netlist latency check |
 | `make place` | synthesis, floorplan, power grid, scan swap, global placement, design repair and detailed placement, one checkpoint per stage |
 | `make gds` | the rest of the flow from the placed database: clock tree, global route, output port buffers, detailed route with antenna repair, the timing ECO, fill and the final database, parasitics and GDS |
-| `make signoff` | `make gds`, then `signoff run signoff/taranaki_dpd.toml` recorded in `runs/signoff.csv` and the own checks on the final layout and the hand-off views, with the release 1.1 ECO built beside them (log `build/eco_build.log`), then the ECO's sign-off with its own checks beside it (log `build/eco/eco_checks.log`) |
+| `make signoff` | `make gds`, then `signoff run signoff/taranaki_dpd.toml` recorded in `runs/signoff.csv` and the own checks on the final layout and the hand-off views, with the release 1.1 ECO built beside them (log `build/eco_build.log`), then the ECO's sign-off, recorded and then at the release bars (`--release`), with its own checks beside it (log `build/eco/eco_checks.log`) |
 | `make final-checks` | insertion, skew and clock-pin slew per mode and corner, SLVT share and utilization, switchover, four-state reset, latency and scan shift on the final netlist |
 | `make handoff` | LEF abstract, a late and an early Liberty timing model for each functional mode at SS and FF, netlist, SPEF and one SDC per mode, in `build/flow/handoff/` |
 | `make model-check` | each timing model against the netlist with SPEF under the same mode SDC, within 3 ps |
@@ -179,15 +188,14 @@ they lie under `$FLOW_HOME/platforms/asap7`.
 | `make switchover`, `make reset-x`, `make latency` | the project's own switchover, four-state reset and netlist latency checks |
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make port-registers` | the input register check, on `build/flow/final.odb` or `PORT_DESIGN=` a database or netlist |
+| `make port-timing` | the worst setup paths at SS and hold paths at FF from the functional inputs in mode W, on `build/flow/final.odb` or `TIMING_DATABASE=` and `TIMING_SPEF=` |
 | `make eco-source`, `make eco-bench` | the patched copy of release 1.1 under `build/eco/source`, and its function checks as CI runs them |
 | `make eco-gds`, `make eco-signoff` | the release 1.1 ECO on the release 1.0 build, its GDS, and its sign-off and own checks |
 
-`make signoff` from an empty build took 3 h 50 min to release 1.0's sign-off
-verdict at 14 threads, with a peak of 16.0 GB in the timing ECO (run 17, stage
-times in its record). Release 1.1's ECO adds its two stages (10 and 63
-minutes at 5 and 6 threads beside other runs, run 22), its sign-off and its
-own checks; `make signoff` has not yet run through both releases.
-It exits non-zero while the sign-off verdict is not PASS.
+`make signoff` from an empty build took 2 h 34 min at 14 threads through
+both releases, with a peak of 16.3 GB in release 1.0's timing ECO (run 28,
+stage times in its record). It exits non-zero unless both sign-off
+verdicts are PASS and every own check passes.
 Thread counts are pinned by `THREADS` (default 12; CI uses 8). Build products go to
 `build/`, which you can make a link to a cache folder.
 
@@ -197,40 +205,21 @@ Only a `SIGNOFF PASS` from `signoff run signoff/taranaki_dpd.toml` signs
 release 1.0 off, and one from `signoff run signoff/taranaki_dpd_eco.toml`
 release 1.1. What stands open:
 
-- Release 1.1 has not been built by `make signoff` on one commit, so it has
-  no sign-off verdict, no frozen figures from a release run and no own checks
-  on a final layout. Its one sign-off so far (run 25a, on run 23's database)
-  failed on a full clock leaf (E9); the fixed edit (run 25b) reached -0.9 ps
-  of setup at SS in its route stage's report at a setup margin of 10 ps, and
-  the margin of 30 ps now set has not run (`runs/25_eco_clock_leaf.rst`).
-  Hold at FF in run 25b was +10.4 ps, on a released path that the ECO's
-  repair does not change, 0.4 ps above the goal.
-- Release 1.0 with the sorted netlist and the timing ECO at 18 ps has no
-  sign-off verdict: run 23 read its timing checks only, and run 24, which
-  rebuilt the same database, lost its verdict with the machine
-  (`runs/24_release_rebuild.rst`). Both read +11.9 ps of hold at FF and
-  +8.0 ps of setup in W, with 81,252 cells.
 - DRT-1231: the release flow's timing ECO stops on it at
   `u_update.u_scatter.rounded[41]_reg/SE` on every build of release 1.0 from
-  the sorted netlist (runs 23 and 24), and frees every wire for its whole
-  route, as release 1.0's flow did; that flow is frozen with release 1.0.
-  The functional ECO reroutes the nets of cells in the rows above and below
-  each new cell and did not stop on DRT-1231 in runs 25a and 25b; its
-  retry on that stop has not met a failing case.
-- `make signoff` through both releases takes longer than one working stretch
-  of the machine: release 1.0 to its GDS took 4 h 05 min at 14 threads (run
-  24), and the ECO's build beside 1.0's sign-off and then its sign-off about
-  2 h 30 min more, from run 25's stage times. Run 26 (2611dca) was stopped
-  before the ECO and its folder lost; run 27 (bc006b6) is the next try. A
-  stopped run resumes by `make` in the same folder from the last stage whose
-  inputs are unchanged, but not on a new machine, which starts empty.
-- Setup in mode W is +9.2 ps (run 20), down from +22.2 ps in run 15, and
-  +8.0 ps on the sorted netlist's database with the timing ECO at 18 ps
-  (runs 23 and 24). The
-  worst path is the `s_axis_tuser` port path, which carries about 78 ps of
-  hold buffers that the 15 ps hold margin put there.
-- The block has 78,542 placed cells (run 20), and 81,252 with the timing
-  ECO at 18 ps (runs 23 and 24), against about 50,000 in the
+  the sorted netlist (runs 23, 24, 27 and 28), and frees every wire for its
+  whole route, which costs about 21 minutes a build; that flow is frozen
+  with release 1.0. The functional ECO reroutes the nets of the cells in the
+  rows beside each new cell and did not stop on DRT-1231 in runs 25a, 25b,
+  27 and 28; its retry on that stop has not met a failing case.
+- Setup in mode W is +9.2 ps in run 20 and +8.0 ps in release 1.0 on the
+  sorted netlist with the timing ECO at 18 ps (run 28), on the
+  `s_axis_tuser` port path with about 78 ps of hold buffers. Release 1.1
+  takes that path away and reads +12.3 ps (run 28), from the reset
+  synchronizer to the response FIFO's store, with the correlator's paths
+  next at about +16.6 ps.
+- The block has 78,542 placed cells (run 20), 81,252 with the timing ECO at
+  18 ps and 82,146 in release 1.1 (run 28), against about 50,000 in the
   requirements. Every unit came out above the plan's estimate, nothing is
   added or cut to reach a size, and `CORR_LAGS` is already at its minimum of
   8 (`runs/sizing.rst`).
@@ -238,15 +227,6 @@ release 1.1. What stands open:
   accumulate loop among them, and their share of power (57.7 mW of 85.1 mW, run 20)
   and IR drop are estimates.
 - No ATPG pattern set or fault coverage figure exists.
-- Synthesis did not repeat its netlist byte for byte between builds, so two
-  builds of one commit differed from global route on (runs 17, 20 and 21).
-  The cause was the order in which `splitnets` adds bit wires, which follows
-  memory addresses and sets the names that `insbuf` gives. The flow now sorts
-  the design after it (commit 03058bb), and four syntheses of one commit in
-  two folders gave one netlist. The change renames nets and buffers of
-  release 1.0's netlist and changes no cell. The first release 1.0 build
-  with it (run 23) failed the own hold goal by 0.4 ps (E7); see the second
-  open item.
 - The port buffers are added between global and detailed routing. The
   stitching stage still places each `scan_out` gate at its port, so a later
   flow could add the buffer there, which needs a run from placement.
@@ -254,6 +234,17 @@ release 1.1. What stands open:
   `rst_n` is low at power-up (`doc/integration.rst`).
 - The block is one flat level, so the sign-off checks of hardened levels and
   flat timing across levels do not apply.
+
+Closed for release 1.1 (runs 21 to 28): the input ports that met logic
+before their first register (E1, the ECO); a synthesis that gave one
+netlist for one commit in any folder, since the flow sorts the design after
+`splitnets` (commit 03058bb; runs 24, 27 and 28 rebuilt one release 1.0
+database, the same to the byte in its final netlist, DEF and SPEF for runs
+23 and 24); the own hold goal on that database (E7, +11.9 ps at FF in run
+28); a full clock leaf in the ECO (E9); the undriven read-multiplexer wires
+of synthesis, which lie at store addresses that the proof `fifo-pointers`
+shows are never read; and one `make signoff` that builds, signs off and
+checks both releases (run 28).
 
 Closed between run 15, the first release run, and release 1.0 (run 20): the electrical port-buffer item (runs 19 and 20, a
 BUFx2 behind each `scan_out` gate, added before detailed routing), a full
