@@ -124,6 +124,12 @@ empty build folder on commit 29a34e0, rebuilt release 1.0 and gave
 at the release bars `SIGNOFF PASS taranaki_dpd_eco: 30 passed`. Every own check passed on the
 ECO's final layout and netlist (`runs/28_release_1_1.rst`).
 
+![Release 1.1 routed layout](runs/layout_eco_routed.png)
+
+The picture shows release 1.1 as run 28 routed it, without the power grid
+and fill. It was drawn by `make route-picture BUILD_DIR=build/eco/flow
+LOG_DIR=build/eco/flow/logs -o build/eco/flow/final.odb`.
+
 The ECO's targets, with release 1.0 of the same build and run 20 beside
 them:
 
