@@ -21,8 +21,9 @@ the release bars, and ran the ECO's own checks on its final layout.
    * - release 1.1, ``signoff run signoff/taranaki_dpd_eco.toml --release``
      - ``SIGNOFF PASS taranaki_dpd_eco: 30 passed``; not applicable: antenna, rebuilt, levels, faults
 
-Every own check passed, on release 1.0 of this build and on the ECO's
-final layout and netlist:
+Every own check that ``make signoff`` runs passed, on release 1.0 of this
+build and on the ECO's final layout and netlist. The input register check,
+run by hand on release 1.0 of the same build, fails there, as it must:
 
 .. list-table::
    :header-rows: 1
