@@ -214,7 +214,7 @@ release 1.1. What stands open:
 - DRT-1231: the release flow's timing ECO stops on it at
   `u_update.u_scatter.rounded[41]_reg/SE` on every build of release 1.0 from
   the sorted netlist (runs 23, 24, 27 and 28), and frees every wire for its
-  whole route, which costs about 21 minutes a build; that flow is frozen
+  whole route, which costs 16 to 21 minutes a build (runs 27 and 28); that flow is frozen
   with release 1.0. The functional ECO reroutes the nets of the cells in the
   rows beside each new cell and did not stop on DRT-1231 in runs 25a, 25b,
   27 and 28; its retry on that stop has not met a failing case.
