@@ -125,3 +125,7 @@ include mk/verify.mk
 include mk/backend.mk
 include mk/handoff.mk
 include mk/eco.mk
+include mk/power.mk
+include mk/power_mode.mk
+include mk/breakdown.mk
+include mk/trace.mk

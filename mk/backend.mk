@@ -144,11 +144,13 @@ scan-shift-final: $(BUILD_DIR)/final.odb
 final-checks: clock-report cell-check switchover-final reset-x-final latency-final scan-shift-final
 
 # Full sign-off on the flow's own build, recorded in runs/signoff.csv, then
-# the own checks, then the same for release 1.1's ECO on that build; every
-# part runs even when an earlier one fails. The ECO is built while release
-# 1.0 is signed off, into a log of its own, since its sign-off needs 1.0's.
-# The two share the cores: the ECO build takes half the threads.
+# the own checks, then the same for release 1.1's ECO on that build and for
+# release 1.2 on 1.1; every part runs even when an earlier one fails. Each
+# release is built while the one before it is signed off, into a log of its
+# own, since its sign-off needs the earlier one's. A build beside a sign-off
+# takes half the threads.
 ECO_BUILD_LOG := build/eco_build.log
+POWER_BUILD_LOG := build/power_build.log
 ECO_BUILD_THREADS ?= $(shell echo $$(( ($(THREADS) + 1) / 2 )))
 signoff: $(BUILD_DIR)/final.gds
 	status=0; \
@@ -161,5 +163,11 @@ signoff: $(BUILD_DIR)/final.gds
 	done; \
 	if wait $$eco_build; then echo "[signoff] the ECO build passed"; else echo "[signoff] the ECO build failed, see $(ECO_BUILD_LOG)"; status=1; fi; \
 	tail -n 20 $(ECO_BUILD_LOG); \
+	echo "[signoff] building release 1.2 beside release 1.1's sign-off, log $(POWER_BUILD_LOG)"; \
+	$(MAKE) --no-print-directory power-gds THREADS=$(ECO_BUILD_THREADS) > $(POWER_BUILD_LOG) 2>&1 & power_build=$$!; \
 	$(MAKE) eco-signoff || { echo "[signoff] the ECO failed"; status=1; }; \
+	if wait $$power_build; then echo "[signoff] the release 1.2 build passed"; else echo "[signoff] the release 1.2 build failed, see $(POWER_BUILD_LOG)"; status=1; fi; \
+	tail -n 20 $(POWER_BUILD_LOG); \
+	$(MAKE) power-signoff || { echo "[signoff] release 1.2 failed"; status=1; }; \
+	$(MAKE) power-breakdowns || { echo "[signoff] the power breakdowns failed"; status=1; }; \
 	exit $$status

@@ -105,11 +105,16 @@ $(ECO_BUILD_DIR)/final.odb: $(ECO_BUILD_DIR)/eco_route.hash $(ECO_BUILD_DIR)/eco
 	BUILD_DIR=$(ECO_BUILD_DIR) REPORT_DIR=$(ECO_BUILD_DIR)/reports LOG_DIR=$(ECO_BUILD_DIR)/logs \
 	  $(ECO_TIMED) $(OPENROAD_RUN) -log $(ECO_BUILD_DIR)/logs/eco_route.log flow/functional_eco_route.tcl
 
-$(ECO_BUILD_DIR)/final.gds: $(ECO_BUILD_DIR)/final.odb
-	klayout -b -zz -rd in_def=$(ECO_BUILD_DIR)/final.def -rd out=$@ \
+# Stream an ECO build's final DEF to GDS
+define stream_gds
+	klayout -b -zz -rd in_def=$(1)/final.def -rd out=$(1)/final.gds \
 	  -rd platform=$(PLATFORM_DIR) -rd vts="$(LOGIC_VT) $(EXTRA_VT)" -rd macros="$(MACRO_MASTERS)" \
-	  -rd empty="$(GDS_EMPTY_CELLS)" -r scripts/stream_gds.py 2>&1 | tee $(ECO_BUILD_DIR)/logs/gds.log
-	@test -s $@ && ! grep -q '^ERROR' $(ECO_BUILD_DIR)/logs/gds.log
+	  -rd empty="$(GDS_EMPTY_CELLS)" -r scripts/stream_gds.py 2>&1 | tee $(1)/logs/gds.log
+	@test -s $(1)/final.gds && ! grep -q '^ERROR' $(1)/logs/gds.log
+endef
+
+$(ECO_BUILD_DIR)/final.gds: $(ECO_BUILD_DIR)/final.odb
+	$(call stream_gds,$(ECO_BUILD_DIR))
 
 eco-layout: $(ECO_BUILD_DIR)/final.odb
 eco-gds: $(ECO_BUILD_DIR)/final.gds
