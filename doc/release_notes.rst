@@ -1,6 +1,52 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 is a power recovery ECO of release 1.1, with the same function,
+ports, pins, outline, clock tree and placement. The repairs of the release
+flow leave logic in faster and larger cells than timing needs, and the timing
+ECO repairs hold to 18 ps for a goal of 10 ps. Release 1.2 takes back what the
+timing allows, as a scripted stage on release 1.1's routed database:
+
+#. Logic cells are swapped to their RVT twins, in batches of falling setup
+   slack. An RVT twin has the same outline and pins as its LVT and SLVT
+   variants, so no wire changes.
+#. Logic cells are sized down to the smallest allowed drive of the same
+   function whose outline fits their own, in the same batches, at their own
+   origin. Their nets are routed again.
+#. Buffers with one load are removed where the hold slack at that load, less
+   the buffer's share of the earliest arrival there, keeps the goal of
+   10 ps plus 6.1 ps, the most that routing took from hold after the timing
+   ECOs of runs 23 and 28. The merged nets are routed again.
+
+Every batch is timed on the flow constraints, which bound every mode's, at
+SS and FF. Changes on or beside a path that falls under a floor (8 ps of setup,
+10 ps of hold) are undone, and a removed buffer whose load is on such a path
+is put back at its own place. The clock tree, the clock muxes, the cells on
+port nets and the macros are left alone. Fill closes the sites that smaller
+cells leave.
+
+The power goal of 7% less logic power than release 1.1 is not met (section
+Open items of the README). The bounds of run 29 show why: on release 1.1,
+every non-clock cell at RVT and at its smallest drive, and every hold buffer
+removed, would take at most 1.9 mW of the 28.6 mW, against the 2.0 mW that
+the goal asks, before any timing is checked.
+
+How it is built
+~~~~~~~~~~~~~~~
+
+``make power-gds`` builds release 1.2 on an existing release 1.1 build: the
+edit stage (``flow/power_eco.tcl``) writes ``build/power_eco/flow/eco_placed.odb``
+and the nets to route, and the route stage of release 1.1
+(``flow/functional_eco_route.tcl``) routes them, fills, extracts and writes
+the database. ``make power-signoff`` signs it off with
+``signoff/taranaki_dpd_power.toml``, whose ``[frozen]`` table starts from
+release 1.1's final database, and whose goals come from release 1.1's sign-off
+of the same build (``flow/power_targets.py``). ``make signoff`` builds and
+signs off all three releases in turn.
+
 Release 1.1
 -----------
 
@@ -105,8 +151,8 @@ aa427fc, before that change, and passed sign-off again. Run 23, the first
 build with the sorted netlist, passed every locked limit but missed the
 project's hold goal of 10 ps at FF by 0.4 ps (design review E7). The release
 flow's timing ECO now repairs hold to 18 ps instead of 15, which changes
-release 1.0's database from the timing ECO on. On run 23's layout, sign-off's
-timing checks then read +11.9 ps of hold at FF and +8.0 ps of setup in mode
-W; run 24 rebuilt the same database at 14 threads, and its sign-off
-verdict was lost with the machine, so no build with that margin has a
-whole sign-off verdict yet.
+release 1.0's database from the timing ECO on. Runs 27 and 28 built that
+database from an empty folder and gave it a whole sign-off verdict,
+``SIGNOFF PASS taranaki_dpd: 28 passed``, with +8.0 ps of setup in mode W
+and +11.9 ps of hold at FF. This is the release 1.0 database that the
+repository rebuilds. Run 20's database is the first release's history.

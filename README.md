@@ -17,10 +17,23 @@ mirrored pairs across the middle, the three capture macros on the south edge,
 the forward path in the north band and the clock muxes in the centre gap.
 `runs/layout.png` and `runs/layout_density.png` show the placement of run 05.
 
-Release 1.0 passes sign-off. Release 1.1, a functional ECO of it that
-takes the response credit count off the input ports, passes sign-off too:
-run 28, one `make signoff` from an empty build folder on commit 29a34e0,
-signed off both (section Release 1.1 below).
+Three releases are built and signed off from one build. Release 1.0 is
+the block from the frozen RTL. Release 1.1 is a functional ECO of it that
+takes the response credit count off the input ports. Release 1.2 is a power
+recovery ECO of release 1.1, with the same function, that swaps logic cells
+to RVT, sizes cells down and removes hold buffers where the timing allows
+(section Release 1.2).
+
+The release 1.0 database that this repository rebuilds is that of the sorted
+netlist (commit 03058bb) with the timing ECO's hold margin at 18 ps (commit
+1973487). Runs 27 and 28 built it from an empty folder and gave it
+`SIGNOFF PASS taranaki_dpd: 28 passed` (setup in mode W +8.0 ps at SS, hold
++11.9 ps at FF, 81,252 cells), and the table of section Release 1.2 gives its
+figures beside releases 1.1 and 1.2 of the same build. Run 20 signed off the
+first release 1.0 database, before those two changes, and its figures below
+are the first release's history.
+
+## Release 1.0 history (run 20)
 
 Release 1.0: run 20, a full `make signoff` from an empty build
 folder in a clean clone, on the flow of commit ae3de91 (the clone began at
@@ -72,9 +85,9 @@ Worst paths of run 20, from the sign-off timing reports:
 | func_n | +113.5 ps, `rst_n` to `u_clk_mux_func.request_b_reg` | +10.3 ps |
 | shift | +168.9 ps, `u_switch.mux_select_reg` to `u_clk_mux_func.request_b_reg` | +10.3 ps |
 
-## Release 1.0
+### Release 1.0 as first built
 
-Release 1.0 is run 20's build, from an empty folder on the flow of ae3de91: SIGNOFF
+Release 1.0 was first run 20's build, from an empty folder on the flow of ae3de91: SIGNOFF
 PASS with nothing pending, and `signoff run signoff/taranaki_dpd.toml
 --release` on that build gave `SIGNOFF PASS taranaki_dpd: 29 passed`
 (`runs/20_empty_build.rst`). The
@@ -183,7 +196,7 @@ they lie under `$FLOW_HOME/platforms/asap7`.
 | `make ci` | what CI runs (about 27 minutes at 8 threads): model tests, the case currency check, `signoff --only lock,design,bench,coverage,mutants`, the clock mux, switchover and four-state reset checks, the formal proofs, the flow through global placement and scan stitching with its gates and the floorplan and scan check, `signoff --early` on the placed database, and the netlist latency check |
 | `make place` | synthesis, floorplan, power grid, scan swap, global placement, design repair and detailed placement, one checkpoint per stage |
 | `make gds` | the rest of the flow from the placed database: clock tree, global route, output port buffers, detailed route with antenna repair, the timing ECO, fill and the final database, parasitics and GDS |
-| `make signoff` | `make gds`, then `signoff run signoff/taranaki_dpd.toml` recorded in `runs/signoff.csv` and the own checks on the final layout and the hand-off views, with the release 1.1 ECO built beside them (log `build/eco_build.log`), then the ECO's sign-off, recorded and then at the release bars (`--release`), with its own checks beside it (log `build/eco/eco_checks.log`) |
+| `make signoff` | `make gds`, then `signoff run signoff/taranaki_dpd.toml` recorded in `runs/signoff.csv` and the own checks on the final layout and the hand-off views, with the release 1.1 ECO built beside them (log `build/eco_build.log`), then the ECO's sign-off, recorded and then at the release bars (`--release`), with its own checks beside it (log `build/eco/eco_checks.log`) and release 1.2 built beside it (log `build/power_build.log`), then release 1.2's sign-off, recorded and at the release bars, with its own checks beside it (log `build/power_eco/power_checks.log`) |
 | `make final-checks` | insertion, skew and clock-pin slew per mode and corner, SLVT share and utilization, switchover, four-state reset, latency and scan shift on the final netlist |
 | `make handoff` | LEF abstract, a late and an early Liberty timing model for each functional mode at SS and FF, netlist, SPEF and one SDC per mode, in `build/flow/handoff/` |
 | `make model-check` | each timing model against the netlist with SPEF under the same mode SDC, within 3 ps |
@@ -197,6 +210,9 @@ they lie under `$FLOW_HOME/platforms/asap7`.
 | `make port-timing` | the worst setup paths at SS and hold paths at FF from the functional inputs in mode W, on `build/flow/final.odb` or `TIMING_DATABASE=` and `TIMING_SPEF=` |
 | `make eco-source`, `make eco-bench` | the patched copy of release 1.1 under `build/eco/source`, and its function checks as CI runs them |
 | `make eco-gds`, `make eco-signoff` | the release 1.1 ECO on the release 1.0 build, its GDS, and its sign-off and own checks |
+| `make power-gds`, `make power-signoff` | the release 1.2 power ECO on the release 1.1 build, its GDS, and its sign-off and own checks |
+| `make power-breakdown` | release 1.1's sign-off power by unit, cell role and flavour, the recovery bounds and the clock gating estimate (`POWER_DATABASE=`, `POWER_SIGNOFF=` for another release) |
+| `make power-mode`, `make eco-power-mode`, `make power-eco-power-mode` | power per functional mode from the bench's activity, for releases 1.0, 1.1 and 1.2 |
 
 `make signoff` from an empty build took 2 h 34 min at 14 threads through
 both releases, with a peak of 16.3 GB in release 1.0's timing ECO (run 28,
