@@ -213,6 +213,7 @@ they lie under `$FLOW_HOME/platforms/asap7`.
 | `make power-gds`, `make power-signoff` | the release 1.2 power ECO on the release 1.1 build, its GDS, and its sign-off and own checks |
 | `make power-breakdown` | release 1.1's sign-off power by unit, cell role and flavour, the recovery bounds and the clock gating estimate (`POWER_DATABASE=`, `POWER_SIGNOFF=` for another release) |
 | `make power-mode`, `make eco-power-mode`, `make power-eco-power-mode` | power per functional mode from the bench's activity, for releases 1.0, 1.1 and 1.2 |
+| `make trace-reroutes` | every signal net whose wire differs between two routed databases (`TRACE_START`, `TRACE_FINAL`), less the nets that the route list and the changes report free (`TRACE_LIST`, `TRACE_CHANGES`), each with its cause, in a table (`TRACE_OUT`); by default release 1.1 against release 1.0, with sign-off's `nets_rerouted` beside the count when `build/signoff_eco/report.json` exists (`mk/trace.mk`) |
 
 `make signoff` from an empty build took 2 h 34 min at 14 threads through
 both releases, with a peak of 16.3 GB in release 1.0's timing ECO (run 28,
