@@ -333,17 +333,19 @@ foreach inst $candidates {
   if {$slack eq "" || $slack eq "INF" || $slack < $hold_target || [cell_slack $inst slack_max] < $setup_floor + 20} {
     continue
   }
+  # Skip a buffer whose driver has little setup slack, since that driver
+  # takes the buffer's load and wire when the buffer goes
   set input [get_pins -of_objects $cell -filter "direction == input"]
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction == output"]
+  if {[llength $driver] != 1 || [get_property $driver slack_max] < $setup_floor + $::env(POWER_DRIVER_SLACK)} {
+    continue
+  }
   set load [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]
   set estimate [expr {$slack - ([earliest $load] - [earliest $input])}]
   if {$estimate >= $hold_target} {
-    set driver [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction == output"]
-    set neighbours [list [get_full_name [get_cells -of_objects $load]]]
-    if {$driver ne ""} {
-      lappend neighbours [get_full_name [get_cells -of_objects $driver]]
-    }
+    set neighbours [list [get_full_name [get_cells -of_objects $load]] [get_full_name [get_cells -of_objects $driver]]]
     lappend offers [list $estimate $name $neighbours [get_full_name $load] [[$inst getMaster] getName] \
-      [$inst getLocation] [$inst getOrient] [$net getName]]
+      [$inst getLocation] [$inst getOrient] [$net getName] [get_full_name $driver]]
   }
 }
 
@@ -403,6 +405,39 @@ if {[dict size $removals] > 0} {
 if {[llength [$block getInsts]] != $cells_before - [dict size $removals]} {
   error "remove_buffers took [expr {$cells_before - [llength [$block getInsts]]}] cells for [dict size $removals] named"
 }
+
+# Time the merged nets on placement estimates, since the released extraction
+# holds none of their new loads' wire, and every other net on that extraction
+if {[dict size $removals] > 0} {
+  set merged {}
+  dict for {name pins} [net_pins] {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+      lappend merged $name
+    }
+  }
+  set handle [open $::env(BUILD_DIR)/power_estimated_nets.txt w]
+  puts $handle [join $merged "\n"]
+  close $handle
+  exec python3 flow/eco_spef_filter.py $::env(BUILD_DIR)/power_estimated_nets.txt $::env(POWER_START_SPEF) \
+    $::env(BUILD_DIR)/power_start.spef >@ stdout
+  estimate_parasitics -placement
+  foreach corner [list $slow $fast] {
+    read_spef -corner $corner $::env(BUILD_DIR)/power_start.spef
+  }
+  puts "\[power\] [llength $merged] merged nets timed on placement estimates"
+}
+
+# Put back each buffer whose driver's slew now exceeds the flow's slew bound
+set restored 0
+dict for {name offer} $removals {
+  set driver [get_pins [lindex $offer 8]]
+  if {[get_property $driver slew_max] > $::env(POWER_MAX_SLEW_PS)} {
+    restore_buffer $offer
+    dict unset removals $name
+    incr restored
+  }
+}
+puts "\[power\] $restored buffers put back for their drivers' slew"
 for {set round 1} {[dict size $removals] > 0} {incr round} {
   set hold [sta::worst_slack -min -scene $fast]
   set setup [sta::worst_slack -max -scene $slow]
@@ -421,7 +456,7 @@ for {set round 1} {[dict size $removals] > 0} {incr round} {
   }
   set restored 0
   dict for {name offer} $removals {
-    if {[dict exists $on_paths [string map {\\ {}} [lindex $offer 3]]]} {
+    if {[dict exists $on_paths [string map {\\ {}} [lindex $offer 3]]] || [dict exists $on_paths [string map {\\ {}} [lindex $offer 8]]]} {
       restore_buffer $offer
       dict unset removals $name
       incr restored

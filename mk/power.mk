@@ -15,14 +15,21 @@ export POWER_SETUP_FLOOR     := 8
 export POWER_HOLD_GOAL       := 10
 export POWER_ROUTE_ALLOWANCE := 6.1
 export POWER_SLACK_STEPS     := 60 30 15 5
-POWER_SETTINGS := POWER_SETUP_FLOOR POWER_HOLD_GOAL POWER_ROUTE_ALLOWANCE POWER_SLACK_STEPS PLACE_DONT_USE
+# A removed buffer's driver takes its load and wire: in a trial on run 28's
+# release 1.1, drivers with less slack lost up to 31 ps once routed
+export POWER_DRIVER_SLACK    := 40
+# Slew at a removed buffer's driver, in ps: the kit's 320 ps less the flow's
+# SLEW_MARGIN of 20%
+export POWER_MAX_SLEW_PS     := 256
+POWER_SETTINGS := POWER_SETUP_FLOOR POWER_HOLD_GOAL POWER_ROUTE_ALLOWANCE POWER_SLACK_STEPS POWER_DRIVER_SLACK \
+                  POWER_MAX_SLEW_PS PLACE_DONT_USE
 POWER_TIMED = /usr/bin/time -a -o $(POWER_BUILD_DIR)/logs/stage_times.log -f '$(notdir $@) %e s %M kB'
 POWER_ENV = BUILD_DIR=$(POWER_BUILD_DIR) REPORT_DIR=$(POWER_BUILD_DIR)/reports LOG_DIR=$(POWER_BUILD_DIR)/logs
 
 # The edit stage reruns when release 1.1's layout or its own scripts change,
 # and the route stage when the edit stage or its own inputs do
 $(POWER_BUILD_DIR)/power.hash: $(ECO_BUILD_DIR)/eco_route.hash FORCE
-	$(call stage_hash,$< flow/power_eco.tcl flow/eco_common.tcl flow/backend.tcl flow/common.tcl,$(call settings,$(POWER_SETTINGS)))
+	$(call stage_hash,$< flow/power_eco.tcl flow/eco_spef_filter.py flow/eco_common.tcl flow/backend.tcl flow/common.tcl,$(call settings,$(POWER_SETTINGS)))
 
 $(POWER_BUILD_DIR)/power_route.hash: $(POWER_BUILD_DIR)/power.hash FORCE
 	$(call stage_hash,$< flow/functional_eco_route.tcl flow/eco_common.tcl flow/backend.tcl flow/common.tcl,$(call settings,$(ECO_ROUTE_SETTINGS)))
