@@ -170,4 +170,6 @@ signoff: $(BUILD_DIR)/final.gds
 	tail -n 20 $(POWER_BUILD_LOG); \
 	$(MAKE) power-signoff || { echo "[signoff] release 1.2 failed"; status=1; }; \
 	$(MAKE) power-breakdowns || { echo "[signoff] the power breakdowns failed"; status=1; }; \
+	$(MAKE) power-traces || { echo "[signoff] the reroute traces failed"; status=1; }; \
+	$(MAKE) port-timings || { echo "[signoff] the port timing reports failed"; status=1; }; \
 	exit $$status

@@ -1,6 +1,6 @@
 # Power recovery ECO of release 1.2 on release 1.1's routed database
 
-.PHONY: power-layout power-gds power-checks power-signoff power-breakdowns
+.PHONY: power-layout power-gds power-checks power-signoff power-breakdowns power-traces port-timings
 
 POWER_DIR       := build/power_eco
 POWER_BUILD_DIR := $(POWER_DIR)/flow
@@ -51,7 +51,8 @@ power-layout: $(POWER_BUILD_DIR)/final.odb
 power-gds: $(POWER_BUILD_DIR)/final.gds
 
 # Own checks on release 1.2's final layout and netlist: the ECO's own checks,
-# pointed at this build. Its function and benches are release 1.1's.
+# pointed at this build, then the power of each functional mode. Its function
+# and benches are release 1.1's.
 POWER_CHECK_LOG := $(POWER_DIR)/power_checks.log
 power-checks: $(POWER_BUILD_DIR)/final.gds eco-source
 	status=0; \
@@ -59,6 +60,7 @@ power-checks: $(POWER_BUILD_DIR)/final.gds eco-source
 	  $(MAKE) --no-print-directory $$check ECO_BUILD_DIR=$(POWER_BUILD_DIR) ECO_CONFIG=$(POWER_CONFIG) \
 	    || { echo "[power] $$check failed"; status=1; }; \
 	done; \
+	$(MAKE) --no-print-directory power-eco-power-mode || { echo "[power] power-eco-power-mode failed"; status=1; }; \
 	exit $$status
 
 # Sign-off of release 1.2, recorded in runs/signoff.csv, then at the release
@@ -83,3 +85,19 @@ power-breakdowns:
 	$(MAKE) --no-print-directory power-breakdown POWER_OUT=build/power_breakdown_1_2 \
 	  POWER_DATABASE=$(POWER_BUILD_DIR)/final.odb POWER_SIGNOFF=build/signoff_power \
 	  POWER_CHANGES="$(ECO_BUILD_DIR)/reports/eco_changes.rpt $(POWER_BUILD_DIR)/reports/eco_changes.rpt"
+
+# Nets rerouted by releases 1.1 and 1.2, each against the database it
+# starts from, by cause
+power-traces:
+	$(MAKE) --no-print-directory trace-reroutes
+	$(MAKE) --no-print-directory trace-reroutes TRACE_START=$(ECO_BUILD_DIR)/final.odb \
+	  TRACE_FINAL=$(POWER_BUILD_DIR)/final.odb TRACE_SIGNOFF=build/signoff_power/report.json
+
+# Port paths in mode W of each release's final database
+port-timings:
+	for build in $(BUILD_DIR) $(ECO_BUILD_DIR) $(POWER_BUILD_DIR); do \
+	  echo "[ports] $$build"; \
+	  $(MAKE) --no-print-directory port-timing TIMING_DATABASE=$$build/final.odb TIMING_SPEF=$$build/final.spef \
+	    > $$build/reports/port_timing.log 2>&1 || exit 1; \
+	  grep '^\[ports\]' $$build/reports/port_timing.log; \
+	done

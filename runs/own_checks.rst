@@ -150,6 +150,38 @@ input, as listed. CI runs every one marked "CI".
        +12.3 ps from ``u_reset_sync.reset_reg``); it now takes the worst of
        the groups and fails if that path's slack is not the mode's worst
      - outside CI, in ``make signoff`` (on the ECO)
+   * - ``flow/power_eco.tcl`` floors
+     - the power ECO's edit stage starts only from a database above its
+       setup floor, keeps every batch above the setup floor at SS and the
+       hold floor at FF, puts back removed buffers on failing paths, and
+       stops if a floor is missed or slew and load limits are broken
+     - a setup floor of 20 ps on run 28's release 1.1 database (+12.3 ps):
+       "the start database misses the setup floor", exit 1; the first
+       removals of trial 30b fell to -9.4 ps of hold and 42 buffers were put
+       back
+     - outside CI, in ``make signoff`` (release 1.2)
+   * - ``flow/power_targets.py``
+     - release 1.2's goals are written from release 1.1's recorded sign-off
+     - a report with ``power_mw`` only: "has no figure macro_power_mw", exit 1
+     - outside CI, in ``make signoff``
+   * - ``make power-breakdown`` (``scripts/power_breakdown.py``)
+     - every powered instance of a sign-off has a role and unit, and the
+       tables add up to the sign-off's instance power
+     - a cut roles file: "436685 powered instances have no role"; a missing
+       sign-off folder; a broken line: each exit 1
+     - outside CI, in ``make signoff``
+   * - ``make trace-reroutes`` (``scripts/trace_reroutes.py``)
+     - each net whose wire differs between an ECO's start and final database
+       is either freed by the ECO or put in a class by its cause
+     - a missing file, a truncated database, a route list naming a net that
+       the final database lacks: each FAIL, exit 1
+     - outside CI, in ``make signoff``
+   * - ``scripts/power_mode.py``
+     - power of each functional mode from the bench's activity, at least 95%
+       of pins annotated, every SRAM in the power report
+     - a missing ``final.odb``, a missing bench file, a copied bench that does
+       not read ``+cases``: each POWER FAIL
+     - outside CI, in ``make signoff`` (release 1.2)
    * - fixed outline in ``scripts/check_floorplan.py``
      - core and die equal the fixed sizes of the settings
      - settings with a core width of 197.8 um: "core width 197.856 um (fixed

@@ -22,16 +22,21 @@ foreach port [all_inputs] {
 }
 
 # Report the worst setup paths at SS and hold paths at FF from those inputs
-set found 0
-foreach {corner delay kind} [list [slow_corner] max setup [fast_corner] min hold] {
-  foreach path [find_timing_paths -from $inputs -path_delay $delay -scenes $corner -group_path_count 5 \
-                  -endpoint_path_count 1 -unique_paths_to_endpoint] {
-    puts [format "\[ports\] %s %s %.1f ps: %s to %s" $kind $corner [get_property $path slack] \
-      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
-    incr found
+# and to the outputs
+set status 0
+foreach {direction ports} [list from $inputs to [all_outputs]] {
+  set found 0
+  foreach {corner delay kind} [list [slow_corner] max setup [fast_corner] min hold] {
+    foreach path [find_timing_paths -$direction $ports -path_delay $delay -scenes $corner -group_path_count 5 \
+                    -endpoint_path_count 1 -unique_paths_to_endpoint] {
+      puts [format "\[ports\] %s %s %.1f ps: %s to %s" $kind $corner [get_property $path slack] \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+      incr found
+    }
+  }
+  if {$found == 0} {
+    puts "\[ports\] no path $direction a port was found"
+    set status 1
   }
 }
-if {$found == 0} {
-  puts "\[ports\] no path from an input port was found"
-  exit 1
-}
+exit $status
