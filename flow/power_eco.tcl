@@ -333,14 +333,35 @@ foreach inst $candidates {
   if {$slack eq "" || $slack eq "INF" || $slack < $hold_target || [cell_slack $inst slack_max] < $setup_floor + 20} {
     continue
   }
-  # Skip a buffer whose driver has little setup slack, since that driver
-  # takes the buffer's load and wire when the buffer goes
+  # Skip a buffer far from its load, or whose driver has little setup slack,
+  # since that driver takes the buffer's load and wire when the buffer goes.
+  # A register's output pin carries no slack of its own, so the driver's slack
+  # is the worst at its net's pins.
   set input [get_pins -of_objects $cell -filter "direction == input"]
   set driver [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction == output"]
-  if {[llength $driver] != 1 || [get_property $driver slack_max] < $setup_floor + $::env(POWER_DRIVER_SLACK)} {
+  if {[llength $driver] != 1} {
     continue
   }
   set load [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+  set load_inst [$block findInst [get_full_name [get_cells -of_objects $load]]]
+  if {$load_inst eq "NULL"} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  lassign [$load_inst getLocation] load_x load_y
+  if {abs($x - $load_x) + abs($y - $load_y) > $::env(POWER_LOAD_DISTANCE_UM) * [$block getDbUnitsPerMicron]} {
+    continue
+  }
+  set driver_slack 1e9
+  foreach pin [get_pins -of_objects [get_nets -of_objects $input]] {
+    set pin_slack [get_property $pin slack_max]
+    if {[string is double -strict $pin_slack] && $pin_slack < $driver_slack} {
+      set driver_slack $pin_slack
+    }
+  }
+  if {$driver_slack < $setup_floor + $::env(POWER_DRIVER_SLACK)} {
+    continue
+  }
   set estimate [expr {$slack - ([earliest $load] - [earliest $input])}]
   if {$estimate >= $hold_target} {
     set neighbours [list [get_full_name [get_cells -of_objects $load]] [get_full_name [get_cells -of_objects $driver]]]
@@ -474,6 +495,15 @@ for {set round 1} {[dict size $removals] > 0} {incr round} {
 set removed [dict keys $removals]
 foreach name $removed {
   dict unset changed $name
+}
+
+# Read the released extraction again. The first buffer put back makes the
+# resizer estimate every net that a master change touched, and those nets'
+# wires stand as they are.
+if {[info exists merged]} {
+  foreach corner [list $slow $fast] {
+    read_spef -corner $corner $::env(BUILD_DIR)/power_start.spef
+  }
 }
 set setup [sta::worst_slack -max -scene $slow]
 set hold [sta::worst_slack -min -scene $fast]

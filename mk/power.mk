@@ -15,13 +15,17 @@ export POWER_SETUP_FLOOR     := 8
 export POWER_HOLD_GOAL       := 10
 export POWER_ROUTE_ALLOWANCE := 6.1
 export POWER_SLACK_STEPS     := 60 30 15 5
-# A removed buffer's driver takes its load and wire: in a trial on run 28's
-# release 1.1, drivers with less slack lost up to 31 ps once routed
+# A removed buffer's driver takes its load and wire: in trials on run 28's
+# release 1.1, a register output that took a repair buffer's load lost up to
+# 49 ps once routed. Only a buffer within 10 um of its load goes, and only
+# where the driver's net keeps 40 ps of setup slack above the floor.
 export POWER_DRIVER_SLACK    := 40
+export POWER_LOAD_DISTANCE_UM := 10
 # Slew at a removed buffer's driver, in ps: the kit's 320 ps less the flow's
 # SLEW_MARGIN of 20%
 export POWER_MAX_SLEW_PS     := 256
 POWER_SETTINGS := POWER_SETUP_FLOOR POWER_HOLD_GOAL POWER_ROUTE_ALLOWANCE POWER_SLACK_STEPS POWER_DRIVER_SLACK \
+                  POWER_LOAD_DISTANCE_UM \
                   POWER_MAX_SLEW_PS PLACE_DONT_USE
 POWER_TIMED = /usr/bin/time -a -o $(POWER_BUILD_DIR)/logs/stage_times.log -f '$(notdir $@) %e s %M kB'
 POWER_ENV = BUILD_DIR=$(POWER_BUILD_DIR) REPORT_DIR=$(POWER_BUILD_DIR)/reports LOG_DIR=$(POWER_BUILD_DIR)/logs
