@@ -427,27 +427,6 @@ if {[llength [$block getInsts]] != $cells_before - [dict size $removals]} {
   error "remove_buffers took [expr {$cells_before - [llength [$block getInsts]]}] cells for [dict size $removals] named"
 }
 
-# Time the merged nets on placement estimates, since the released extraction
-# holds none of their new loads' wire, and every other net on that extraction
-if {[dict size $removals] > 0} {
-  set merged {}
-  dict for {name pins} [net_pins] {
-    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
-      lappend merged $name
-    }
-  }
-  set handle [open $::env(BUILD_DIR)/power_estimated_nets.txt w]
-  puts $handle [join $merged "\n"]
-  close $handle
-  exec python3 flow/eco_spef_filter.py $::env(BUILD_DIR)/power_estimated_nets.txt $::env(POWER_START_SPEF) \
-    $::env(BUILD_DIR)/power_start.spef >@ stdout
-  estimate_parasitics -placement
-  foreach corner [list $slow $fast] {
-    read_spef -corner $corner $::env(BUILD_DIR)/power_start.spef
-  }
-  puts "\[power\] [llength $merged] merged nets timed on placement estimates"
-}
-
 # Put back each buffer whose driver's slew now exceeds the flow's slew bound
 set restored 0
 dict for {name offer} $removals {
@@ -497,14 +476,6 @@ foreach name $removed {
   dict unset changed $name
 }
 
-# Read the released extraction again. The first buffer put back makes the
-# resizer estimate every net that a master change touched, and those nets'
-# wires stand as they are.
-if {[info exists merged]} {
-  foreach corner [list $slow $fast] {
-    read_spef -corner $corner $::env(BUILD_DIR)/power_start.spef
-  }
-}
 set setup [sta::worst_slack -max -scene $slow]
 set hold [sta::worst_slack -min -scene $fast]
 puts [format "\[power\] %d buffers removed: setup %.1f ps, hold %.1f ps" [llength $removed] $setup $hold]

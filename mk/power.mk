@@ -33,7 +33,7 @@ POWER_ENV = BUILD_DIR=$(POWER_BUILD_DIR) REPORT_DIR=$(POWER_BUILD_DIR)/reports L
 # The edit stage reruns when release 1.1's layout or its own scripts change,
 # and the route stage when the edit stage or its own inputs do
 $(POWER_BUILD_DIR)/power.hash: $(ECO_BUILD_DIR)/eco_route.hash FORCE
-	$(call stage_hash,$< flow/power_eco.tcl flow/eco_spef_filter.py flow/eco_common.tcl flow/backend.tcl flow/common.tcl,$(call settings,$(POWER_SETTINGS)))
+	$(call stage_hash,$< flow/power_eco.tcl flow/eco_common.tcl flow/backend.tcl flow/common.tcl,$(call settings,$(POWER_SETTINGS)))
 
 $(POWER_BUILD_DIR)/power_route.hash: $(POWER_BUILD_DIR)/power.hash FORCE
 	$(call stage_hash,$< flow/functional_eco_route.tcl flow/eco_common.tcl flow/backend.tcl flow/common.tcl,$(call settings,$(ECO_ROUTE_SETTINGS)))
