@@ -379,25 +379,21 @@ the kit's RVT, LVT and SLVT LEFs to one name and compares them with
 Use
 ---
 
-Include ``mk/breakdown.mk`` in the top Makefile after ``mk/eco.mk``, then
-run, for release 1.1 as built by run 28::
-
-  make power-breakdown POWER_DATABASE=/var/cache/taranaki/rel14_build/eco/flow/final.odb \
-    POWER_SIGNOFF=/var/cache/taranaki/rel14_build/signoff_eco_release \
-    POWER_STAGES=/var/cache/taranaki/rel14_build/flow \
-    POWER_CHANGES=/var/cache/taranaki/rel14_build/eco/flow/reports/eco_changes.rpt \
-    POWER_OUT=build/power_breakdown
-
-For release 1.2, give every ECO change list in ``POWER_CHANGES`` and the new
-``ECO_PREFIX``. The join fails, and names the first cases, when an instance
-is in one table and not the other, when a line cannot be read or when a file
-is missing. Run times on run 28's build with 4 threads: cell roles 56 s,
-breakdown 2 s, bounds 104 s, clock gating 1 s, outline check below 1 s.
+``make power-breakdown`` runs the roles, the breakdown, the bounds, the
+clock gating estimate and the outline check on release 1.1 of the build
+folder. ``make signoff`` runs it on releases 1.1 and 1.2 of its own build
+(``make power-breakdowns``). For another database, set ``POWER_DATABASE``,
+``POWER_SIGNOFF`` (a sign-off output folder), ``POWER_STAGES`` (release 1.0's
+build folder) and ``POWER_CHANGES`` (every ECO change list). The join fails,
+and names the first cases, when an instance is in one table and not the
+other, when a line cannot be read or when a file is missing. Run times on
+run 28's build with 4 threads: cell roles 56 s, breakdown 2 s, bounds 104 s,
+clock gating 1 s, outline check below 1 s.
 
 Not checked
 -----------
 
-The target was not run through the top Makefile, because it is not included
-there. Its steps were run one by one with the same settings. No timing was
+For this record the steps were run one by one with the target's settings on
+a copy of run 28's build, not through make. No timing was
 checked on any bound case. The unit rule for combinational cells was not
 compared with the RTL hierarchy, as the synthesized netlist is flat.

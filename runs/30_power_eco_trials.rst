@@ -1,0 +1,102 @@
+Run 30: power ECO trials on release 1.1
+=======================================
+
+The power ECO's edit stage (``flow/power_eco.tcl``) was developed on run 28's
+build of release 1.1 (commit 29a34e0), copied into a scratch folder. Each
+trial ran the edit stage alone or with the ECO route stage, at 4 to 8
+threads. Release 1.1 reads +12.3 ps of setup at SS and +10.6 ps of hold at FF
+on the flow constraints, the same setup as its sign-off (+12.3 ps) and a hold
+0.8 ps more pessimistic (+11.4 ps). Nothing of these trials is a release
+figure: the release record gives those.
+
+Swaps and downsizing (30a)
+--------------------------
+
+Batches of cells with a setup slack of at least 60, 30, 15 and 5 ps above the
+floor of 8 ps were swapped to RVT, and then sized down. A first batch of
+13,092 cells at 60 ps fell to -368.6 ps, because a path holds many swapped
+cells in series, and the stage undid the changes on the failing paths in a
+few rounds.
+
+Three faults were found and fixed on the way:
+
+- A change undone only where it lay on a failing path left misses that no
+  changed cell explained. Swapped cells beside a path (loads of the path's
+  nets) slow its drivers, and a swapped register's clock pin moves its leaf's
+  arrival. Both are now undone with the path's own cells, and where still no
+  change is found, the quarter of the batch with the least slack goes back.
+- Downsizing took a cell with a clock net on an input pin, whose net the
+  route stage must not free ("clock net clknet_5_15__leaf_clk would be routed
+  again"). A cell with a clock net on any pin but a register's or clock
+  gate's clock pin is now left alone.
+- The family of a scan flop has no allowed smaller master (``SDF*`` is
+  barred), which the stage did not expect.
+
+Three runs of the swap phase with the first clock rule kept the same 11,312
+swaps. Two runs with the final rule kept 11,298 and 11,300, and downsizing
+then kept 544 cells. The swap phase took about 9 minutes and the
+downsizing about 12.
+
+Buffer removal (30b to 30e)
+---------------------------
+
+A buffer with one load is removed where its hold slack, less its share of
+the earliest arrival at the load, keeps 16.1 ps (the goal of 10 ps and the
+6.1 ps that routing took from hold after the timing ECO of run 28).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Rule
+     - Offered, removed
+     - After the edit (flow view)
+     - After the route stage
+   * - 30b
+     - one load, setup slack of 28 ps at the buffer
+     - 2,514, 2,349 (42 put back)
+     - setup +12.3 ps, hold +10.6 ps
+     - setup -18.8 ps (41 endpoints, -303 ps), hold +10.4 ps; 2 slew
+       violations in sign-off
+   * - 30c
+     - 30b, and 40 ps of setup slack at the driver pin, merged nets on
+       placement estimates
+     - 1,642, 1,487 (51 put back)
+     - setup +12.3 ps, hold +10.6 ps
+     - setup -36.7 ps
+   * - 30d
+     - 30c after the swaps and downsizing
+     - 3,446, 2,998 (123 put back)
+     - 5,444 slew and load violations: stage stopped
+     -
+   * - 30e
+     - load within 10 um, 40 ps at the worst pin of the driver's net
+     - 855, 775 (24 put back)
+     - setup +12.3 ps, hold +10.6 ps
+     - see below
+
+In 30b the worst path ran from ``u_align.u_correlator.multiplicand[3][6]_reg``,
+whose ``QN`` net had taken a removed buffer's load and wire (13.3 fF, a slew
+of 174.5 ps). Sign-off of that trial passed the frozen, equivalence,
+placement, LVS, crossing and grid checks, and failed slack and slew only.
+In 30c the driver rule did not hold, because a register's output pin carries
+no slack of its own, so ``multiplicand[3][14]_reg`` took the load of the
+repair buffer ``place12256`` and lost 49 ps. The rule now takes the worst
+slack at every pin of the driver's net. With the placement estimates of 30c
+and 30d, the edit read 5,444 slew and load violations once cells had changed
+master, and none without them, so the merged nets are timed on the released
+extraction again and the distance rule bounds their new wire.
+
+What failed or went unchecked
+-----------------------------
+
+- Trial 30e's route and the whole stage on the final code were still running
+  when this record was written. The release record gives the stage's result
+  on the release build.
+- The order of the three measures follows the issue: swaps, then
+  downsizing, then removal. Removal after the swaps finds about twice the
+  offers, because the swaps slow hold paths.
+- The stage does not repeat to the cell. Its undo rounds varied by a few
+  cells between runs at the same thread count (813 and 797 in one round,
+  and 11,298 against 11,300 kept swaps), since the failing paths that the
+  timer returns at equal slack can differ.
