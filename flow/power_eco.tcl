@@ -30,6 +30,29 @@ if {$start_setup < $setup_floor} {
   error "the start database misses the setup floor"
 }
 
+# Pins over a slew or load limit, and the cells on them or driving them
+proc limit_cells {} {
+  tee -variable text -quiet {report_check_types -max_slew -max_capacitance -violators}
+  set count [regexp -all {VIOLATED} $text]
+  set cells {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^\s*(\S+)\s.*VIOLATED} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} [string map {\\ {}} $name]]]
+    if {[llength $pin] != 1} {
+      continue
+    }
+    dict set cells [string map {\\ {}} [get_full_name [get_cells -of_objects $pin]]] 1
+    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+      dict set cells [string map {\\ {}} [get_full_name [get_cells -of_objects $driver]]] 1
+    }
+  }
+  return [list $count [dict keys $cells]]
+}
+set start_violations [lindex [limit_cells] 0]
+puts "\[power\] slew and load violations at the start: $start_violations"
+
 # Record every cell's master and place before the edit
 set before {}
 foreach inst [$block getInsts] {
@@ -147,7 +170,7 @@ proc clock_siblings {name} {
 set changed {}
 set frozen {}
 proc apply_batch {batch label} {
-  global block changed frozen setup_floor hold_floor slow fast
+  global block changed frozen setup_floor hold_floor slow fast start_violations
   set applied {}
   foreach entry $batch {
     lassign $entry inst new_master slack
@@ -158,10 +181,14 @@ proc apply_batch {batch label} {
   for {set round 1} {[dict size $applied] > 0} {incr round} {
     set setup [sta::worst_slack -max -scene $slow]
     set hold [sta::worst_slack -min -scene $fast]
-    if {$setup >= $setup_floor && $hold >= $hold_floor} {
+    lassign [limit_cells] violations over_limit
+    if {$setup >= $setup_floor && $hold >= $hold_floor && $violations <= $start_violations} {
       break
     }
     set failing {}
+    if {$violations > $start_violations} {
+      lappend failing {*}$over_limit
+    }
     if {$setup < $setup_floor} {
       lappend failing {*}[cells_on_failing_paths max $setup_floor $slow]
     }
@@ -179,8 +206,8 @@ proc apply_batch {batch label} {
         incr undone
       }
     }
-    puts [format "\[power\] %s round %d: setup %.1f ps, hold %.1f ps, %d changes undone" \
-      $label $round $setup $hold $undone]
+    puts [format "\[power\] %s round %d: setup %.1f ps, hold %.1f ps, %d slew and load violations, %d changes undone" \
+      $label $round $setup $hold $violations $undone]
     # Undo the changes with least slack when none lies on or beside a failing path
     if {$undone == 0} {
       set ranked [lsort -real -index 1 [lmap {name entry} $applied {list $name [lindex $entry 2]}]]
@@ -484,13 +511,9 @@ if {$setup < $setup_floor || $hold < $hold_floor} {
 }
 
 # Compare slew and load limits with the start
-proc limit_violations {} {
-  tee -variable text -quiet {report_check_types -max_slew -max_capacitance -violators}
-  return [regexp -all {VIOLATED} $text]
-}
-set violations [limit_violations]
-puts "\[power\] slew and load violations after the edit: $violations"
-if {$violations > 0} {
+lassign [limit_cells] violations
+puts "\[power\] slew and load violations after the edit: $violations (start: $start_violations)"
+if {$violations > $start_violations} {
   report_check_types -max_slew -max_capacitance -violators
   error "the edit leaves slew or load violations"
 }
