@@ -341,24 +341,24 @@ set hold_target [expr {$hold_goal + $route_allowance}]
 proc earliest {pin} {
   return [expr {min([get_property $pin arrival_min_rise], [get_property $pin arrival_min_fall])}]
 }
-set offers {}
-foreach inst $candidates {
+proc buffer_offer {inst} {
+  global block frozen hold_target setup_floor
   set name [$inst getName]
   if {[dict exists $frozen $name]} {
-    continue
+    return ""
   }
   set cell [get_cells $name]
   if {![get_property [get_lib_cells -of_objects $cell] is_buffer]} {
-    continue
+    return ""
   }
   set output [get_pins -of_objects $cell -filter "direction == output"]
   set net [[$inst findITerm [get_property $output lib_pin_name]] getNet]
   if {$net eq "NULL" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0} {
-    continue
+    return ""
   }
   set slack [get_property $output slack_min]
   if {$slack eq "" || $slack eq "INF" || $slack < $hold_target || [cell_slack $inst slack_max] < $setup_floor + 20} {
-    continue
+    return ""
   }
   # Skip a buffer far from its load, or whose driver has little setup slack,
   # since that driver takes the buffer's load and wire when the buffer goes.
@@ -367,17 +367,17 @@ foreach inst $candidates {
   set input [get_pins -of_objects $cell -filter "direction == input"]
   set driver [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction == output"]
   if {[llength $driver] != 1} {
-    continue
+    return ""
   }
   set load [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]
   set load_inst [$block findInst [get_full_name [get_cells -of_objects $load]]]
   if {$load_inst eq "NULL"} {
-    continue
+    return ""
   }
   lassign [$inst getLocation] x y
   lassign [$load_inst getLocation] load_x load_y
   if {abs($x - $load_x) + abs($y - $load_y) > $::env(POWER_LOAD_DISTANCE_UM) * [$block getDbUnitsPerMicron]} {
-    continue
+    return ""
   }
   set driver_slack 1e9
   foreach pin [get_pins -of_objects [get_nets -of_objects $input]] {
@@ -387,15 +387,31 @@ foreach inst $candidates {
     }
   }
   if {$driver_slack < $setup_floor + $::env(POWER_DRIVER_SLACK)} {
-    continue
+    return ""
   }
   set estimate [expr {$slack - ([earliest $load] - [earliest $input])}]
-  if {$estimate >= $hold_target} {
-    set neighbours [list [get_full_name [get_cells -of_objects $load]] [get_full_name [get_cells -of_objects $driver]]]
-    lappend offers [list $estimate $name $neighbours [get_full_name $load] [[$inst getMaster] getName] \
-      [$inst getLocation] [$inst getOrient] [$net getName] [get_full_name $driver]]
+  if {$estimate < $hold_target} {
+    return ""
+  }
+  set neighbours [list [get_full_name [get_cells -of_objects $load]] [get_full_name [get_cells -of_objects $driver]]]
+  return [list $estimate $name $neighbours [get_full_name $load] [[$inst getMaster] getName] \
+    [$inst getLocation] [$inst getOrient] [$net getName] [get_full_name $driver]]
+}
+
+# Offer every buffer that can go. A buffer whose figures cannot be read stays.
+set offers {}
+set unread 0
+foreach inst $candidates {
+  if {[catch {buffer_offer $inst} offer]} {
+    incr unread
+    if {$unread == 1} {
+      puts "\[power\] [$inst getName] stays, its figures could not be read: $::errorInfo"
+    }
+  } elseif {$offer ne ""} {
+    lappend offers $offer
   }
 }
+puts "\[power\] $unread buffers stay because their figures could not be read"
 
 # Take no two buffers of one chain, since their estimates do not add
 set removals {}
