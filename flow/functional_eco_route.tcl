@@ -54,18 +54,28 @@ puts "\[eco\] $unguided nets to route have no global route"
 # access point, free that pin's cell and its neighbours too and route again.
 set route_arguments [list -droute_end_iter $::env(ROUTE_END_ITERATION) \
   -output_drc $::env(REPORT_DIR)/eco_route_drc.rpt -verbose 1]
+set route_output $::env(REPORT_DIR)/eco_detailed_route.log
 for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route {*}$route_arguments} message]} {
+  if {![catch {tee -file $route_output [list detailed_route {*}$route_arguments]} message]} {
     break
   }
   if {$attempt >= 3 || ![regexp {DRT-1231} $message]} {
     error $message
   }
-  if {![regexp {([^ ]+)/([A-Za-z0-9]+)} $message -> stuck_name stuck_pin]} {
-    error "no pin named in: $message"
+
+  # Read the stuck pin from the router's output, since the error that the
+  # router raises names only its code
+  set handle [open $route_output]
+  set output [read $handle]
+  close $handle
+  if {![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $output -> stuck_name stuck_pin]} {
+    error "no pin named in the router's output ($route_output)"
   }
   puts "\[eco\] detailed route stopped on $stuck_name/$stuck_pin: $message"
   set stuck [$block findInst $stuck_name]
+  if {$stuck eq "NULL"} {
+    set stuck [$block findInst [string map {\\ {}} $stuck_name]]
+  }
   if {$stuck eq "NULL"} {
     error "no cell $stuck_name"
   }
@@ -79,6 +89,9 @@ for {set attempt 1} {1} {incr attempt} {
       }
     }
   }
+
+  # Route the freed nets globally again, since the router needs their guides
+  global_route -allow_congestion -congestion_iterations $::env(ECO_ROUTE_PASSES) -verbose
 }
 write_stage eco_routed.odb
 set unrouted [unrouted_nets]

@@ -170,6 +170,35 @@ and the timing ECO at 18 ps, which run 28 signed off for the first time
 the first tries of the release run (`runs/21_eco_trial.rst` to
 `runs/25_eco_clock_leaf.rst`, and run 27 in the release record).
 
+## Release 1.2
+
+Release 1.2 is a power recovery ECO of release 1.1 with the same function.
+A scripted stage on release 1.1's routed database swaps logic cells to their
+RVT twins, which share outline and pins, sizes cells down at their own
+origin, and removes single-load buffers whose hold no longer needs them, each
+change kept only where every mode's timing at SS and FF stays above the
+floors (`doc/release_notes.rst`). The clock tree, the clock muxes, the cells
+on port nets, the macros and every placement stay as release 1.1 has them.
+Its sign-off configuration is `signoff/taranaki_dpd_power.toml`.
+
+«RELEASE_1_2_STATUS»
+
+| Target | Goal or limit | Release 1.2 | Release 1.1 | Release 1.0 |
+| --- | --- | --- | --- | --- |
+«RELEASE_1_2_TABLE»
+
+The power goal cannot be met by an ECO that keeps the clock tree and the
+flops. On release 1.1, the clock tree draws 6.74 mW of the 28.60 mW of logic
+and the flops' clock pins 8.79 mW, and the bounds of run 29
+(`runs/29_power_breakdown.rst`) leave at most 1.89 mW to swaps, downsizing
+and hold buffer removal together, with no timing checked, against the
+2.00 mW that the goal asks. The stage keeps what timing allows, and the row
+stays in `signoff/pending`. Gating registers that hold their value, from RTL,
+would save an estimated 1.7 mW more (run 29). Three attempts were made on
+run 28's build before the release run: swaps and downsizing, buffer removal
+by hold slack alone, and removal with the driver and distance rules
+(`runs/30_power_eco_trials.rst`).
+
 ## Documents
 
 | Document | Contents |
