@@ -73,7 +73,13 @@ the earliest arrival at the load, keeps 16.1 ps (the goal of 10 ps and the
      - load within 10 um, 40 ps at the worst pin of the driver's net
      - 855, 775 (24 put back)
      - setup +12.3 ps, hold +10.6 ps
-     - see below
+     - setup +12.8 ps, hold +10.6 ps, 759 nets routed with no violation
+   * - 30f
+     - 30e after the swaps and downsizing, with the slew and load check in
+       every batch
+     - 898, 672 (57 put back)
+     - setup +8.2 ps, hold +10.0 ps, no slew or load violation
+     - stopped on DRT-1231, see below
 
 In 30b the worst path ran from ``u_align.u_correlator.multiplicand[3][6]_reg``,
 whose ``QN`` net had taken a removed buffer's load and wire (13.3 fF, a slew
@@ -82,17 +88,38 @@ placement, LVS, crossing and grid checks, and failed slack and slew only.
 In 30c the driver rule did not hold, because a register's output pin carries
 no slack of its own, so ``multiplicand[3][14]_reg`` took the load of the
 repair buffer ``place12256`` and lost 49 ps. The rule now takes the worst
-slack at every pin of the driver's net. With the placement estimates of 30c
-and 30d, the edit read 5,444 slew and load violations once cells had changed
-master, and none without them, so the merged nets are timed on the released
-extraction again and the distance rule bounds their new wire.
+slack at every pin of the driver's net. In 30d the stage stopped on 5,444
+slew and load violations. A run without the placement estimates gave the same
+count, so they came from the downsizing, whose batches were timed but not
+held to the limits. Every batch is now held to the start's count of
+violations. The estimates were dropped as well, and the distance rule bounds
+the merged nets' new wire instead.
+
+The whole stage (30f)
+---------------------
+
+On the final rules the stage took 969 s at 3 threads, beside other jobs, and
+kept 11,300 swaps to RVT (4,424 of them scan flops), 369 smaller cells and
+672 removed buffers, with 1,319 nets to route. In the downsizing, the first
+batch of 764 cells broke 8,268 slew and load limits, which the undo rounds
+cleared. On release 1.1's extraction, with the merged nets unannotated, the
+edited block's logic power reads 28.17 mW against 28.60 mW, 1.5% less
+(sign-off's power set-up at TT, the workload activity of run 28). Sign-off's
+frozen check passed on the edited database, the clock tree included.
+
+The route stage then stopped on DRT-1231 at
+``u_pair_1.write_data[31]_reg/SE``, a flop that the stage left as it was,
+beside cells that it swapped to RVT. Its retry never ran, because the error
+that the router raises names only its code ("no pin named in: DRT-1231").
+The stage now writes the router's output with ``tee`` and reads the pin from
+it, frees the nets of that cell and of the cells beside it, routes them
+globally again and retries.
 
 What failed or went unchecked
 -----------------------------
 
-- Trial 30e's route and the whole stage on the final code were still running
-  when this record was written. The release record gives the stage's result
-  on the release build.
+- The release record gives the stage's result on the release build, with
+  the route retry.
 - The order of the three measures follows the issue: swaps, then
   downsizing, then removal. Removal after the swaps finds about twice the
   offers, because the swaps slow hold paths.
