@@ -330,6 +330,22 @@ foreach margin $::env(POWER_SLACK_STEPS) {
   }
   puts "\[power\] downsizing at ${margin} ps above the floor: [llength $batch] cells"
   incr downsized [apply_batch $batch "down $margin"]
+
+  # Undo the smaller cells left within the route allowance of the floor, since
+  # their nets are routed again
+  set undone 0
+  foreach entry $batch {
+    lassign $entry inst smaller
+    set name [$inst getName]
+    if {[[$inst getMaster] getName] eq $smaller && [cell_slack $inst slack_max] < $setup_floor + $::env(POWER_RESIZE_ALLOWANCE)} {
+      replace_cell [get_cells $name] [lindex [dict get $changed $name] 1]
+      dict unset changed $name
+      dict set frozen $name 1
+      incr undone
+    }
+  }
+  incr downsized -$undone
+  puts "\[power\] down $margin: $undone smaller cells undone within the route allowance"
 }
 puts "\[power\] $downsized cells sized down"
 

@@ -20,12 +20,17 @@ export POWER_SLACK_STEPS     := 60 30 15 5
 # 49 ps once routed. Only a buffer within 10 um of its load goes, and only
 # where the driver's net keeps 40 ps of setup slack above the floor.
 export POWER_DRIVER_SLACK    := 40
+# A smaller cell's nets are routed again: in trial 30f the worst path lost
+# 7.4 ps from the edit to the routed extraction (+8.2 to +0.8 ps), through a
+# buffer sized down onto 12 loads. A smaller cell keeps this much above the
+# setup floor.
+export POWER_RESIZE_ALLOWANCE := 8
 export POWER_LOAD_DISTANCE_UM := 10
 # Slew at a removed buffer's driver, in ps: the kit's 320 ps less the flow's
 # SLEW_MARGIN of 20%
 export POWER_MAX_SLEW_PS     := 256
 POWER_SETTINGS := POWER_SETUP_FLOOR POWER_HOLD_GOAL POWER_ROUTE_ALLOWANCE POWER_SLACK_STEPS POWER_DRIVER_SLACK \
-                  POWER_LOAD_DISTANCE_UM \
+                  POWER_LOAD_DISTANCE_UM POWER_RESIZE_ALLOWANCE \
                   POWER_MAX_SLEW_PS PLACE_DONT_USE
 POWER_TIMED = /usr/bin/time -a -o $(POWER_BUILD_DIR)/logs/stage_times.log -f '$(notdir $@) %e s %M kB'
 POWER_ENV = BUILD_DIR=$(POWER_BUILD_DIR) REPORT_DIR=$(POWER_BUILD_DIR)/reports LOG_DIR=$(POWER_BUILD_DIR)/logs
