@@ -113,7 +113,15 @@ beside cells that it swapped to RVT. Its retry never ran, because the error
 that the router raises names only its code ("no pin named in: DRT-1231").
 The stage now writes the router's output with ``tee`` and reads the pin from
 it, frees the nets of that cell and of the cells beside it, routes them
-globally again and retries.
+globally again and retries. On the same edit the retry ran: the second
+detailed route (21 minutes at 4 threads) routed 1,336 nets, but stopped with
+64 violations that its last iterations did not clear (20 end-of-line
+keep-outs, 11 shorts, 11 cut spacings, 9 metal spacings), spread over the
+block. Setup then read +0.8 ps at SS on the flow constraints, 7.4 ps below
+the edit's +8.2 ps, on a path through ``place10900``, a BUFx6f that the stage
+had sized down to BUFx2 onto 12 loads. A cell sized down now keeps 8 ps
+above the floor. The route stage has no repair for violations that its
+detailed route leaves.
 
 What failed or went unchecked
 -----------------------------
