@@ -12,8 +12,10 @@ too and matches run 19 within 1.3 ps of slack and 1.2 ps of insertion and
 skew. Release 1.1 is the ECO built and signed off in run 28, on that run's
 rebuild of release 1.0. It keeps the outline, pins, clock tree and power
 grid, and changes the port timing, the credit count and the hold margin
-below, which name run 28. Where a figure comes from another run, the text
-says which run and why.
+below, which name run 28. Release 1.2, a power recovery ECO of release 1.1
+with the same function, ports, pins, clock tree and placement, was built in
+run 31, and section Release 1.2 gives what changes for the top. Where a figure
+comes from another run, the text says which run and why.
 
 Outline and pins
 ----------------
@@ -558,6 +560,20 @@ These checks were not run for this release:
   mode W.
 - Power at SS or FF.
 - Flat timing of two copies in a top.
+
+Release 1.2
+-----------
+
+Release 1.2 changes cell masters in place and removes buffers, so the
+outline, the pins, the abstract, the clock ports' loads and the clock tree
+stay as release 1.1 has them. What changes for the top is the power, the
+timing models and the port paths.
+
+Its figures come from run 31, whose release 1.2 route and sign-off were
+still running when these notes were written. Until they are given here, budget
+each copy as release 1.1: 86.3 mW in mode W and 59.4 mW in mode N at TT, with
+the SRAMs at their stated power (``make eco-power-mode`` on run 28's release
+1.1, 86.1 mW in mode W against sign-off's 86.3 mW).
 
 Hand-off views
 --------------

@@ -181,11 +181,19 @@ floors (`doc/release_notes.rst`). The clock tree, the clock muxes, the cells
 on port nets, the macros and every placement stay as release 1.1 has them.
 Its sign-off configuration is `signoff/taranaki_dpd_power.toml`.
 
-«RELEASE_1_2_STATUS»
+Run 31, the release run of release 1.2 (`runs/31_release_1_2.rst`), rebuilt
+release 1.0 with `SIGNOFF PASS taranaki_dpd: 28 passed` and release 1.1 with
+`SIGNOFF PASS taranaki_dpd_eco: 29 passed`, and `30 passed` at the release
+bars. Its release 1.2 stage kept 11,297 swaps to RVT, 324 smaller cells and
+696 removed buffers, and 1.2's route and sign-off were still running when
+this README was written.
 
-| Target | Goal or limit | Release 1.2 | Release 1.1 | Release 1.0 |
-| --- | --- | --- | --- | --- |
-«RELEASE_1_2_TABLE»
+| Target | Goal or limit | Release 1.1 (run 31) | Release 1.0 (run 31) |
+| --- | --- | --- | --- |
+| Setup, mode W at SS | release 1.1: above release 1.0's | +12.3 ps | +8.0 ps |
+| Hold at FF, every mode | at least 10 ps | +11.4 ps | +11.9 ps |
+| Cells | about 50,000 placed | 82,146 | 81,252 |
+| Logic power, mode W | release 1.2: 7% below release 1.1 | 28.60 mW | 27.81 mW |
 
 The power goal cannot be met by an ECO that keeps the clock tree and the
 flops. On release 1.1, the clock tree draws 6.74 mW of the 28.60 mW of logic
