@@ -569,11 +569,45 @@ outline, the pins, the abstract, the clock ports' loads and the clock tree
 stay as release 1.1 has them. What changes for the top is the power, the
 timing models and the port paths.
 
-Its figures come from run 31, whose release 1.2 route and sign-off were
-still running when these notes were written. Until they are given here, budget
-each copy as release 1.1: 86.3 mW in mode W and 59.4 mW in mode N at TT, with
-the SRAMs at their stated power (``make eco-power-mode`` on run 28's release
-1.1, 86.1 mW in mode W against sign-off's 86.3 mW).
+Release 1.2 is not signed off (run 31, ``SIGNOFF FAIL`` on a slew and two
+goals, README section Release 1.2). If you take its views all the same,
+these are its figures from run 31.
+
+.. list-table:: Release 1.2 against release 1.1, run 31
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.1
+   * - power of one copy in mode W at TT, SRAMs at their stated power
+       (sign-off)
+     - 85.81 mW
+     - 86.26 mW
+   * - logic power in mode W (the SRAMs apart)
+     - 28.15 mW
+     - 28.60 mW
+   * - setup inside the block at SS, mode W
+     - +4.3 ps
+     - +12.3 ps
+   * - hold inside the block at FF, every mode
+     - +12.0 ps
+     - +11.4 ps
+   * - setup from the inputs at SS, mode W (``make port-timing``)
+     - +25.9 ps, ``rsp_axis_tready``
+     - +28.4 ps
+   * - hold from the inputs at FF, mode W
+     - +17.4 ps, ``rsp_axis_tready``
+     - +14.4 ps
+   * - hold to the outputs at FF, mode W
+     - +49.0 ps, ``m_axis_tdata[5]``
+     - +50.7 ps
+
+Budget two copies at twice these figures. In mode N, budget release 1.1's
+59.4 mW a copy (``make eco-power-mode`` on run 28's release 1.1, at TT with
+the SRAMs' stated power) until release 1.2 is measured there. Release 1.2's
+timing models and SDCs are written by ``make eco-handoff`` with
+``ECO_BUILD_DIR=build/power_eco/flow`` into ``build/power_eco/flow/handoff/``,
+and ``make model-check`` checks them as it does for release 1.0.
 
 Hand-off views
 --------------

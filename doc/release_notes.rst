@@ -28,8 +28,16 @@ is put back at its own place. The clock tree, the clock muxes, the cells on
 port nets and the macros are left alone. Fill closes the sites that smaller
 cells leave.
 
-The power goal of 7% less logic power than release 1.1 is not met (section
-Open items of the README). The bounds of run 29 show why: on release 1.1,
+Release 1.2 is not signed off. Run 31 built it on its own rebuild of
+releases 1.0 and 1.1 and gave ``SIGNOFF FAIL taranaki_dpd_power: 27 passed;
+failed: electrical, goals``. Logic power in mode W fell from 28.60 to
+28.15 mW (1.57%), against a goal of 7%. Setup in mode W is +4.3 ps, against
+a goal of +5 ps, and 49 pins of one scan enable net reach a slew of
+0.3221 ns, against 0.32 ns. The stage swapped 11,297 cells to RVT, sized 324
+down and removed 696 buffers, and the block has 81,450 cells against
+release 1.1's 82,146.
+
+The power goal cannot be met by an ECO (section Open items of the README). The bounds of run 29 show why: on release 1.1,
 every non-clock cell at RVT and at its smallest drive, and every hold buffer
 removed, would take at most 1.9 mW of the 28.6 mW, against the 2.0 mW that
 the goal asks, before any timing is checked.

@@ -44,5 +44,165 @@ The edit stage took 929 s at 6 threads beside release 1.1's sign-off. It
 swapped 11,297 cells to RVT (4,424 of them scan flops), sized 324 cells
 down and removed 696 buffers (753 taken, 57 put back), with 1,253 nets to
 route, setup at +8.2 ps at SS and hold at +10.0 ps at FF on the flow
-constraints, and no slew or load violation. The route stage and the
-sign-off of release 1.2 were still running when this record was written.
+constraints, and no slew or load violation.
+
+.. list-table:: Cells changed by release 1.2, from its changes report
+   :header-rows: 1
+
+   * - Class
+     - Cells
+     - Reason
+   * - swapped to RVT, same outline and pins
+     - 11,297, most often ``SDFHx1`` L to R (4,424), ``AO21x1`` L to R
+       (948), ``INVx1`` L to R (890), ``XOR2x2`` L to R (868)
+     - setup slack to spare in every mode at SS
+   * - sized down at the same origin
+     - 324, most often buffers to ``BUFx2``
+     - setup slack to spare, with 8 ps kept above the floor
+   * - removed
+     - 696 single-load buffers
+     - hold slack at the load of at least 16.1 ps without them
+   * - moved or added
+     - 0
+     -
+
+The route stage stopped on DRT-1231 at ``u_pair_1.write_data[31]_reg/SE``,
+as in trial 30f, read the pin from the router's output, freed the nets of that
+cell and of the cells beside it, routed them globally again and finished on
+the retry. It left 66 router violations that its last iterations did not
+clear. On the routed extraction the flow constraints read +4.3 ps of setup at
+SS (the edit's +8.2 ps less 3.9 ps) and +12.0 ps of hold at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off
+     - Verdict
+   * - release 1.0, ``signoff run signoff/taranaki_dpd.toml --record``
+     - ``SIGNOFF PASS taranaki_dpd: 28 passed``
+   * - release 1.1, ``signoff run signoff/taranaki_dpd_eco.toml --record``
+     - ``SIGNOFF PASS taranaki_dpd_eco: 29 passed``
+   * - release 1.1, ``--release``
+     - ``SIGNOFF PASS taranaki_dpd_eco: 30 passed``
+   * - release 1.2, ``signoff run signoff/taranaki_dpd_power.toml --record``
+     - ``SIGNOFF FAIL taranaki_dpd_power: 27 passed; failed: electrical, goals``
+   * - release 1.2, ``--release``
+     - not read: it was still running when this record was written, and it
+       cannot pass with a failed check or an open row
+
+Release 1.2 fails three items, and passes every other check, frozen,
+equivalence, routing, DRC, LVS, slack and IR drop among them:
+
+- electrical: the slew at 49 pins of one scan enable net of the response
+  FIFO is 0.3221 ns at SS against 0.32 ns (``wire20828/A`` and the store's
+  ``SE`` pins). The stage held slew to the start's count of violations on
+  the flow's view, which read it below the limit.
+- goals, setup in mode W at SS: +4.3 ps against the goal of +5 ps. The
+  routed extraction took 3.9 ps from the edit's +8.2 ps.
+- goals, logic power in mode W: 28.152 mW against at most 26.599 mW, 1.57%
+  below release 1.1's 28.601 mW against 7%. This row stands in
+  ``signoff/pending`` with the bounds of run 29.
+
+.. list-table:: Figures of the same build (sign-off of each release)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.1
+     - Release 1.0
+   * - setup at SS, modes W, N and ``shift``
+     - +4.3, +108.6, +160.8 ps
+     - +12.3, +108.5, +159.4 ps
+     - +8.0, +114.4, +168.4 ps
+   * - hold at FF, every mode
+     - +12.0 ps
+     - +11.4 ps
+     - +11.9 ps
+   * - placed cells, cell area
+     - 81,450, 10,248.7 um2
+     - 82,146, 10,310.7 um2
+     - 81,252, 10,223.6 um2
+   * - power in mode W (logic, the SRAMs' stated and Liberty share apart)
+     - 85.81 mW (28.15 mW)
+     - 86.26 mW (28.60 mW)
+     - 85.46 mW (27.81 mW)
+   * - logic by class: clock, sequential, combinational
+     - 6.84, 9.97, 11.34 mW
+     - 6.86, 10.18, 11.56 mW
+     - 6.73, 9.95, 11.13 mW
+   * - frozen figures
+     - 0 added, 696 removed, 11,496 resized, 0 moved; 1,971 nets rerouted
+     - 2,563 added, 1,669 removed, 5 resized, 0 moved; 7,911 nets rerouted
+     -
+   * - static IR drop
+     - 1.57%
+     - 1.58%
+     - 1.57%
+
+The power fell most in the flops (-0.21 mW, the RVT swaps of 4,424 of them)
+and the combinational logic (-0.22 mW). Sign-off counts 11,496 cells resized,
+that is 11,297 swaps and 324 smaller cells less the 125 cells that were both.
+
+Rerouted nets
+~~~~~~~~~~~~~
+
+``make trace-reroutes`` compares the routed wire of every net with the start.
+For release 1.2, 1,270 nets were freed (1,253 by the edit and 17 by the
+DRT-1231 retry): 1,208 came back with new shapes and 62 as they were. Beyond
+them, 41 nets changed part of their wire within reach of a freed wire, where
+the router's search and repair moves neighbours, 10 were rewritten in place,
+9 clock nets were rewritten with their rule marks only, and none is
+unexplained. With the 696 removed nets, the trace counts 1,985 against
+sign-off's 1,971. For release 1.1 the same trace explains run 28's gap:
+beyond the 6,619 freed nets, 20 nets changed shape beside freed wires, 510
+clock nets were rewritten with the same shapes, and the 1,669 removed nets
+count too, while 796 freed nets came back unchanged.
+
+Port paths
+~~~~~~~~~~
+
+``make port-timing`` on each final database (OpenROAD, mode W):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Release 1.2
+     - Release 1.1
+   * - setup from inputs at SS
+     - +25.9 ps, ``rsp_axis_tready``
+     - +28.4 ps, ``rsp_axis_tready``
+   * - hold from inputs at FF
+     - +17.4 ps, ``rsp_axis_tready``
+     - +14.4 ps, ``rsp_axis_tready``
+   * - setup to outputs at SS
+     - +161.1 ps, ``rsp_axis_tdata[7]``
+     - +159.5 ps, ``rsp_axis_tdata[7]``
+   * - hold to outputs at FF
+     - +49.0 ps, ``m_axis_tdata[5]``
+     - +50.7 ps, ``m_axis_tdata[5]``
+
+Own checks of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run one by one by hand on the final database and netlist: mode timing PASS
+(setup +4.3 ps in W at SS from ``u_amplitude.stage7_even_select[7]_reg``,
+not a port), clock report PASS, cell check PASS, switchover PASS, four-state
+reset PASS. The latency, scan shift, input register, hand-off and model
+checks and the power per mode were still running when this record was
+written.
+
+Make
+----
+
+``make signoff`` did not end by itself. After the background build of
+release 1.2 had passed, its ``power-signoff`` step ran release 1.2's edit
+stage again, because the stage's input hash came out different in that make
+than in the build's own. The cause was not found. The make was stopped at
+06:44, before the second edit had written anything, and release 1.2's
+sign-off (``make power-signoff`` with the built database and GDS marked old)
+was started by hand on the same clone. Its own checks, started inside it, ran
+the edit stage again for the same reason and were stopped before it wrote
+anything; they were then run one by one by hand on the built database. The
+breakdowns, the reroute traces and the port paths were run by hand after the
+sign-off.

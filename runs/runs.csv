@@ -43,3 +43,6 @@ run,date,tree,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cells,n
 28_release_1_1,2026-12-22,29a34e0 (same run),eco signoff --record and --release,12.3,0.0,11.4,0,0,10310.7,82146,release 1.1: SIGNOFF PASS (29) and at the release bars SIGNOFF PASS (30); every own check passed on the ECO; 2563 cells added 1669 removed 5 resized 0 moved; 7911 nets rerouted; make signoff 2 h 33 min 58 s and 16.3 GB peak
 29_power_breakdown,2026-12-23,run 28's build of 29a34e0 (scripts of 3d6bc4d to 77f21cf),power breakdown,12.3,0.0,11.4,,,10310.7,82146,release 1.1 logic power 28.60 mW in func_w: flops 10.18 clock tree 6.74 logic 8.38 repair buffers 2.09 hold buffers 0.85 mW; ECO bounds 0.45 (flops to RVT) to 1.04 mW (all non-clock cells to RVT and smallest drive) plus 0.85 mW of hold buffers; clock gating estimate 1.7 mW
 30_power_eco_trials,2026-12-23,run 28's build of 29a34e0 with the power ECO of working trees up to 9b9788d,power ECO edit and route,0.8,0.0,12.0,0,64,10248.3,81474,trial 30f: 11300 swaps to RVT 369 cells sized down 672 buffers removed; DRT-1231 on u_pair_1.write_data[31]_reg/SE then retried; 64 router violations left; setup +0.8 ps on the flow constraints through a buffer sized down onto 12 loads; logic power 28.17 mW on release 1.1's extraction before the route
+31_release_1_2,2026-12-23,make signoff from an empty build started on d04b909 and pulled to d2b5aa0 and 9b9788d before the stages that read the changes; release 1.2 signed off by hand on the built database,signoff,8.0,0.0,11.9,0,0,10223.6,81252,release 1.0 SIGNOFF PASS (28) with run 28's figures
+31_release_1_2,2026-12-23,(same run),eco signoff --record and --release,12.3,0.0,11.4,0,0,10310.7,82146,release 1.1 SIGNOFF PASS (29) and at the release bars (30); every own check passed
+31_release_1_2,2026-12-23,(same run),power signoff --record,4.3,0.0,12.0,0,0,10248.7,81450,release 1.2 SIGNOFF FAIL (27 passed; electrical: slew 0.3221 ns at 49 pins; goals: setup 4.3 ps against 5 and logic power 28.15 mW against 26.60); 11297 swaps to RVT 324 smaller 696 buffers removed; DRT-1231 retried; power stage rerun by power-signoff's make and stopped

@@ -181,19 +181,30 @@ floors (`doc/release_notes.rst`). The clock tree, the clock muxes, the cells
 on port nets, the macros and every placement stay as release 1.1 has them.
 Its sign-off configuration is `signoff/taranaki_dpd_power.toml`.
 
-Run 31, the release run of release 1.2 (`runs/31_release_1_2.rst`), rebuilt
-release 1.0 with `SIGNOFF PASS taranaki_dpd: 28 passed` and release 1.1 with
-`SIGNOFF PASS taranaki_dpd_eco: 29 passed`, and `30 passed` at the release
-bars. Its release 1.2 stage kept 11,297 swaps to RVT, 324 smaller cells and
-696 removed buffers, and 1.2's route and sign-off were still running when
-this README was written.
+Release 1.2 is not signed off. Run 31 (`runs/31_release_1_2.rst`), one
+`make signoff` from an empty build folder that ended on commit 9b9788d,
+rebuilt release 1.0 (`SIGNOFF PASS taranaki_dpd: 28 passed`) and release 1.1
+(`SIGNOFF PASS taranaki_dpd_eco: 29 passed`, and 30 at the release bars), with
+run 28's figures. Release 1.2 gave `SIGNOFF FAIL taranaki_dpd_power: 27
+passed; failed: electrical, goals`: a slew of 0.3221 ns against 0.32 ns at 49
+pins of one scan enable net, setup of +4.3 ps in mode W against the goal of
++5 ps, and logic power 1.57% below release 1.1's against 7%. Every other
+check passed, frozen, equivalence, routing, DRC, LVS and slack among them.
+The figures below are run 31's sign-off of each release.
 
-| Target | Goal or limit | Release 1.1 (run 31) | Release 1.0 (run 31) |
-| --- | --- | --- | --- |
-| Setup, mode W at SS | release 1.1: above release 1.0's | +12.3 ps | +8.0 ps |
-| Hold at FF, every mode | at least 10 ps | +11.4 ps | +11.9 ps |
-| Cells | about 50,000 placed | 82,146 | 81,252 |
-| Logic power, mode W | release 1.2: 7% below release 1.1 | 28.60 mW | 27.81 mW |
+| Target | Goal or limit | Release 1.2 | Release 1.1 | Release 1.0 |
+| --- | --- | --- | --- | --- |
+| Logic power, mode W at TT | release 1.2: 7% below release 1.1 | 28.15 mW (-1.57%), missed | 28.60 mW | 27.81 mW |
+| Power, mode W | | 85.81 mW | 86.26 mW | 85.46 mW |
+| Setup, mode W at SS | release 1.2: at least +5 ps | +4.3 ps, missed | +12.3 ps | +8.0 ps |
+| Setup, modes N and `shift` at SS | no negative slack | +108.6 and +160.8 ps | +108.5 and +159.4 ps | +114.4 and +168.4 ps |
+| Hold at FF, every mode | at least 10 ps | +12.0 ps | +11.4 ps | +11.9 ps |
+| Hold to the output ports at FF (`make port-timing`) | no negative slack | +49.0 ps | +50.7 ps | +48.9 ps |
+| Slew at SS | at most 0.32 ns | 0.3221 ns at 49 pins, failed | met | met |
+| Cells | fewer than release 1.1 | 81,450 | 82,146 | 81,252 |
+| Cell area | less than release 1.1 | 10,248.7 um2 | 10,310.7 um2 | 10,223.6 um2 |
+| Frozen figures | each class with its reason | 0 added, 696 removed, 11,496 resized, 0 moved; 1,971 nets rerouted | 2,563 added, 1,669 removed, 5 resized; 7,911 nets | |
+| Static IR drop | at most 3% a rail | 1.57% | 1.58% | 1.57% |
 
 The power goal cannot be met by an ECO that keeps the clock tree and the
 flops. On release 1.1, the clock tree draws 6.74 mW of the 28.60 mW of logic
@@ -262,8 +273,33 @@ Thread counts are pinned by `THREADS` (default 12; CI uses 8). Build products go
 ## Open items
 
 Only a `SIGNOFF PASS` from `signoff run signoff/taranaki_dpd.toml` signs
-release 1.0 off, and one from `signoff run signoff/taranaki_dpd_eco.toml`
-release 1.1. What stands open:
+release 1.0 off, one from `signoff run signoff/taranaki_dpd_eco.toml`
+release 1.1, and one from `signoff run signoff/taranaki_dpd_power.toml`
+release 1.2, which has none. What stands open:
+
+- Release 1.2's power goal: 28.15 mW of logic power in mode W, 1.57% below
+  release 1.1's 28.60 mW, against 7% (run 31). It stands in
+  `signoff/pending`. The bounds of run 29 leave at most 1.89 mW to an ECO
+  that keeps the clock tree and the flops, against the 2.00 mW asked, and the
+  timing kept 0.45 mW of it. Gating held registers from RTL is the next
+  step, at an estimated 1.7 mW.
+- Release 1.2's setup in mode W, +4.3 ps against its goal of +5 ps: the
+  routed extraction took 3.9 ps from the edit's +8.2 ps (run 31).
+- Release 1.2's slew: 0.3221 ns against 0.32 ns at 49 pins of the scan enable
+  net behind `wire20828` in the response FIFO (run 31). The edit stage checks
+  slew on the flow's view, which read it under the limit.
+- The ECO route stage stops on DRT-1231 at `u_pair_1.write_data[31]_reg/SE`
+  in release 1.2, retries and finishes, but leaves 60 to 70 router violations
+  that its last iterations do not clear (trial 30f and run 31); sign-off's
+  routing and DRC checks passed on run 31's release 1.2.
+- The power stage does not repeat to the cell (11,297 to 11,300 swaps in
+  three runs), because the failing paths that the timer returns at equal
+  slack can differ.
+- In run 31, `make power-signoff` ran release 1.2's edit stage again after its
+  build had passed, because the stage's input hash differed between the two
+  makes; the make was stopped and release 1.2 was signed off and checked by
+  hand on the built database (`runs/31_release_1_2.rst`). The cause was not
+  found.
 
 - DRT-1231: the release flow's timing ECO stops on it at
   `u_update.u_scatter.rounded[41]_reg/SE` on every build of release 1.0 from
