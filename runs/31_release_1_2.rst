@@ -143,6 +143,83 @@ The power fell most in the flops (-0.21 mW, the RVT swaps of 4,424 of them)
 and the combinational logic (-0.22 mW). Sign-off counts 11,496 cells resized,
 that is 11,297 swaps and 324 smaller cells less the 125 cells that were both.
 
+Power breakdown
+~~~~~~~~~~~~~~~
+
+``make power-breakdowns`` on run 31's sign-offs of releases 1.1 and 1.2
+(mode W at TT on the workload, mW; macros from their Liberty share). Release
+1.1's tables equal run 29's. Release 1.2 kept the roles of the cells that it
+resized, and its removed buffers come off the repair and hold buffer roles.
+
+.. list-table:: By role
+   :header-rows: 1
+
+   * - Role
+     - Release 1.1
+     - Release 1.2
+     - Change
+   * - flops
+     - 10.181
+     - 9.970
+     - -0.211
+   * - logic from synthesis
+     - 8.376
+     - 8.286
+     - -0.090
+   * - clock tree (left as it was)
+     - 6.740
+     - 6.720
+     - -0.020
+   * - setup and design repair buffers
+     - 2.088 (5,241 cells)
+     - 1.962 (4,728)
+     - -0.126
+   * - hold buffers
+     - 0.847 (6,460 cells)
+     - 0.849 (6,286)
+     - +0.002
+   * - release 1.1 ECO cells, port buffers
+     - 0.369
+     - 0.365
+     - -0.004
+   * - logic in all
+     - 28.601
+     - 28.152
+     - -0.449
+
+.. list-table:: By unit, macros included
+   :header-rows: 1
+
+   * - Unit
+     - Release 1.1
+     - Release 1.2
+   * - ``u_capture``
+     - 9.937
+     - 9.927
+   * - ``u_gain``
+     - 8.913
+     - 8.813
+   * - ``u_pair_0`` to ``u_pair_3``
+     - 27.380
+     - 27.329
+   * - ``u_align``
+     - 5.100
+     - 5.015
+   * - ``u_config``
+     - 4.375
+     - 4.288
+   * - ``u_amplitude``
+     - 3.281
+     - 3.223
+   * - ``u_update``
+     - 2.927
+     - 2.883
+
+The removed buffers were mostly setup and design repair buffers (513 of
+696), whose drivers had slack to spare, and 174 hold buffers. A hold buffer
+sits on a path that the timing ECO repaired to 18 ps, and after the route's
+loss few keep the 16.1 ps that their removal needs.
+
 Rerouted nets
 ~~~~~~~~~~~~~
 
