@@ -87,8 +87,7 @@ SS (the edit's +8.2 ps less 3.9 ps) and +12.0 ps of hold at FF.
    * - release 1.2, ``signoff run signoff/taranaki_dpd_power.toml --record``
      - ``SIGNOFF FAIL taranaki_dpd_power: 27 passed; failed: electrical, goals``
    * - release 1.2, ``--release``
-     - not read: it was still running when this record was written, and it
-       cannot pass with a failed check or an open row
+     - ``SIGNOFF FAIL taranaki_dpd_power: 28 passed; failed: electrical, goals``
 
 Release 1.2 fails three items, and passes every other check, frozen,
 equivalence, routing, DRC, LVS, slack and IR drop among them:
@@ -262,12 +261,13 @@ Port paths
 Own checks of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Run one by one by hand on the final database and netlist: mode timing PASS
-(setup +4.3 ps in W at SS from ``u_amplitude.stage7_even_select[7]_reg``,
-not a port), clock report PASS, cell check PASS, switchover PASS, four-state
-reset PASS. The latency, scan shift, input register, hand-off and model
-checks and the power per mode were still running when this record was
-written.
+Run one by one by hand on the final database and netlist, each passed:
+mode timing (setup +4.3 ps in W at SS from
+``u_amplitude.stage7_even_select[7]_reg``, not a port), clock report, cell
+check, switchover, four-state reset, latency (17 cycles in both modes), scan
+shift (32 chains, 7,904 flops, longest 328) and the input register check (65
+of 65 ports). The hand-off views were written, and the model check and the
+power per mode were still running when this record was written.
 
 Make
 ----

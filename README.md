@@ -186,7 +186,8 @@ Release 1.2 is not signed off. Run 31 (`runs/31_release_1_2.rst`), one
 rebuilt release 1.0 (`SIGNOFF PASS taranaki_dpd: 28 passed`) and release 1.1
 (`SIGNOFF PASS taranaki_dpd_eco: 29 passed`, and 30 at the release bars), with
 run 28's figures. Release 1.2 gave `SIGNOFF FAIL taranaki_dpd_power: 27
-passed; failed: electrical, goals`: a slew of 0.3221 ns against 0.32 ns at 49
+passed; failed: electrical, goals` (28 passed at the release bars, with the
+same two failures): a slew of 0.3221 ns against 0.32 ns at 49
 pins of one scan enable net, setup of +4.3 ps in mode W against the goal of
 +5 ps, and logic power 1.57% below release 1.1's against 7%. Every other
 check passed, frozen, equivalence, routing, DRC, LVS and slack among them.
