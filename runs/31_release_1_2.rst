@@ -266,8 +266,9 @@ mode timing (setup +4.3 ps in W at SS from
 ``u_amplitude.stage7_even_select[7]_reg``, not a port), clock report, cell
 check, switchover, four-state reset, latency (17 cycles in both modes), scan
 shift (32 chains, 7,904 flops, longest 328) and the input register check (65
-of 65 ports). The hand-off views were written, and the model check and the
-power per mode were still running when this record was written.
+of 65 ports). The hand-off views were written from release 1.2's database, and the model
+check passed on every arc of ``func_w`` and ``func_n`` at SS and FF. The
+power per mode was still running when this record was written.
 
 Make
 ----
