@@ -34,9 +34,11 @@ all: place
 # Stage hashes
 # Each stage hashes its scripts, settings and the hash of the stage before it,
 # and a hash file is rewritten only when its content changes, so stages rerun
-# on changed content and never on dates alone.
+# on changed content and never on dates alone. The hash's own folder is made
+# first: in run 31 the power ECO's folder did not exist yet, its hash was never
+# written, and the next make ran the stage again.
 define stage_hash
-	@mkdir -p $(BUILD_DIR) $(REPORT_DIR) $(LOG_DIR)
+	@mkdir -p $(BUILD_DIR) $(REPORT_DIR) $(LOG_DIR) $(@D)
 	@{ for f in $(1); do echo "$$f"; cat "$$f"; done; echo '$(2)'; } | sha256sum | cut -d' ' -f1 > $@.$$$$.new; \
 	if cmp -s $@.$$$$.new $@; then rm -f $@.$$$$.new; else mv $@.$$$$.new $@; echo "[flow] inputs of $(basename $(notdir $@)) changed"; fi
 endef

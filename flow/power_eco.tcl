@@ -165,8 +165,27 @@ proc clock_siblings {name} {
   return $found
 }
 
+# Worst slew on the nets that a cell drives, in ps, over the corners
+proc output_slew {inst} {
+  set worst 0
+  foreach out [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $out]] {
+      set slew [get_property $pin slew_max]
+      if {$slew ne "" && $slew ne "INF" && $slew > $worst} {
+        set worst $slew
+      }
+    }
+  }
+  return $worst
+}
+
 # Apply a batch of master changes, then undo those on paths that miss a floor
-# until none does. A change undone is not tried again.
+# until none does. A change undone is not tried again. A changed cell also
+# keeps the slew on the nets it drives within the flow's slew bound
+# (POWER_MAX_SLEW_PS), or within its slew before the change where that was
+# higher: the slew limit alone let release 1.2 of run 31 size a BUFx16f
+# (load_slew20829) down to BUFx2 onto 33 scan enable pins, which the routed
+# extraction read at 0.3221 ns against the limit of 0.32 ns.
 set changed {}
 set frozen {}
 proc apply_batch {batch label} {
@@ -175,17 +194,28 @@ proc apply_batch {batch label} {
   foreach entry $batch {
     lassign $entry inst new_master slack
     set name [$inst getName]
-    dict set applied [string map {\\ {}} $name] [list $inst [[$inst getMaster] getName] $slack]
-    replace_cell [get_cells $name] $new_master
+    set slew_bound [expr {max($::env(POWER_MAX_SLEW_PS), [output_slew $inst])}]
+    dict set applied [string map {\\ {}} $name] [list $inst [[$inst getMaster] getName] $slack $slew_bound]
+  }
+  foreach entry $batch {
+    lassign $entry inst new_master slack
+    replace_cell [get_cells [$inst getName]] $new_master
   }
   for {set round 1} {[dict size $applied] > 0} {incr round} {
     set setup [sta::worst_slack -max -scene $slow]
     set hold [sta::worst_slack -min -scene $fast]
     lassign [limit_cells] violations over_limit
-    if {$setup >= $setup_floor && $hold >= $hold_floor && $violations <= $start_violations} {
+    set over_slew {}
+    foreach {key entry} $applied {
+      lassign $entry inst old_master slack slew_bound
+      if {[output_slew $inst] > $slew_bound} {
+        lappend over_slew $key
+      }
+    }
+    if {$setup >= $setup_floor && $hold >= $hold_floor && $violations <= $start_violations && [llength $over_slew] == 0} {
       break
     }
-    set failing {}
+    set failing $over_slew
     if {$violations > $start_violations} {
       lappend failing {*}$over_limit
     }
@@ -206,8 +236,8 @@ proc apply_batch {batch label} {
         incr undone
       }
     }
-    puts [format "\[power\] %s round %d: setup %.1f ps, hold %.1f ps, %d slew and load violations, %d changes undone" \
-      $label $round $setup $hold $violations $undone]
+    puts [format "\[power\] %s round %d: setup %.1f ps, hold %.1f ps, %d slew and load violations, %d over the slew bound, %d changes undone" \
+      $label $round $setup $hold $violations [llength $over_slew] $undone]
     # Undo the changes with least slack when none lies on or beside a failing path
     if {$undone == 0} {
       set ranked [lsort -real -index 1 [lmap {name entry} $applied {list $name [lindex $entry 2]}]]
@@ -313,6 +343,24 @@ proc smaller_master {inst} {
   return $best
 }
 
+# Worst setup slack at any pin of the nets on a cell's pins
+proc routed_slack {inst} {
+  set worst 1e9
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]]] {
+      set slack [get_property $pin slack_max]
+      if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+
 set downsized 0
 foreach margin $::env(POWER_SLACK_STEPS) {
   set batch {}
@@ -332,12 +380,16 @@ foreach margin $::env(POWER_SLACK_STEPS) {
   incr downsized [apply_batch $batch "down $margin"]
 
   # Undo the smaller cells left within the route allowance of the floor, since
-  # their nets are routed again
+  # their nets are routed again. The slack is the worst at any pin of those
+  # nets, since a new wire slows every path through the net: in run 31,
+  # place11932 (BUFx3 to BUFx2) kept its own slack, but its input net was
+  # routed again at 11.2 fF and the paths through the other load, place11931,
+  # lost up to 12.4 ps from the edit to the routed extraction.
   set undone 0
   foreach entry $batch {
     lassign $entry inst smaller
     set name [$inst getName]
-    if {[[$inst getMaster] getName] eq $smaller && [cell_slack $inst slack_max] < $setup_floor + $::env(POWER_RESIZE_ALLOWANCE)} {
+    if {[[$inst getMaster] getName] eq $smaller && [routed_slack $inst] < $setup_floor + $::env(POWER_RESIZE_ALLOWANCE)} {
       replace_cell [get_cells $name] [lindex [dict get $changed $name] 1]
       dict unset changed $name
       dict set frozen $name 1

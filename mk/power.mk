@@ -6,12 +6,16 @@ POWER_DIR       := build/power_eco
 POWER_BUILD_DIR := $(POWER_DIR)/flow
 POWER_CONFIG    := signoff/taranaki_dpd_power.toml
 
-# Floors of the edit stage, in ps. Setup keeps 3 ps above release 1.2's goal
-# of 5 ps in mode W. Hold keeps the goal of 10 ps at FF, and a removed buffer's
+# Floors of the edit stage, in ps. Setup keeps 5 ps above release 1.2's goal
+# of 5 ps in mode W: in run 31 a path none of whose nets was routed again
+# (u_amplitude.stage8_entry_step[8]) lost 4.7 ps from the edit to the routed
+# extraction (9.0 to 4.3 ps), through 0.4 fF more coupling on a register output
+# beside rerouted nets, and release 1.2 missed its goal with +4.3 ps.
+# Hold keeps the goal of 10 ps at FF, and a removed buffer's
 # path also keeps the loss that routing took from hold after the timing ECOs,
 # which was 5.4 ps in run 23 (15 to 9.6 ps) and 6.1 ps in run 28 (18 to 11.9).
 # Cells are changed in batches of falling setup slack, given above the floor.
-export POWER_SETUP_FLOOR     := 8
+export POWER_SETUP_FLOOR     := 10
 export POWER_HOLD_GOAL       := 10
 export POWER_ROUTE_ALLOWANCE := 6.1
 export POWER_SLACK_STEPS     := 60 30 15 5
@@ -22,12 +26,13 @@ export POWER_SLACK_STEPS     := 60 30 15 5
 export POWER_DRIVER_SLACK    := 40
 # A smaller cell's nets are routed again: in trial 30f the worst path lost
 # 7.4 ps from the edit to the routed extraction (+8.2 to +0.8 ps), through a
-# buffer sized down onto 12 loads. A smaller cell keeps this much above the
-# setup floor.
+# buffer sized down onto 12 loads. Every pin on a smaller cell's nets keeps
+# this much above the setup floor.
 export POWER_RESIZE_ALLOWANCE := 8
 export POWER_LOAD_DISTANCE_UM := 10
-# Slew at a removed buffer's driver, in ps: the kit's 320 ps less the flow's
-# SLEW_MARGIN of 20%
+# Slew bound of the edit, in ps: the kit's 320 ps less the flow's SLEW_MARGIN
+# of 20%. It holds at a removed buffer's driver, and on the nets that a
+# swapped or smaller cell drives unless their slew was higher before.
 export POWER_MAX_SLEW_PS     := 256
 POWER_SETTINGS := POWER_SETUP_FLOOR POWER_HOLD_GOAL POWER_ROUTE_ALLOWANCE POWER_SLACK_STEPS POWER_DRIVER_SLACK \
                   POWER_LOAD_DISTANCE_UM POWER_RESIZE_ALLOWANCE \
