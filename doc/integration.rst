@@ -14,7 +14,7 @@ rebuild of release 1.0. It keeps the outline, pins, clock tree and power
 grid, and changes the port timing, the credit count and the hold margin
 below, which name run 28. Release 1.2, a power recovery ECO of release 1.1
 with the same function, ports, pins, clock tree and placement, was built in
-run 31, and section Release 1.2 gives what changes for the top. Where a figure
+run 32, and section Release 1.2 gives what changes for the top. Where a figure
 comes from another run, the text says which run and why.
 
 Outline and pins
@@ -569,11 +569,11 @@ outline, the pins, the abstract, the clock ports' loads and the clock tree
 stay as release 1.1 has them. What changes for the top is the power, the
 timing models and the port paths.
 
-Release 1.2 is not signed off (run 31, ``SIGNOFF FAIL`` on a slew and two
-goals, README section Release 1.2). If you take its views all the same,
-these are its figures from run 31.
+Release 1.2 is not signed off: run 32 (``SIGNOFF OPEN``) left only its power
+goal open, a goal of the release and not a limit of the block (README
+section Release 1.2). Its figures from run 32:
 
-.. list-table:: Release 1.2 against release 1.1, run 31
+.. list-table:: Release 1.2 against release 1.1, run 32
    :header-rows: 1
 
    * - Figure
@@ -586,28 +586,31 @@ these are its figures from run 31.
    * - logic power in mode W (the SRAMs apart)
      - 28.15 mW
      - 28.60 mW
+   * - power of one copy at TT on the bench's activity
+       (``make power-eco-power-mode``), modes W and N
+     - 85.66 and 59.25 mW
+     - 59.4 mW in mode N (run 28)
    * - setup inside the block at SS, mode W
-     - +4.3 ps
+     - +9.8 ps
      - +12.3 ps
    * - hold inside the block at FF, every mode
      - +12.0 ps
      - +11.4 ps
    * - setup from the inputs at SS, mode W (``make port-timing``)
-     - +25.9 ps, ``rsp_axis_tready``
+     - +26.2 ps, ``rsp_axis_tready``
      - +28.4 ps
    * - hold from the inputs at FF, mode W
-     - +17.4 ps, ``rsp_axis_tready``
+     - +17.3 ps, ``rsp_axis_tready``
      - +14.4 ps
    * - hold to the outputs at FF, mode W
-     - +49.0 ps, ``m_axis_tdata[5]``
+     - +49.1 ps, ``m_axis_tdata[5]``
      - +50.7 ps
 
-Budget two copies at twice these figures. In mode N, budget release 1.1's
-59.4 mW a copy (``make eco-power-mode`` on run 28's release 1.1, at TT with
-the SRAMs' stated power) until release 1.2 is measured there. Release 1.2's
-timing models and SDCs are written by ``make eco-handoff`` with
-``ECO_BUILD_DIR=build/power_eco/flow`` into ``build/power_eco/flow/handoff/``,
-and ``make model-check`` checks them as it does for release 1.0.
+Budget two copies at twice these figures: 171.6 mW in mode W and 118.5 mW
+in mode N at TT, with the SRAMs' share an estimate from their typical view.
+Release 1.2's timing models and SDCs are written by the own checks
+(``make power-checks``) into ``build/power_eco/flow/handoff/``, each model
+with one corner loaded, and the model check passed on them in run 32.
 
 Hand-off views
 --------------

@@ -22,20 +22,28 @@ timing allows, as a scripted stage on release 1.1's routed database:
    ECOs of runs 23 and 28. The merged nets are routed again.
 
 Every batch is timed on the flow constraints, which bound every mode's, at
-SS and FF. Changes on or beside a path that falls under a floor (8 ps of setup,
-10 ps of hold) are undone, and a removed buffer whose load is on such a path
-is put back at its own place. The clock tree, the clock muxes, the cells on
+SS and FF. Changes on or beside a path that falls under a floor (10 ps of
+setup, 10 ps of hold) are undone, and a removed buffer whose load is on such a
+path is put back at its own place. The setup floor keeps 5 ps above the goal
+of +5 ps for the coupling that the route stage's new wires add beside
+untouched nets (4.7 ps on one path in run 31). A changed cell must also keep
+the slew on the nets it drives within 256 ps, the flow's own bound (the
+kit's 320 ps less 20%), or within its slew before the change where that was
+higher. A smaller cell must keep 8 ps more at every pin of the nets that are
+routed again for it, not only at its own pins. The clock tree, the clock muxes, the cells on
 port nets and the macros are left alone. Fill closes the sites that smaller
 cells leave.
 
-Release 1.2 is not signed off. Run 31 built it on its own rebuild of
-releases 1.0 and 1.1 and gave ``SIGNOFF FAIL taranaki_dpd_power: 27 passed;
-failed: electrical, goals``. Logic power in mode W fell from 28.60 to
-28.15 mW (1.57%), against a goal of 7%. Setup in mode W is +4.3 ps, against
-a goal of +5 ps, and 49 pins of one scan enable net reach a slew of
-0.3221 ns, against 0.32 ns. The stage swapped 11,297 cells to RVT, sized 324
-down and removed 696 buffers, and the block has 81,450 cells against
-release 1.1's 82,146.
+Release 1.2 is not signed off: its power goal is pending. Run 32 (commit
+4ff0d50) built it on its own rebuild of releases 1.0 and 1.1 and gave
+``SIGNOFF OPEN taranaki_dpd_power: 28 passed; open: goals``, and ``SIGNOFF
+FAIL`` at the release bars for the same pending row. Logic power in mode W
+fell from 28.60 to 28.15 mW (1.57%), against a goal of 7%. Every other
+target is met: setup +9.8 ps in mode W, hold +12.0 ps at FF, worst slew
+0.2916 ns at SS, 81,467 cells against release 1.1's 82,146. The stage
+swapped 11,144 cells to RVT, sized 378 down and removed 679 buffers. Run 31,
+before the slew bound and the setup floor of 10 ps, had failed a slew of
+0.3221 ns and a setup of +4.3 ps.
 
 The power goal cannot be met by an ECO (section Open items of the README). The bounds of run 29 show why: on release 1.1,
 every non-clock cell at RVT and at its smallest drive, and every hold buffer

@@ -46,3 +46,6 @@ run,date,tree,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cells,n
 31_release_1_2,2026-12-23,make signoff from an empty build started on d04b909 and pulled to d2b5aa0 and 9b9788d before the stages that read the changes; release 1.2 signed off by hand on the built database,signoff,8.0,0.0,11.9,0,0,10223.6,81252,release 1.0 SIGNOFF PASS (28) with run 28's figures
 31_release_1_2,2026-12-23,(same run),eco signoff --record and --release,12.3,0.0,11.4,0,0,10310.7,82146,release 1.1 SIGNOFF PASS (29) and at the release bars (30); every own check passed
 31_release_1_2,2026-12-23,(same run),power signoff --record,4.3,0.0,12.0,0,0,10248.7,81450,release 1.2 SIGNOFF FAIL (27 passed; electrical: slew 0.3221 ns at 49 pins; goals: setup 4.3 ps against 5 and logic power 28.15 mW against 26.60); 11297 swaps to RVT 324 smaller 696 buffers removed; DRT-1231 retried; power stage rerun by power-signoff's make and stopped
+32_release_1_2,2026-12-23,make signoff from an empty build on 4ff0d50,signoff,8.0,0.0,11.9,0,0,10223.6,81252,release 1.0 SIGNOFF PASS (28); final netlist and DEF the same as run 31's
+32_release_1_2,2026-12-23,(same run),eco signoff --record and --release,12.3,0.0,11.4,0,0,10310.7,82146,release 1.1 SIGNOFF PASS (29) and at the release bars (30); every own check passed
+32_release_1_2,2026-12-23,(same run),power signoff --record and --release,9.8,0.0,12.0,0,0,10250.0,81467,release 1.2 SIGNOFF OPEN (28 passed; open: goals) and FAIL at the release bars (29 passed; goals): only the pending logic power goal (28.15 mW against 26.60); 11144 swaps to RVT 378 smaller 679 buffers removed; worst slew 0.2916 ns; every own check passed; 3 h 36 min 49 s and 16.1 GB

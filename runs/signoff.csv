@@ -41,19 +41,19 @@ taranaki_dpd_power,bench_latency_cycles,17
 taranaki_dpd_power,bench_stream_cycles,4183
 taranaki_dpd_power,bench_stream_samples,4183
 taranaki_dpd_power,bench_update_cycles,2010
-taranaki_dpd_power,cell_area_um2,10248.7
+taranaki_dpd_power,cell_area_um2,10250
 taranaki_dpd_power,core_area_um2,26283.2
 taranaki_dpd_power,core_aspect,1.48943
 taranaki_dpd_power,die_area_um2,27730.5
 taranaki_dpd_power,excepted_endpoints,130
 taranaki_dpd_power,exceptions,23
-taranaki_dpd_power,hold_slack_ns,0.012022
-taranaki_dpd_power,logic_power_mw,28.1517
+taranaki_dpd_power,hold_slack_ns,0.011998
+taranaki_dpd_power,logic_power_mw,28.1518
 taranaki_dpd_power,max_delays_ns,0.452
 taranaki_dpd_power,period_ns,0.904224
-taranaki_dpd_power,power_mw,85.8054
+taranaki_dpd_power,power_mw,85.8059
 taranaki_dpd_power,samples_per_cycle,1
-taranaki_dpd_power,setup_slack_ns,0.004343
+taranaki_dpd_power,setup_slack_ns,0.009815
 taranaki_dpd_power,synth_cells,73555
 taranaki_dpd_power,timed_endpoints,58122
-taranaki_dpd_power,wire_length_um,352317
+taranaki_dpd_power,wire_length_um,352342

@@ -181,31 +181,34 @@ floors (`doc/release_notes.rst`). The clock tree, the clock muxes, the cells
 on port nets, the macros and every placement stay as release 1.1 has them.
 Its sign-off configuration is `signoff/taranaki_dpd_power.toml`.
 
-Release 1.2 is not signed off. Run 31 (`runs/31_release_1_2.rst`), one
-`make signoff` from an empty build folder that ended on commit 9b9788d,
+Release 1.2 is not signed off: its one open item is the power goal, which
+stands in `signoff/pending`. Run 32 (`runs/32_release_1_2.rst`), one
+`make signoff THREADS=12` from an empty build folder on commit 4ff0d50,
 rebuilt release 1.0 (`SIGNOFF PASS taranaki_dpd: 28 passed`) and release 1.1
-(`SIGNOFF PASS taranaki_dpd_eco: 29 passed`, and 30 at the release bars), with
-run 28's figures. Release 1.2 gave `SIGNOFF FAIL taranaki_dpd_power: 27
-passed; failed: electrical, goals` (28 passed at the release bars, with the
-same two failures): a slew of 0.3221 ns against 0.32 ns at 49
-pins of one scan enable net, setup of +4.3 ps in mode W against the goal of
-+5 ps, and logic power 1.57% below release 1.1's against 7%. Every other
-check passed, frozen, equivalence, routing, DRC, LVS and slack among them.
-The figures below are run 31's sign-off of each release.
+(`SIGNOFF PASS taranaki_dpd_eco: 29 passed`, and 30 at the release bars) with
+the databases of runs 28 and 31, and gave release 1.2 `SIGNOFF OPEN
+taranaki_dpd_power (not signed off): 28 passed; open: goals`, and `SIGNOFF
+FAIL ... 29 passed; failed: goals` at the release bars, which refuse a
+pending row. Every other check passed, and every own check passed on all
+three releases. Run 31's slew and setup misses are closed by commit 4ff0d50
+(a slew bound on every changed cell, the allowance of a smaller cell checked
+on all pins of its rerouted nets, and a setup floor of 10 ps). The figures
+below are run 32's sign-off of each release.
 
 | Target | Goal or limit | Release 1.2 | Release 1.1 | Release 1.0 |
 | --- | --- | --- | --- | --- |
-| Logic power, mode W at TT | release 1.2: 7% below release 1.1 | 28.15 mW (-1.57%), missed | 28.60 mW | 27.81 mW |
+| Logic power, mode W at TT | release 1.2: 7% below release 1.1 | 28.15 mW (-1.57%), missed, pending | 28.60 mW | 27.81 mW |
 | Power, mode W | | 85.81 mW | 86.26 mW | 85.46 mW |
-| Setup, mode W at SS | release 1.2: at least +5 ps | +4.3 ps, missed | +12.3 ps | +8.0 ps |
+| Setup, mode W at SS | release 1.2: at least +5 ps | +9.8 ps | +12.3 ps | +8.0 ps |
 | Setup, modes N and `shift` at SS | no negative slack | +108.6 and +160.8 ps | +108.5 and +159.4 ps | +114.4 and +168.4 ps |
 | Hold at FF, every mode | at least 10 ps | +12.0 ps | +11.4 ps | +11.9 ps |
-| Hold to the output ports at FF (`make port-timing`) | no negative slack | +49.0 ps | +50.7 ps | +48.9 ps |
-| Slew at SS | at most 0.32 ns | 0.3221 ns at 49 pins, failed | met | met |
-| Cells | fewer than release 1.1 | 81,450 | 82,146 | 81,252 |
-| Cell area | less than release 1.1 | 10,248.7 um2 | 10,310.7 um2 | 10,223.6 um2 |
-| Frozen figures | each class with its reason | 0 added, 696 removed, 11,496 resized, 0 moved; 1,971 nets rerouted | 2,563 added, 1,669 removed, 5 resized; 7,911 nets | |
+| Hold to the output ports at FF (`make port-timing`) | no negative slack | +49.1 ps | +50.7 ps | +48.9 ps |
+| Slew at SS | at most 0.32 ns | 0.2916 ns | 0.2871 ns | met |
+| Cells | fewer than release 1.1 | 81,467 | 82,146 | 81,252 |
+| Cell area | less than release 1.1 | 10,250.0 um2 | 10,310.7 um2 | 10,223.6 um2 |
+| Frozen figures | each class with its reason | 0 added, 679 removed, 11,397 resized, 0 moved; 2,022 nets rerouted | 2,563 added, 1,669 removed, 5 resized; 7,911 nets | |
 | Static IR drop | at most 3% a rail | 1.57% | 1.58% | 1.57% |
+| Latency, modes W and N | 17 cycles | 17 | 17 | 17 |
 
 The power goal cannot be met by an ECO that keeps the clock tree and the
 flops. On release 1.1, the clock tree draws 6.74 mW of the 28.60 mW of logic
@@ -217,7 +220,8 @@ stays in `signoff/pending`. Gating registers that hold their value, from RTL,
 would save an estimated 1.7 mW more (run 29). Three attempts were made on
 run 28's build before the release run: swaps and downsizing, buffer removal
 by hold slack alone, and removal with the driver and distance rules
-(`runs/30_power_eco_trials.rst`).
+(`runs/30_power_eco_trials.rst`); runs 31 and 32 kept 0.45 mW with the
+release stage.
 
 ## Documents
 
@@ -264,10 +268,10 @@ they lie under `$FLOW_HOME/platforms/asap7`.
 | `make power-mode`, `make eco-power-mode`, `make power-eco-power-mode` | power per functional mode from the bench's activity, for releases 1.0, 1.1 and 1.2 |
 | `make trace-reroutes` | every signal net whose wire differs between two routed databases (`TRACE_START`, `TRACE_FINAL`), less the nets that the route list and the changes report free (`TRACE_LIST`, `TRACE_CHANGES`), each with its cause, in a table (`TRACE_OUT`); by default release 1.1 against release 1.0, with sign-off's `nets_rerouted` beside the count when `build/signoff_eco/report.json` exists (`mk/trace.mk`) |
 
-`make signoff` from an empty build took 2 h 34 min at 14 threads through
-both releases, with a peak of 16.3 GB in release 1.0's timing ECO (run 28,
-stage times in its record). It exits non-zero unless both sign-off
-verdicts are PASS and every own check passes.
+`make signoff` from an empty build took 3 h 37 min at 12 threads through
+the three releases, with a peak of 16.1 GB (run 32). It exits non-zero
+unless every sign-off verdict is PASS and every own check passes, so it
+exits 2 while release 1.2's power goal is pending.
 Thread counts are pinned by `THREADS` (default 12; CI uses 8). Build products go to
 `build/`, which you can make a link to a cache folder.
 
@@ -279,28 +283,23 @@ release 1.1, and one from `signoff run signoff/taranaki_dpd_power.toml`
 release 1.2, which has none. What stands open:
 
 - Release 1.2's power goal: 28.15 mW of logic power in mode W, 1.57% below
-  release 1.1's 28.60 mW, against 7% (run 31). It stands in
-  `signoff/pending`. The bounds of run 29 leave at most 1.89 mW to an ECO
+  release 1.1's 28.60 mW, against 7% (runs 31 and 32). It stands in
+  `signoff/pending`, so release 1.2 has no `SIGNOFF PASS`. The bounds of run 29 leave at most 1.89 mW to an ECO
   that keeps the clock tree and the flops, against the 2.00 mW asked, and the
   timing kept 0.45 mW of it. Gating held registers from RTL is the next
   step, at an estimated 1.7 mW.
-- Release 1.2's setup in mode W, +4.3 ps against its goal of +5 ps: the
-  routed extraction took 3.9 ps from the edit's +8.2 ps (run 31).
-- Release 1.2's slew: 0.3221 ns against 0.32 ns at 49 pins of the scan enable
-  net behind `wire20828` in the response FIFO (run 31). The edit stage checks
-  slew on the flow's view, which read it under the limit.
-- The ECO route stage stops on DRT-1231 at `u_pair_1.write_data[31]_reg/SE`
-  in release 1.2, retries and finishes, but leaves 60 to 70 router violations
-  that its last iterations do not clear (trial 30f and run 31); sign-off's
-  routing and DRC checks passed on run 31's release 1.2.
-- The power stage does not repeat to the cell (11,297 to 11,300 swaps in
-  three runs), because the failing paths that the timer returns at equal
-  slack can differ.
-- In run 31, `make power-signoff` ran release 1.2's edit stage again after its
-  build had passed, because the stage's input hash differed between the two
-  makes; the make was stopped and release 1.2 was signed off and checked by
-  hand on the built database (`runs/31_release_1_2.rst`). The cause was not
-  found.
+- The ECO route stage stops on DRT-1231 in release 1.2 (at
+  `u_align.u_correlator.g_lag[6].g_shared.u_lag.sum[29]_reg/SI` in run 32,
+  `u_pair_1.write_data[31]_reg/SE` in run 31), retries and finishes, but
+  leaves 60 to 70 router violations that its last iterations do not clear
+  (trial 30f, runs 31 and 32); sign-off's routing and DRC checks passed on
+  both.
+- The power stage does not repeat to the cell: on one release 1.1 database
+  it kept the same counts, removed buffers and nets in two runs, but 4 lines
+  of the changes reports differ (run 32), since the failing paths that the
+  timer returns at equal slack can differ.
+- Release 1.2's reroute trace counts 17 nets more than sign-off's 2,022, and
+  release 1.1's 111 more than its 7,911; the gaps were not traced.
 
 - DRT-1231: the release flow's timing ECO stops on it at
   `u_update.u_scatter.rounded[41]_reg/SE` on every build of release 1.0 from
