@@ -131,3 +131,10 @@ include mk/power.mk
 include mk/power_mode.mk
 include mk/breakdown.mk
 include mk/trace.mk
+include mk/gated.mk
+
+# Settings of a release built from its own RTL, read last so that they
+# override the ones above
+ifneq ($(FLOW_SETTINGS),)
+include $(FLOW_SETTINGS)
+endif

@@ -1,6 +1,6 @@
 # Clock tree, routing, ECO and finishing
 
-.PHONY: cts global_route port_buffers detail_route eco finish gds route-picture clock-report cell-check signoff \
+.PHONY: cts global_route port_buffers detail_route eco finish gds route-picture clock-report cell-check signoff signoff-chain \
         switchover-final reset-x-final latency-final scan-shift-final final-checks
 
 # Clock tree
@@ -152,7 +152,7 @@ final-checks: clock-report cell-check switchover-final reset-x-final latency-fin
 ECO_BUILD_LOG := build/eco_build.log
 POWER_BUILD_LOG := build/power_build.log
 ECO_BUILD_THREADS ?= $(shell echo $$(( ($(THREADS) + 1) / 2 )))
-signoff: $(BUILD_DIR)/final.gds
+signoff-chain: $(BUILD_DIR)/final.gds
 	status=0; \
 	mkdir -p build; \
 	echo "[signoff] building the release 1.1 ECO beside release 1.0's sign-off, log $(ECO_BUILD_LOG)"; \
@@ -173,3 +173,6 @@ signoff: $(BUILD_DIR)/final.gds
 	$(MAKE) power-traces || { echo "[signoff] the reroute traces failed"; status=1; }; \
 	$(MAKE) port-timings || { echo "[signoff] the port timing reports failed"; status=1; }; \
 	exit $$status
+
+# Release 1.3, built from its own RTL and signed off (mk/gated.mk)
+signoff: gated-signoff

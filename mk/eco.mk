@@ -7,7 +7,7 @@ ECO_SOURCE     := $(ECO_DIR)/source
 ECO_SYNTH_DIR  := $(ECO_DIR)/synth
 ECO_BUILD_DIR  := $(ECO_DIR)/flow
 ECO_CONFIG     := signoff/taranaki_dpd_eco.toml
-ECO_PATCHES    := $(sort $(wildcard eco/*.patch))
+ECO_PATCHES    := eco/response_credits.patch
 ECO_COPIED     := rtl tb tests model
 ECO_COPIED_FILES := $(sort $(shell find $(ECO_COPIED) -type f -not -path '*/__pycache__/*'))
 
