@@ -51,8 +51,9 @@ clock-mux:
 switchover:
 	python3 scripts/run_switchover.py
 
+# The RTL of a copy with RESET_X_SOURCE (for example build/gated/source)
 reset-x:
-	python3 scripts/run_reset_x.py
+	python3 scripts/run_reset_x.py $(if $(RESET_X_SOURCE),--source $(RESET_X_SOURCE))
 
 scan-shift: $(BUILD_DIR)/5_3_detail_place.odb
 	python3 scripts/run_scan_shift.py $(BUILD_DIR)/5_3_detail_place.odb --report $(REPORT_DIR)/scan_chains.rpt

@@ -84,9 +84,12 @@ def run_logged(command, log_path, timeout, cwd=ROOT):
         raise CheckError(f"{command[0]} exited with {process.returncode}, see {log_path}")
 
 
-def design_files():
-    design = json.loads((ROOT / "design.json").read_text())
-    files = [ROOT / name for name in design["files"]]
+def design_files(root=ROOT):
+    description = root / "design.json"
+    if not description.exists():
+        raise CheckError(f"no design description {description}")
+    design = json.loads(description.read_text())
+    files = [root / name for name in design["files"]]
     missing = [str(path) for path in files if not path.exists()]
     if missing:
         raise CheckError(f"missing RTL files: {' '.join(missing)}")
