@@ -1,7 +1,7 @@
 # Verification targets
 
 .PHONY: ci model test-model cases cases-check bench function clock-mux switchover \
-        reset-x scan-shift latency early formal-proofs port-registers port-timing
+        reset-x scan-shift latency early formal-proofs port-registers port-timing lef-check lef-reference
 
 SIGNOFF_CONFIG := signoff/taranaki_dpd.toml
 
@@ -75,6 +75,17 @@ TIMING_DATABASE ?= $(BUILD_DIR)/final.odb
 TIMING_SPEF ?= $(BUILD_DIR)/final.spef
 port-timing:
 	TIMING_DATABASE=$(TIMING_DATABASE) TIMING_SPEF=$(TIMING_SPEF) $(OPENROAD_RUN) scripts/port_timing.tcl
+
+# Outline and pins of a LEF abstract against release 1.1's, in a table
+# that lef-reference writes from release 1.1's abstract
+LEF ?= $(BUILD_DIR)/handoff/$(DESIGN_NAME).lef
+LEF_REFERENCE := signoff/release_1_1_pins.tsv
+LEF_LABEL ?= release 1.1's abstract of run 32 (build/eco/flow/handoff/$(DESIGN_NAME).lef)
+lef-check:
+	python3 scripts/check_lef_pins.py $(LEF) --reference $(LEF_REFERENCE)
+
+lef-reference:
+	python3 scripts/check_lef_pins.py $(LEF) --write $(LEF_REFERENCE) --label "$(LEF_LABEL)"
 
 # Constraints and taps on the placed database
 early: $(BUILD_DIR)/5_1_global_place.odb
