@@ -34,9 +34,11 @@ export POWER_LOAD_DISTANCE_UM := 10
 # of 20%. It holds at a removed buffer's driver, and on the nets that a
 # swapped or smaller cell drives unless their slew was higher before.
 export POWER_MAX_SLEW_PS     := 256
+# One thread: with more, the edit's failing path lists vary between runs and it keeps other cells
+POWER_EDIT_THREADS := 1
 POWER_SETTINGS := POWER_SETUP_FLOOR POWER_HOLD_GOAL POWER_ROUTE_ALLOWANCE POWER_SLACK_STEPS POWER_DRIVER_SLACK \
                   POWER_LOAD_DISTANCE_UM POWER_RESIZE_ALLOWANCE \
-                  POWER_MAX_SLEW_PS PLACE_DONT_USE
+                  POWER_MAX_SLEW_PS PLACE_DONT_USE POWER_EDIT_THREADS
 POWER_TIMED = /usr/bin/time -a -o $(POWER_BUILD_DIR)/logs/stage_times.log -f '$(notdir $@) %e s %M kB'
 POWER_ENV = BUILD_DIR=$(POWER_BUILD_DIR) REPORT_DIR=$(POWER_BUILD_DIR)/reports LOG_DIR=$(POWER_BUILD_DIR)/logs
 
@@ -53,7 +55,8 @@ $(POWER_BUILD_DIR)/eco_placed.odb: $(POWER_BUILD_DIR)/power.hash | $(ECO_BUILD_D
 	@mkdir -p $(POWER_BUILD_DIR)/reports $(POWER_BUILD_DIR)/logs
 	cp $(ECO_BUILD_DIR)/reports/scan_chains.rpt $(POWER_BUILD_DIR)/reports/scan_chains.rpt
 	$(POWER_ENV) POWER_START=$(ECO_BUILD_DIR)/final.odb POWER_START_SPEF=$(ECO_BUILD_DIR)/final.spef \
-	  $(POWER_TIMED) $(OPENROAD_RUN) -log $(POWER_BUILD_DIR)/logs/power_eco.log flow/power_eco.tcl
+	  $(POWER_TIMED) $(OPENROAD) -no_init -no_splash -exit -threads $(POWER_EDIT_THREADS) \
+	  -log $(POWER_BUILD_DIR)/logs/power_eco.log flow/power_eco.tcl
 
 $(POWER_BUILD_DIR)/final.odb: $(POWER_BUILD_DIR)/power_route.hash $(POWER_BUILD_DIR)/eco_placed.odb
 	$(POWER_ENV) $(POWER_TIMED) $(OPENROAD_RUN) -log $(POWER_BUILD_DIR)/logs/power_route.log flow/functional_eco_route.tcl
