@@ -132,6 +132,7 @@ include mk/power_mode.mk
 include mk/breakdown.mk
 include mk/trace.mk
 include mk/gated.mk
+include mk/gating_budget.mk
 
 # Settings of a release built from its own RTL, read last so that they
 # override the ones above
