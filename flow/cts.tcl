@@ -31,6 +31,16 @@ proc is_register {master} {
   return [expr {[$master findMTerm CLK] ne "NULL" || [$master isBlock]}]
 }
 
+# Disconnect and remove an instance
+proc remove_instance {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      $iterm disconnect
+    }
+  }
+  odb::dbInst_destroy $inst
+}
+
 # Buffer each clock port just below its pin
 set core_top [um [[$block getCoreArea] yMax]]
 foreach port $::env(CLOCK_PORTS) {
@@ -101,13 +111,127 @@ foreach sram $srams {
 }
 puts "\[flow\] disconnected [llength $srams] SRAM clock pins"
 
+# Split a list of {pin x y} by location into leaves of at most
+# CLOCK_CLUSTER_SIZE pins and CLOCK_CLUSTER_DIAMETER across
+proc leaf_groups {members} {
+  set xs [lmap member $members {lindex $member 1}]
+  set ys [lmap member $members {lindex $member 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set count [expr {([llength $members] + $::env(CLOCK_CLUSTER_SIZE) - 1) / $::env(CLOCK_CLUSTER_SIZE)}]
+  if {$count == 1 && [llength $members] > 1 && hypot($width, $height) > $::env(CLOCK_CLUSTER_DIAMETER) * $::dbu} {
+    set count 2
+  }
+  if {$count == 1} {
+    return [list $members]
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $members]
+  set cut [expr {[llength $members] * ($count / 2) / $count}]
+  return [concat [leaf_groups [lrange $sorted 0 [expr {$cut - 1}]]] [leaf_groups [lrange $sorted $cut end]]]
+}
+
+# Form the leaves before the tree in release 1.3: each clock gate's registers
+# on copies of the gate, one copy a leaf, and the free registers on leaf
+# buffers. A register stands in for each leaf driver while the tree is built,
+# since the builder takes a gate's clock pin on its root net for a macro and
+# balances the gates apart from the registers.
+set gate_leaves [expr {[info exists ::env(CLOCK_GATE_LEAVES)] && $::env(CLOCK_GATE_LEAVES)}]
+set stand_ins {}
+if {$gate_leaves} {
+  set domains {}
+  set gate_inputs {}
+  foreach iterm [$root getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[string match ICG* [$master getName]]} {
+      set name [$inst getName]
+      dict set gate_inputs $name [list [[$inst findITerm ENA] getNet] [[$inst findITerm SE] getNet]]
+      dict set domains $name {}
+      foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {![$load isInputSignal]} {
+          continue
+        }
+        set register [$load getInst]
+        if {![is_register [$register getMaster]] || [string match ICG* [[$register getMaster] getName]]} {
+          error "clock gate $name drives [$register getName], which is no register"
+        }
+        dict lappend domains $name [list $load {*}[centre [$register getBBox]]]
+      }
+    } elseif {[is_register $master]} {
+      dict lappend domains "" [list $iterm {*}[centre [$inst getBBox]]]
+    } else {
+      error "$::env(CLOCK_ROOT_NET) drives [$inst getName], which is no register or clock gate"
+    }
+  }
+
+  # Give each leaf its driver, with a stand-in on the root net
+  set gate_master [$db findMaster $::env(CLOCK_GATE_CELL)]
+  set buffer_master [$db findMaster $::env(CLOCK_LEAF_BUFFER)]
+  set stand_in_master [$db findMaster $::env(CLOCK_GATE_STAND_IN)]
+  set buffer_index 0
+  dict for {name members} $domains {
+    set groups [leaf_groups $members]
+    set index 0
+    foreach group $groups {
+      if {$name eq ""} {
+        set driver [odb::dbInst_create $block $buffer_master clkbuf_register_$buffer_index]
+        set leaf [odb::dbNet_create $block clknet_register_$buffer_index]
+        [$driver findITerm Y] connect $leaf
+        set input A
+        incr buffer_index
+      } else {
+        set gated [[[$block findInst $name] findITerm GCLK] getNet]
+        set driver [odb::dbInst_create $block $gate_master ${name}_leaf_$index]
+        set leaf [odb::dbNet_create $block [$gated getName]_leaf_$index]
+        lassign [dict get $gate_inputs $name] enable scan
+        [$driver findITerm ENA] connect $enable
+        [$driver findITerm SE] connect $scan
+        [$driver findITerm GCLK] connect $leaf
+        set input CLK
+        incr index
+      }
+      $leaf setSigType CLOCK
+      set sum_x 0
+      set sum_y 0
+      foreach member $group {
+        lassign $member iterm x y
+        $iterm disconnect
+        $iterm connect $leaf
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set x [expr {$sum_x / [llength $group]}]
+      set y [expr {$sum_y / [llength $group]}]
+      $driver setLocation $x $y
+      $driver setPlacementStatus PLACED
+      set stand_in [odb::dbInst_create $block $stand_in_master [$driver getName]_stand_in]
+      [$stand_in findITerm CLK] connect $root
+      $stand_in setLocation $x $y
+      $stand_in setPlacementStatus PLACED
+      dict set stand_ins [$stand_in getName] [list [$driver getName] $input]
+    }
+    if {$name eq ""} {
+      puts "\[flow\] [llength $members] free registers on [llength $groups] leaf buffers"
+    } else {
+      puts "\[flow\] [llength $members] registers of $name on [llength $groups] leaf gates"
+      set gate [$block findInst $name]
+      set gated [[$gate findITerm GCLK] getNet]
+      remove_instance $gate
+      odb::dbNet_destroy $gated
+    }
+  }
+}
+
 # Move the unit clock gates' registers onto the root net. The tree is built
 # for all registers alike, and the gates come back at its leaves.
 set gates {}
 set gate_of {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![string match ICG* [$master getName]]} {
+  if {$gate_leaves || ![string match ICG* [$master getName]]} {
     continue
   }
   set name [$inst getName]
@@ -139,15 +263,41 @@ foreach inst [$block getInsts] {
   odb::dbNet_destroy $gated
 }
 
-# Build the tree from the test mux output
-clock_tree_synthesis -clk_nets $::env(CLOCK_ROOT_NET) \
-  -root_buf $::env(CLOCK_ROOT_BUFFER) \
-  -buf_list $::env(CLOCK_BUFFERS) \
-  -sink_clustering_enable \
+# Build the tree from the test mux output. The leaves of release 1.3 are
+# formed already, so the builder takes their stand-ins as they are, and its
+# own clock net repair is left out: design repair crashed on a removed
+# stand-in's pin that the repair had kept. The clock nets are repaired once
+# the leaf drivers are in place.
+set options [list -sink_clustering_enable \
   -sink_clustering_size $::env(CLOCK_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CLOCK_CLUSTER_DIAMETER) \
   -apply_ndr none \
-  -repair_clock_nets
+  -repair_clock_nets]
+if {$gate_leaves} {
+  set options [list -apply_ndr none]
+}
+clock_tree_synthesis -clk_nets $::env(CLOCK_ROOT_NET) \
+  -root_buf $::env(CLOCK_ROOT_BUFFER) \
+  -buf_list $::env(CLOCK_BUFFERS) \
+  {*}$options
+
+# Put each leaf driver in its stand-in's place
+set parents {}
+dict for {stand_in_name entry} $stand_ins {
+  lassign $entry driver_name input
+  set stand_in [$block findInst $stand_in_name]
+  set parent [[$stand_in findITerm CLK] getNet]
+  remove_instance $stand_in
+  [[$block findInst $driver_name] findITerm $input] connect $parent
+  dict incr parents [$parent getName]
+}
+if {$gate_leaves} {
+  set most [tcl::mathfunc::max {*}[dict values $parents]]
+  puts "\[flow\] [dict size $stand_ins] leaf drivers on [dict size $parents] parent nets, at most $most on one"
+  if {$most > $::env(CLOCK_PARENT_DRIVERS)} {
+    error "a parent net carries $most leaf drivers, more than $::env(CLOCK_PARENT_DRIVERS)"
+  }
+}
 
 # Group the gated registers by the leaf net that the tree gave them
 set leaves {}
@@ -378,6 +528,10 @@ check_placement -verbose
 # Derive the core clocks, propagate them and repair against the built tree
 read_tree_constraints
 estimate_parasitics -placement
+if {$gate_leaves} {
+  repair_clock_nets
+  estimate_parasitics -placement
+}
 report_clock_latency -clocks {clk_core_w clk_core_n clk_shift}
 summarize_stage 6_1_cts_tree
 

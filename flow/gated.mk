@@ -5,3 +5,16 @@
 # that the makefiles expand while reading (RTL_DIR, FLOW_SDC, DESIGN_NAME, the
 # corners in the hand-off file names) is fixed by then: give it on the command
 # line of the recursive make in mk/gated.mk instead.
+
+# Scan
+# Chains cross the register gates' domains: every gate is open in shift and
+# drives a leaf of the one balanced tree, so no lockup latch is needed.
+export SCAN_CROSS_GATES := 1
+SCAN_SETTINGS += SCAN_CROSS_GATES
+
+# Clock tree
+export CLOCK_GATE_LEAVES    := 1
+export CLOCK_GATE_STAND_IN  := DFFHQNx1_ASAP7_75t_SL
+export CLOCK_LEAF_BUFFER    := BUFx16f_ASAP7_75t_SL
+export CLOCK_PARENT_DRIVERS := 24
+CTS_SETTINGS += CLOCK_GATE_LEAVES CLOCK_GATE_STAND_IN CLOCK_LEAF_BUFFER CLOCK_PARENT_DRIVERS

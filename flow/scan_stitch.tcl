@@ -68,7 +68,33 @@ if {$scan_enable eq "NULL"} {
   error "no scan flop found"
 }
 
-# Collect the flops of clk_core by clock net
+# Name the scan domain of a clock net: the net itself, or with SCAN_CROSS_GATES
+# the net above the clock gate that drives it. Every gate is open in shift,
+# since its SE pin is scan_en, and drives a leaf of the one balanced tree, so
+# its registers shift with the ungated ones and need no lockup latch.
+set cross_gates [expr {[info exists ::env(SCAN_CROSS_GATES)] && $::env(SCAN_CROSS_GATES)}]
+set domain_of {}
+set crossed_gates 0
+proc scan_domain {net} {
+  global cross_gates domain_of crossed_gates
+  set name [$net getName]
+  if {!$cross_gates} {
+    return $name
+  }
+  if {![dict exists $domain_of $name]} {
+    dict set domain_of $name $name
+    foreach iterm [$net getITerms] {
+      set driver [$iterm getInst]
+      if {[$iterm isOutputSignal] && [string match ICG* [[$driver getMaster] getName]]} {
+        dict set domain_of $name [scan_domain [[$driver findITerm CLK] getNet]]
+        incr crossed_gates
+      }
+    }
+  }
+  return [dict get $domain_of $name]
+}
+
+# Collect the flops of clk_core by scan domain
 set flops {}
 set asynchronous {}
 foreach inst [$block getInsts] {
@@ -78,15 +104,18 @@ foreach inst [$block getInsts] {
     continue
   }
   if {[string match SDFH* $cell]} {
-    dict set flops $name [[[$inst findITerm CLK] getNet] getName]
+    dict set flops $name [scan_domain [[$inst findITerm CLK] getNet]]
   } elseif {[string match DFFASRHQN* $cell]} {
-    dict set flops $name [[[$inst findITerm CLK] getNet] getName]
+    dict set flops $name [scan_domain [[$inst findITerm CLK] getNet]]
     lappend asynchronous $inst
   } elseif {[regexp {^(DFF|SDF|DHL|DLL)} $cell]} {
     error "flop $name ($cell) has no scan path"
   }
 }
 puts "\[scan\] [dict size $flops] flops, [llength $asynchronous] with an asynchronous reset"
+if {$cross_gates} {
+  puts "\[scan\] chains may cross $crossed_gates clock gates"
+}
 
 # Put a scan mux in front of each flop with an asynchronous reset, since
 # no ASAP7 scan flop has one. The mux takes SI while scan_en is high.
@@ -182,7 +211,7 @@ dict for {clock members} $domains {
 }
 
 # Share the chains among the domains so that the longest chain is shortest.
-# A chain stays inside one clock gate's domain and so needs no lockup latch.
+# A chain stays inside one scan domain and so needs no lockup latch.
 set chain_count $::env(SCAN_CHAINS)
 if {[dict size $orders] > $chain_count} {
   error "[dict size $orders] clock domains for $chain_count chains"
