@@ -269,7 +269,7 @@ index 5d23a52..7e9d19f 100644
        update_cycles <= UPDATE_CYCLES;
      end
 diff --git a/rtl/configuration.sv b/rtl/configuration.sv
-index 0944b12..031d7d6 100644
+index 0944b12..4b9e3f4 100644
 --- a/rtl/configuration.sv
 +++ b/rtl/configuration.sv
 @@ -76,12 +76,16 @@ module configuration (
@@ -303,7 +303,7 @@ index 0944b12..031d7d6 100644
      .stage0_valid      (stage0_valid),
      .stage0_user       (stage0_user),
      .stage0_last       (stage0_last),
-@@ -141,44 +146,101 @@ module configuration (
+@@ -141,44 +146,125 @@ module configuration (
      end
    end
  
@@ -360,6 +360,8 @@ index 0944b12..031d7d6 100644
 +    logic [3:0]  opcode;
 +    logic [7:0]  tag;
 +    logic [31:0] data;
++    logic [3:0]  slot_opcode_next;
++    logic [7:0]  slot_tag_next;
 +
 +    clock_gate u_clock_gate (
 +      .clk       (clk),
@@ -376,8 +378,8 @@ index 0944b12..031d7d6 100644
 +        data <= '0;
 +      end else begin
 +        status <= slot_status_next[stage];
-+        opcode <= (stage == 2) ? packet_opcode : slot_opcode[stage-1];
-+        tag <= (stage == 2) ? packet_tag : slot_tag[stage-1];
++        opcode <= slot_opcode_next;
++        tag <= slot_tag_next;
 +        data <= slot_data_next[stage];
        end
 -    end else begin
@@ -390,6 +392,14 @@ index 0944b12..031d7d6 100644
 -        slot_data[stage] <= slot_data[stage-1];
 +    end
 +
++    if (stage == 2) begin : g_first
++      assign slot_opcode_next = packet_opcode;
++      assign slot_tag_next = packet_tag;
++    end else begin : g_carry
++      assign slot_opcode_next = slot_opcode[stage-1];
++      assign slot_tag_next = slot_tag[stage-1];
++    end
++
 +    assign slot_status[stage] = status;
 +    assign slot_opcode[stage] = opcode;
 +    assign slot_tag[stage] = tag;
@@ -398,24 +408,38 @@ index 0944b12..031d7d6 100644
 +    // Keep the address to stage 8 and the bank from stage 9
 +    if (stage <= 8) begin : g_address
 +      logic [9:0] address;
++      logic [9:0] address_next;
++
++      if (stage == 2) begin : g_first
++        assign address_next = packet_address[9:0];
++      end else begin : g_carry
++        assign address_next = slot_address[stage-1];
++      end
 +
 +      always_ff @(posedge stage_clock) begin
 +        if (reset) begin
 +          address <= '0;
 +        end else begin
-+          address <= (stage == 2) ? packet_address[9:0] : slot_address[stage-1];
++          address <= address_next;
 +        end
 +      end
 +
 +      assign slot_address[stage] = address;
 +    end else begin : g_bank
 +      logic [1:0] bank;
++      logic [1:0] bank_next;
++
++      if (stage == 9) begin : g_first
++        assign bank_next = {slot_address[8][4], slot_address[8][0]};
++      end else begin : g_carry
++        assign bank_next = slot_bank[stage-1];
++      end
 +
 +      always_ff @(posedge stage_clock) begin
 +        if (reset) begin
 +          bank <= '0;
 +        end else begin
-+          bank <= (stage == 9) ? {slot_address[8][4], slot_address[8][0]} : slot_bank[stage-1];
++          bank <= bank_next;
 +        end
 +      end
 +
@@ -436,7 +460,7 @@ index 0944b12..031d7d6 100644
        end
      end
    end
-@@ -223,24 +285,12 @@ module configuration (
+@@ -223,24 +309,12 @@ module configuration (
      .shape_table    (shape_table)
    );
  
@@ -462,7 +486,7 @@ index 0944b12..031d7d6 100644
      end
    end
  
-@@ -251,45 +301,9 @@ module configuration (
+@@ -251,45 +325,9 @@ module configuration (
      if (reset) begin
        table_access <= 1'b0;
        table_write <= 1'b0;
@@ -508,7 +532,7 @@ index 0944b12..031d7d6 100644
      end
    end
  
-@@ -306,6 +320,7 @@ module configuration (
+@@ -306,6 +344,7 @@ module configuration (
      .clk             (clk),
      .reset           (reset),
      .rst_n           (rst_n),
@@ -791,7 +815,7 @@ index 894d53b..ead0d1f 100644
      end
    end
 diff --git a/rtl/gradient.sv b/rtl/gradient.sv
-index b0b104f..4b2f906 100644
+index b0b104f..b2dd353 100644
 --- a/rtl/gradient.sv
 +++ b/rtl/gradient.sv
 @@ -2,6 +2,8 @@
@@ -811,8 +835,10 @@ index b0b104f..4b2f906 100644
 +  logic               sample_clock;
 +
    logic [7:0]         valid;
-   logic [6:0][13:0]   xa;
-   logic [6:0][7:0]    ys;
+-  logic [6:0][13:0]   xa;
+-  logic [6:0][7:0]    ys;
++  logic [6:1][13:0]   xa;
++  logic [6:1][7:0]    ys;
 +  logic [13:0]        held_xa;
 +  logic [7:0]         held_ys;
  
@@ -863,19 +889,20 @@ index b0b104f..4b2f906 100644
      if (reset) begin
        valid <= '0;
      end else begin
-@@ -72,7 +93,10 @@ module gradient (
+@@ -72,8 +93,10 @@ module gradient (
    end
  
    // Carry the cell coordinates
 -  always_ff @(posedge clk) begin
-+  assign xa[0] = held_xa;
-+  assign ys[0] = held_ys;
-+
+-    for (int stage = 1; stage <= 6; stage++) begin
 +  always_ff @(posedge rest_clock) begin
-     for (int stage = 1; stage <= 6; stage++) begin
++    xa[1] <= held_xa;
++    ys[1] <= held_ys;
++    for (int stage = 2; stage <= 6; stage++) begin
        xa[stage] <= xa[stage-1];
        ys[stage] <= ys[stage-1];
-@@ -85,7 +109,7 @@ module gradient (
+     end
+@@ -85,7 +108,7 @@ module gradient (
    assign e_i_negated = 17'(yh_i) - 17'(x_i);
  
    // Pick eI*xI + eQ*xQ in the I cycle and eQ*xI + (-eI)*xQ in the Q cycle
@@ -884,7 +911,7 @@ index b0b104f..4b2f906 100644
      if (valid[0]) begin
        e_first <= e_i;
        e_second <= e_q;
-@@ -99,41 +123,41 @@ module gradient (
+@@ -99,41 +122,41 @@ module gradient (
  
    // Multiply by nibbles, the top nibble signed and the others unsigned
    for (genvar k = 0; k < 3; k++) begin : g_low_nibble
@@ -933,7 +960,7 @@ index b0b104f..4b2f906 100644
      if (shifted > STEP_MAX) begin
        d <= 18'sd131071;
      end else if (shifted < STEP_MIN) begin
-@@ -144,7 +168,7 @@ module gradient (
+@@ -144,7 +167,7 @@ module gradient (
    end
  
    // Split the coordinates into cells and weights

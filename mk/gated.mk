@@ -1,6 +1,7 @@
 # Release 1.3 from its own RTL
 
-.PHONY: gated-source gated-synth gated-gds gated-function gated-switchover gated-latency gated-checks gated-signoff
+.PHONY: gated-source gated-synth gated-place gated-gds gated-function gated-switchover gated-latency gated-checks gated-signoff \
+        gated-mode-timing gated-reset-x
 
 GATED_DIR       := build/gated
 GATED_SOURCE    := $(GATED_DIR)/source
@@ -46,6 +47,9 @@ GATED_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(GATED_BUILD_DIR) RTL_DIR=$
 gated-synth: gated-source
 	$(GATED_MAKE) synth
 
+gated-place: gated-source
+	$(GATED_MAKE) global_place flow-checks
+
 gated-gds: gated-source
 	$(GATED_MAKE) gds
 
@@ -57,8 +61,22 @@ gated-function: gated-source
 # flow's targets in its build folder, each run even when an earlier one fails.
 # Benches and cases come from the copy.
 GATED_CASES := $(GATED_SOURCE)/tests/cases
-GATED_OWN_CHECKS := clock-report cell-check gated-switchover gated-latency scan-shift-final reset-x-final \
-                    port-registers handoff model-check
+GATED_OWN_CHECKS := gated-mode-timing clock-report cell-check gated-switchover gated-latency scan-shift-final \
+                    reset-x-final port-registers handoff lef-check model-check
+
+# Slack of each mode in a session of its own
+gated-mode-timing:
+	status=0; \
+	for mode in func_w func_n shift; do \
+	  TIMING_DATABASE=$(BUILD_DIR)/final.odb TIMING_SPEF=$(BUILD_DIR)/final.spef TIMING_MODE=$$mode \
+	  TIMING_PORT_START=report $(OPENROAD_RUN) -log $(LOG_DIR)/timing_$$mode.log scripts/mode_timing.tcl || status=1; \
+	done; \
+	exit $$status
+
+# Four-state reset check of the copy's RTL, whose clock gate enables and
+# latches must be known at the fourth edge after the release
+gated-reset-x: gated-source
+	$(MAKE) --no-print-directory reset-x RESET_X_SOURCE=$(GATED_SOURCE)
 
 gated-switchover:
 	python3 scripts/run_switchover.py --netlist $(GATED_BUILD_DIR)/final.v --case $(GATED_CASES)/switchover
