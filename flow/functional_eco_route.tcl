@@ -90,8 +90,11 @@ for {set attempt 1} {1} {incr attempt} {
     }
   }
 
-  # Route the freed nets globally again, since the router needs their guides
-  global_route -allow_congestion -congestion_iterations $::env(ECO_ROUTE_PASSES) -verbose
+  # Route the freed nets globally again, since the router needs their guides.
+  # Without a report file the router writes its congestion report into the
+  # working folder, under an unreadable name.
+  global_route -allow_congestion -congestion_iterations $::env(ECO_ROUTE_PASSES) -verbose \
+    -congestion_report_file $::env(REPORT_DIR)/eco_congestion_retry_$attempt.rpt
 }
 write_stage eco_routed.odb
 set unrouted [unrouted_nets]
