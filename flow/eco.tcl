@@ -67,6 +67,131 @@ dict for {name net} $touched {
 }
 puts "\[flow\] $changed cells changed, [dict size $touched] nets to reroute"
 
+# Free the kept nets that meet a pin on the lowest routing layer without a
+# via. Such a wire can end outside all of the pin's access points, and a
+# detailed route worker whose box holds that end and none of them stops on
+# DRT-1231: in run 32, net13496 met u_update.u_scatter.rounded[41]_reg/SE on
+# the pin's last 29 nm, the only part of it inside a worker of the third pass
+# (x from 176.700 um). Only the cells of the rerouted nets and those beside a
+# changed cell are searched, since the router reopens kept wires where the
+# new ones leave violations.
+set pin_access_fix [expr {[info exists ::env(ECO_PIN_ACCESS_FIX)] && $::env(ECO_PIN_ACCESS_FIX)}]
+if {$pin_access_fix} {
+  source flow/eco_common.tcl
+  set pin_layer $::env(MIN_ROUTING_LAYER)
+
+  # Pin shapes on one layer, in block coordinates
+  proc pin_boxes {iterm layer} {
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set boxes {}
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] ne $layer} {
+          continue
+        }
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+        switch [$inst getOrient] {
+          R0   {lappend boxes [list [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]]}
+          MX   {lappend boxes [list [expr {$x + $x0}] [expr {$y + $height - $y1}] [expr {$x + $x1}] [expr {$y + $height - $y0}]]}
+          MY   {lappend boxes [list [expr {$x + $width - $x1}] [expr {$y + $y0}] [expr {$x + $width - $x0}] [expr {$y + $y1}]]}
+          R180 {lappend boxes [list [expr {$x + $width - $x1}] [expr {$y + $height - $y1}] [expr {$x + $width - $x0}] [expr {$y + $height - $y0}]]}
+          default {error "[$inst getName] has orientation [$inst getOrient]"}
+        }
+      }
+    }
+    return $boxes
+  }
+
+  # Wires and vias of a net on one layer, as {kind x0 y0 x1 y1}
+  proc layer_shapes {net layer} {
+    set shapes {}
+    set iterator [odb::dbWirePathItr]
+    $iterator begin [$net getWire]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    while {[$iterator getNextPath $path]} {
+      while {[$iterator getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          if {$layer ni [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]} {
+            continue
+          }
+          set kind via
+        } elseif {[[$shape getTechLayer] getName] eq $layer} {
+          set kind wire
+        } else {
+          continue
+        }
+        lappend shapes [list $kind [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+    return $shapes
+  }
+
+  # Cells to search
+  set searched {}
+  dict for {name net} $touched {
+    foreach iterm [$net getITerms] {
+      dict set searched [[$iterm getInst] getName] [$iterm getInst]
+    }
+  }
+  index_rows
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      continue
+    }
+    foreach other [row_cells_near $inst] {
+      dict set searched [$other getName] $other
+    }
+  }
+
+  # Find the pins met without a via
+  set freed {}
+  set shapes {}
+  dict for {name inst} $searched {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$net getWire] eq "NULL"} {
+        continue
+      }
+      set boxes [pin_boxes $iterm $pin_layer]
+      if {[llength $boxes] == 0} {
+        continue
+      }
+      set net_name [$net getName]
+      if {![dict exists $shapes $net_name]} {
+        dict set shapes $net_name [layer_shapes $net $pin_layer]
+      }
+      array set met {wire 0 via 0}
+      foreach shape [dict get $shapes $net_name] {
+        lassign $shape kind x0 y0 x1 y1
+        foreach box $boxes {
+          lassign $box px0 py0 px1 py1
+          if {$x1 >= $px0 && $x0 <= $px1 && $y1 >= $py0 && $y0 <= $py1} {
+            set met($kind) 1
+          }
+        }
+      }
+      if {$met(wire) && !$met(via)} {
+        dict set freed $net_name $net
+      }
+    }
+  }
+  dict for {name net} $freed {
+    odb::dbWire_destroy [$net getWire]
+    dict set touched $name $net
+  }
+  puts "\[flow\] searched [dict size $searched] cells: freed [dict size $freed] more nets that meet pins on $pin_layer without a via, [dict size $touched] nets to reroute"
+}
+
 # Accept a little overflow around the new hold buffers. Run 20's ECO stopped
 # here on GRT-0116 after 794 buffers, and the detailed router clears such
 # local overflow, as it clears the far larger counts of the first route.
