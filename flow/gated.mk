@@ -18,3 +18,10 @@ export CLOCK_GATE_STAND_IN  := DFFHQNx1_ASAP7_75t_SL
 export CLOCK_LEAF_BUFFER    := BUFx16f_ASAP7_75t_SL
 export CLOCK_PARENT_DRIVERS := 24
 CTS_SETTINGS += CLOCK_GATE_LEAVES CLOCK_GATE_STAND_IN CLOCK_LEAF_BUFFER CLOCK_PARENT_DRIVERS
+
+# Timing ECO
+# Free the kept nets that meet an M2 pin by wire alone near the changed
+# cells, so the incremental route finds an access point on every pin; every
+# release 1.0 build stopped there with DRT-1231 and routed the block again.
+export ECO_PIN_ACCESS_FIX := 1
+ECO_SETTINGS += ECO_PIN_ACCESS_FIX
