@@ -570,8 +570,8 @@ stay as release 1.1 has them. What changes for the top is the power, the
 timing models and the port paths.
 
 Release 1.2 is not signed off: run 32 (``SIGNOFF OPEN``) left only its power
-goal open, a goal of the release and not a limit of the block (README
-section Release 1.2). Its figures from run 32:
+goal open, a goal of the release and not a limit of the block (release
+notes, section Release 1.2). Its figures from run 32:
 
 .. list-table:: Release 1.2 against release 1.1, run 32
    :header-rows: 1
