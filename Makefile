@@ -58,7 +58,7 @@ $(BUILD_DIR)/scan.hash: $(BUILD_DIR)/pdn.hash FORCE
 	$(call stage_hash,$< flow/scan.tcl flow/common.tcl,$(call settings,$(SCAN_SETTINGS)))
 
 $(BUILD_DIR)/global_place.hash: $(BUILD_DIR)/scan.hash FORCE
-	$(call stage_hash,$< flow/global_place.tcl flow/scan_stitch.tcl flow/common.tcl $(FLOW_SDC) $(CONSTRAINT_FILES),$(call settings,$(PLACE_SETTINGS)))
+	$(call stage_hash,$< flow/global_place.tcl flow/scan_stitch.tcl flow/common.tcl $(FLOW_SDC) $(CONSTRAINT_FILES) $(FLOW_EXTRA_SDC),$(call settings,$(PLACE_SETTINGS)))
 
 $(BUILD_DIR)/repair_design.hash: $(BUILD_DIR)/global_place.hash FORCE
 	$(call stage_hash,$< flow/repair_design.tcl flow/common.tcl,$(call settings,$(REPAIR_SETTINGS)))

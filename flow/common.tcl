@@ -73,6 +73,9 @@ proc set_placement_parasitics {} {
 
 proc read_constraints {} {
   read_sdc $::env(FLOW_SDC)
+  if {[info exists ::env(FLOW_EXTRA_SDC)] && $::env(FLOW_EXTRA_SDC) ne ""} {
+    read_sdc $::env(FLOW_EXTRA_SDC)
+  }
   set_placement_parasitics
 }
 

@@ -219,6 +219,11 @@ if {$gate_leaves} {
       puts "\[flow\] [llength $members] registers of $name on [llength $groups] leaf gates"
       set gate [$block findInst $name]
       set gated [[$gate findITerm GCLK] getNet]
+
+      # Drop the latency that the constraints before the tree give the gate.
+      # A copy's new pin can take the removed pin's place in the timer, and
+      # a trial's copies inherited the latency that way.
+      unset_clock_latency [get_pins [$gate getName]/CLK]
       remove_instance $gate
       odb::dbNet_destroy $gated
     }

@@ -12,6 +12,11 @@
 export SCAN_CROSS_GATES := 1
 SCAN_SETTINGS += SCAN_CROSS_GATES
 
+# Constraints
+# Each gate's clock pin is timed a leaf driver's delay ahead of its registers
+# until the tree is built (constraints/gated/gate_latency.tcl)
+export FLOW_EXTRA_SDC := constraints/gated/gate_latency.tcl
+
 # Clock tree
 export CLOCK_GATE_LEAVES    := 1
 export CLOCK_GATE_STAND_IN  := DFFHQNx1_ASAP7_75t_SL

@@ -68,6 +68,25 @@ if {$scan_enable eq "NULL"} {
   error "no scan flop found"
 }
 
+# Tell whether a net is the scan enable port or a buffer of it
+proc from_scan_enable {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $::env(SCAN_ENABLE_PORT)} {
+        return 1
+      }
+    }
+    set next NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set next [[[$iterm getInst] findITerm A] getNet]
+      }
+    }
+    set net $next
+  }
+  return 0
+}
+
 # Name the scan domain of a clock net: the net itself, or with SCAN_CROSS_GATES
 # the net above the clock gate that drives it. Every gate is open in shift,
 # since its SE pin is scan_en, and drives a leaf of the one balanced tree, so
@@ -86,6 +105,9 @@ proc scan_domain {net} {
     foreach iterm [$net getITerms] {
       set driver [$iterm getInst]
       if {[$iterm isOutputSignal] && [string match ICG* [[$driver getMaster] getName]]} {
+        if {![from_scan_enable [[$driver findITerm SE] getNet]]} {
+          error "clock gate [$driver getName] is not held open by $::env(SCAN_ENABLE_PORT) in shift"
+        }
         dict set domain_of $name [scan_domain [[$driver findITerm CLK] getNet]]
         incr crossed_gates
       }

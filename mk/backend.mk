@@ -59,7 +59,7 @@ FINISH_SETTINGS := FILL_CELLS RC_CORNERS GDS_EMPTY_CELLS
 TIMED = /usr/bin/time -a -o $(LOG_DIR)/stage_times.log -f '$(notdir $@) %e s %M kB'
 
 $(BUILD_DIR)/cts.hash: $(BUILD_DIR)/detail_place.hash FORCE
-	$(call stage_hash,$< flow/cts.tcl flow/backend.tcl flow/common.tcl $(FLOW_SDC) $(CONSTRAINT_FILES),$(call settings,$(CTS_SETTINGS)))
+	$(call stage_hash,$< flow/cts.tcl flow/backend.tcl flow/common.tcl $(FLOW_SDC) $(CONSTRAINT_FILES) $(FLOW_EXTRA_SDC),$(call settings,$(CTS_SETTINGS)))
 
 $(BUILD_DIR)/global_route.hash: $(BUILD_DIR)/cts.hash FORCE
 	$(call stage_hash,$< flow/global_route.tcl flow/backend.tcl,$(call settings,$(GLOBAL_ROUTE_SETTINGS)))
