@@ -279,6 +279,95 @@ new bench cases raised E5 and E6.
        (``runs/28_release_1_1.rst``): four leaf buffer copies, clock slew
        46.5 ps at TT, and sign-off's ``clocks`` check passed on the ECO
 
+Release 1.3
+-----------
+
+Release 1.3 replaces release 1.1's four unit clock gates with 63 register
+gates from the RTL. Its plan was reviewed before the RTL against the
+requirements, the plan and the specification, and the review raised G1 to
+G7. Run 34 is the first build of 1.3 from synthesis to sign-off, made before
+every fix below was in the flow; the table names the run that covers each
+finding and what is still open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G1
+     - A gate placed below the balance point of the tree puts its flops 40
+       to 60 ps after the ungated ones, so skew rises from 47.8 ps to about
+       100 ps and every short path into a gated flop loses that much hold. A
+       register gate below a unit gate doubles it.
+     - serious
+     - Every unit keeps one gate level: the unit gates of ``u_align`` and
+       ``u_update`` become a rest gate per submodule with the unit enable,
+       beside the group gates, all on the root clock. The tree stage cuts
+       each gate's registers into leaves of their own, gives each leaf a
+       copy of the gate, and builds the tree over a stand-in flop for each
+       leaf driver, so a gate copy sits where a leaf buffer would.
+     - ``runs/gated_cts_trial.txt``: insertion 309.4 ps and skew 45.0 ps in
+       W at SS (380 and 80 allowed), hold +5.8 ps at FF after the stage;
+       run 34's clock report on the routed block
+   * - G2
+     - Gates cloned per leaf of a tree built over all registers give each
+       leaf about three drivers and overload the parent nets (88.5 ps of
+       skew in run 10).
+     - serious
+     - Each gate's registers fill leaves of their own, at most 24 registers
+       and 30 um across; the stage stops if a parent net carries more than
+       24 leaf drivers, release 1.1's largest count.
+     - run 34's clock tree stage: 408 leaf drivers on 32 parent nets, at
+       most 19 on one; the limit was seen to stop the stage at 10
+   * - G3
+     - The stitching gives each clock net chains of its own and stops with
+       more gate domains than chains.
+     - serious
+     - With ``SCAN_CROSS_GATES`` chains cross register gate domains without
+       lockups, since every gate is held open by ``scan_en`` in shift, which
+       the stitching checks for each crossed gate.
+     - run 34: 32 chains through 63 gates, longest 247 flops; a test copy
+       with 92 gate domains passed the scan shift check on ideal clocks; the
+       scan shift check and hold in mode ``shift`` at FF on run 34
+   * - G4
+     - The power goal does not follow from the cited figures: gating alone
+       gives at most about 1.65 mW before the gates' own cost.
+     - serious
+     - Each group is costed on release 1.1 (``make gating-budget``), only
+       groups with a net saving are gated, and the levers are totalled
+       before the first full build. The goal stays.
+     - run 33 (expected 2.3 to 2.8 mW); run 34's power against release 1.1
+   * - G5
+     - The four-state reset check sees only the ports, so an unknown gate
+       enable from an unreset register passes.
+     - minor
+     - The check fails on any unknown gate enable or latched enable at the
+       fourth edge after reset release, in RTL and netlist runs.
+     - ``make gated-reset-x`` (in CI): all 63 gates known in modes W and N;
+       it failed once on a copy whose capture gate enable comes from a
+       register without reset, and on a netlist with one floating enable
+   * - G6
+     - Registering every enable a cycle ahead adds ungated flops.
+     - minor
+     - No enable is registered ahead. Before the tree each gate's clock pin
+       is timed 40 ps early (``constraints/gated/gate_latency.tcl``), the
+       largest leaf driver delay at SS; after the tree the gate pins carry
+       their own arrival.
+     - the placement and tree stages of the next build (run 34 was made
+       before the latency file), and sign-off's setup check in every mode
+   * - G7
+     - A hold aim of the goal plus release 1.0's loss lands on the goal.
+     - minor
+     - The repair margins stay at release 1.0's (10 ps at the tree, 15 ps at
+       global route, 18 ps in the timing ECO) until 1.3's own loss from
+       repair to sign-off is measured.
+     - run 34's hold at FF in every mode at sign-off, against the ECO
+       stage's last figure
+
 Surviving mutants
 -----------------
 
@@ -344,3 +433,37 @@ patched bench. Two survive:
      - Not proved. The register is loaded at every edge and read only while
        a capture runs, which a reset stops, so no port differs in any run.
        The input register check tells the two apart.
+
+For release 1.3, the sign-off draw of the patched copy caught 30 of 30 and
+20 of 20 (``make gated-function`` in CI on commit a277d47, with lines at
+99.0% and branches at 98.0%). Gate enables were also changed by hand
+in the align unit and the bench run again: dropping ``candidate_first`` from
+the best-value gate, and holding the feedback or Farrow tap gate open, are
+caught. Two survive and are not yet proved or caught:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 14 44
+
+   * - Mutant
+     - Change
+     - Status
+     - Test or proof
+   * - hand
+     - The forward word gate of ``u_align`` is held open, so
+       ``forward_word`` and ``forward_previous`` load at every align clock
+       edge, not only with ``forward_arriving``.
+     - survives
+     - Not proved. The registers are read only in the cycles after a forward
+       read arrives, so no port differs in any bench run. This is a gate
+       enable forced to 1, which the plan lists as changing no function; an
+       equivalence proof is open.
+   * - hand
+     - ``reset`` is dropped from the peak search decision gate, so
+       ``peak_value``, ``accept``, ``outcome`` and ``lag`` keep their values
+       through a reset until the next decision.
+     - survives
+     - Not proved. No bench run reads these registers between a reset and
+       the next decision. The four-state reset check starts with all state
+       unknown and does not see it either, because the registers reach no
+       port before a decision. A bench case or a proof is open.
