@@ -1,7 +1,7 @@
 # Release 1.3 from its own RTL
 
 .PHONY: gated-source gated-synth gated-place gated-gds gated-function gated-switchover gated-latency gated-checks gated-signoff \
-        gated-mode-timing gated-reset-x
+        gated-mode-timing gated-reset-x gated-breakdown
 
 GATED_DIR       := build/gated
 GATED_SOURCE    := $(GATED_DIR)/source
@@ -104,4 +104,13 @@ gated-signoff: gated-gds
 	signoff run $(GATED_CONFIG) --out build/signoff_gated_release --release -j $(THREADS) || status=1; \
 	echo "[gated] own checks"; \
 	$(MAKE) --no-print-directory gated-checks || { echo "[gated] own checks failed"; status=1; }; \
+	echo "[gated] power breakdown"; \
+	$(MAKE) --no-print-directory gated-breakdown || { echo "[gated] power breakdown failed"; status=1; }; \
 	exit $$status
+
+# Power of release 1.3 by class, unit and role, with the scripts of run 29
+GATED_SIGNOFF ?= build/signoff_gated_release
+gated-breakdown:
+	$(MAKE) --no-print-directory power-breakdown POWER_DATABASE=$(GATED_BUILD_DIR)/final.odb \
+	  POWER_SIGNOFF=$(GATED_SIGNOFF) POWER_STAGES=$(GATED_BUILD_DIR) POWER_CHANGES= \
+	  POWER_OUT=build/power_breakdown_1_3
