@@ -39,8 +39,14 @@ and signed off with ``signoff/taranaki_dpd_gated.toml``. Its goals:
 
 The record of run 33 (Run 33: the clock gating budget of release 1.3)
 expects 2.3 to 2.8 mW from its levers, against the 2.00 mW that the power
-goal asks. Release 1.3 is not yet built end to end or signed off. ``make
-signoff`` builds and signs it off from an empty build folder.
+goal asks. Run 34 (Run 34: first build of release 1.3) built it once from
+synthesis, before the last flow commits of that session, and signed it off
+without ``--record``: every check and goal passed, with 24.01 mW of logic
+power, 79,896 cells, 10,128.4 um2, setup +22.0 ps in mode W at SS and hold
++11.3 ps at FF. The own clock report failed on four register clock pins at
+57.5 ps of slew at TT, against the project's target of 50 ps. Release 1.3 has
+no release record yet. ``make signoff`` builds and signs it off from an empty
+build folder.
 
 Release 1.2
 -----------

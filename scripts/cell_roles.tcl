@@ -42,7 +42,11 @@ proc plain {name} {
 set started [clock seconds]
 set database [need_file [setting ROLES_DATABASE]]
 set stage_dir [setting ROLES_STAGES]
-set change_lists [setting ROLES_CHANGES]
+# A build from its own RTL has no ECO change list, so the list may be empty
+if {![info exists ::env(ROLES_CHANGES)]} {
+  error "ROLES_CHANGES is not set"
+}
+set change_lists $::env(ROLES_CHANGES)
 set eco_prefix [setting ROLES_ECO_PREFIX]
 set spef [need_file [setting ROLES_SPEF]]
 set sdc [need_file [setting ROLES_SDC]]

@@ -31,25 +31,28 @@ Run 32 signed off release 1.1 on commit 4ff0d50 with `SIGNOFF PASS
 taranaki_dpd_eco: 29 passed`, and 30 at the release bars. Runs 28, 31 and 32
 gave release 1.1 the same sign-off figures; the rows marked run 28 were not
 recorded again. Release 1.3's goals are set in its sign-off configuration.
+Its column comes from run 34, a first build signed off without `--record`
+(every check and goal passed, only `record` failed), on the RTL patch of
+commit 109f947 and the flow of commit b737444; it is not a release.
 
-| Target | Limit or goal | Release 1.1 (run 32) | Release 1.3 |
+| Target | Limit or goal | Release 1.1 (run 32) | Release 1.3 trial (run 34, not signed off) |
 | --- | --- | --- | --- |
-| Logic power, mode W at TT | 1.3: at most 26.60 mW | 28.60 mW | in progress (run 34) |
-| Power, mode W | | 86.26 mW | in progress (run 34) |
-| Setup, mode W at SS | 1.1: above release 1.0's of the same build (+8.0 ps); 1.3: at least +5 ps | +12.3 ps | in progress (run 34) |
-| Worst setup path, mode W | not from an input port | `u_reset_sync.reset_reg` to `u_config.u_response_fifo.store[5][9]_reg` (run 28) | in progress (run 34) |
-| Setup, modes N and `shift` at SS | no negative slack | +108.5 and +159.4 ps | in progress (run 34) |
-| Hold at FF, every mode | at least 10 ps | +11.4 ps | in progress (run 34) |
-| Input register check | only buffers, inverter pairs and the two protocol uses before the first register | PASS, 65 of 65 ports | in progress (run 34) |
-| Insertion and skew, mode W at SS | at most 380 ps and 80 ps | 305.2 ps and 47.8 ps (run 28) | in progress (run 34) |
-| Clock slew at registers, TT | at most 60 ps | 46.5 ps (run 28) | in progress (run 34) |
-| Latency, modes W and N | at most 17 cycles | 17 on the final netlist | in progress (run 34) |
-| Scan chains | at most 400 flops | 32 chains, 7,904 flops, longest 328 | in progress (run 34) |
-| Cells | about 50,000 placed; 1.3: fewer than 82,146 | 82,146 | in progress (run 34) |
-| Cell area | 1.3: less than 10,310.7 um2 | 10,310.7 um2 | in progress (run 34) |
-| Static IR drop | at most 3% a rail | 1.58% | in progress (run 34) |
-| Frozen figures | each class reported with its reason | 2,563 cells added, 1,669 removed, 5 resized, 0 moved; 7,911 nets rerouted | in progress (run 34) |
-| Coverage and mutants | 90% lines and branches; 85% of 30, 70% of 20 | 99.1% and 98.0%; 30 of 30, 20 of 20 (run 28) | in progress (run 34) |
+| Logic power, mode W at TT | 1.3: at most 26.60 mW | 28.60 mW | 24.01 mW |
+| Power, mode W | | 86.26 mW | 81.65 mW |
+| Setup, mode W at SS | 1.1: above release 1.0's of the same build (+8.0 ps); 1.3: at least +5 ps | +12.3 ps | +22.0 ps |
+| Worst setup path, mode W | not from an input port | `u_reset_sync.reset_reg` to `u_config.u_response_fifo.store[5][9]_reg` (run 28) | from `u_align.u_correlator.multiplier[5][3]_reg` |
+| Setup, modes N and `shift` at SS | no negative slack | +108.5 and +159.4 ps | +92.2 and +151.2 ps |
+| Hold at FF, every mode | at least 10 ps | +11.4 ps | +11.3 ps |
+| Input register check | only buffers, inverter pairs and the two protocol uses before the first register | PASS, 65 of 65 ports | PASS, 65 of 65 ports |
+| Insertion and skew, mode W at SS | at most 380 ps and 80 ps | 305.2 ps and 47.8 ps (run 28) | 296.9 ps and 46.8 ps |
+| Clock slew at registers, TT | at most 60 ps | 46.5 ps (run 28) | 57.5 ps (own target of 50 ps missed at 4 pins) |
+| Latency, modes W and N | at most 17 cycles | 17 on the final netlist | 17 on the final netlist |
+| Scan chains | at most 400 flops | 32 chains, 7,904 flops, longest 328 | 32 chains, 7,904 flops, longest 247 |
+| Cells | about 50,000 placed; 1.3: fewer than 82,146 | 82,146 | 79,896 |
+| Cell area | 1.3: less than 10,310.7 um2 | 10,310.7 um2 | 10,128.4 um2 |
+| Static IR drop | at most 3% a rail | 1.58% | 1.42% |
+| Frozen figures | each class reported with its reason | 2,563 cells added, 1,669 removed, 5 resized, 0 moved; 7,911 nets rerouted | none (a new layout) |
+| Coverage and mutants | 90% lines and branches; 85% of 30, 70% of 20 | 99.1% and 98.0%; 30 of 30, 20 of 20 (run 28) | 99.0% and 98.0%; 30 of 30, 20 of 20 (CI on a277d47) |
 
 ## Closed
 
@@ -64,7 +67,7 @@ signoff-chain`) from an empty build folder on commit 4ff0d50.
 
 ## Open items
 
-- Release 1.3 is not yet built end to end or signed off.
+- Release 1.3 has one trial build (run 34) and no release record yet: one `make signoff` from an empty build folder on one commit is still to be made. In run 34 the own clock report failed on 4 register clock pins at 57.5 ps of slew at TT (own target 50 ps, sign-off limit 60 ps) behind the Farrow rest gate's leaf, and hold at FF was +11.3 ps, 1.3 ps above the goal where design review G7 asks for 2 ps.
 - Release 1.2's power goal stays pending (`signoff/pending`), so release 1.2 has no `SIGNOFF PASS`: 28.15 mW of logic power in mode W, 1.57% below release 1.1's 28.60 mW, against 7% (runs 31 and 32). The bounds of run 29 leave at most 1.89 mW to an ECO that keeps the clock tree and the flops, against the 2.00 mW asked, and timing kept 0.45 mW of it. Gating held registers from RTL, estimated at 1.7 mW, is release 1.3.
 - Release 1.2's ECO route stops on DRT-1231 (at `u_align.u_correlator.g_lag[6].g_shared.u_lag.sum[29]_reg/SI` in run 32, `u_pair_1.write_data[31]_reg/SE` in run 31), retries, and ends with 60 to 70 router violations that its last iterations do not clear (trial 30f, runs 31 and 32). Sign-off's routing and DRC checks passed on both, and the note on DRT-1231 (section The markers of the ECO routes) finds the markers in the router's state, not in the layout.
 - The power stage does not repeat to the cell: two runs on one release 1.1 database kept the same counts, buffers and nets, but 4 lines of their changes reports differ (run 32). Since commit 50bb83f the edit runs on one thread, where two runs gave the same report; no release run has used it yet.
