@@ -150,8 +150,9 @@ Configuration packets
 ---------------------
 
 A packet is one or two beats with ``s_axis_tuser`` = 1; ``s_axis_tlast`` marks
-its last beat. Sample beats may come between the beats of a packet. The first
-beat is the header.
+its last beat. A packet with more beats than its opcode needs, three or more
+included, gets BAD_LENGTH. Sample beats may come between the beats of a
+packet. The first beat is the header.
 
 .. list-table:: Header beat
    :header-rows: 1
@@ -244,8 +245,10 @@ is the status word; a successful read adds two data words (bits 15:0, then bits
      - packet with more or fewer beats than its opcode needs
 
 The decoder checks in this order: opcode, then length, then address, then
-BUSY, and reports the first failure. Header bits 19:16 are ignored. A packet
-with a status other than OK changes nothing and returns one word.
+BUSY, and reports the first failure. ``COMMAND.start`` is checked against the
+block state held just before its stage 8 edge, so a START at the edge at which
+a block ends gets BUSY. Header bits 19:16 are ignored. A packet with a status
+other than OK changes nothing and returns one word.
 The response words of a packet enter the response FIFO together at the slot's
 stage 13 edge *t + 13*.
 
@@ -366,7 +369,8 @@ Registers are 32 bits wide. Unused bits read as 0 and are ignored on write.
      - ``COMMAND``
      - WO
      -
-     - bit 0 ``start``: writing 1 starts one block; reads return 0
+     - bit 0 ``start``: writing 1 starts one block, and writing 0 does nothing
+       and returns OK; reads return 0
    * - 0x003
      - ``COARSE_DELAY``
      - RW
@@ -387,7 +391,7 @@ Registers are 32 bits wide. Unused bits read as 0 and are ignored on write.
      - ``FB_SCALE``
      - RW
      - 0x4000
-     - bits 15:0, feedback gain in 4.12 format
+     - bits 15:0, unsigned feedback gain in 4.12 format (0 to 15.9998)
    * - 0x007
      - ``STEP_SHIFT``
      - RW
@@ -481,7 +485,9 @@ first two edges after ``rst_n`` falls the data outputs are unspecified.
 rising edge after ``rst_n`` rises, and the first beat can be accepted at the
 fourth. Responses owed before the reset are dropped, and so is a packet whose
 last beat was not accepted before the reset: the first configuration beat
-after it starts a new packet.
+after it starts a new packet. A table write whose stage 11 edge is one of the
+first three edges after ``rst_n`` falls is written to both tables, and a later
+one is dropped.
 
 When ``mode_sel`` changes, ``s_axis_tready`` falls and the pipeline drains. The
 host must keep taking response words, because the clock switches only once the

@@ -95,6 +95,8 @@ value, and ``sat16(v)`` clamps ``v`` to -32768..32767.
      - unsigned 8-bit
    * - supply coordinate ``ys``
      - unsigned 8-bit, grid units with 4 fraction bits
+   * - ``FB_SCALE``
+     - bits 15:0, unsigned feedback gain in 4.12 format (0 to 15.9998)
 
 Forward path
 ------------
@@ -304,8 +306,8 @@ Integer lag
 ``D`` is the smallest ``k`` at which ``C(k)`` is largest. The lag is accepted
 only if ``1 <= D <= CORR_LAGS - 2`` and ``C(D) >>> 8`` is at least
 ``PEAK_THRESHOLD`` (signed). Otherwise the block ends after the alignment pass
-with outcome 2 (peak at a window edge) or 3 (peak below the threshold), and the
-table is not touched.
+with outcome 2 (peak at a window edge, whatever its value) or 3 (peak inside
+the window but below the threshold), and the table is not touched.
 
 Farrow interpolator
 ~~~~~~~~~~~~~~~~~~~
@@ -321,8 +323,8 @@ For a delay ``tau`` the interpolated feedback for forward sample *n* is::
    u  = (cm*y(m-1) + c0*y(m) + c1*y(m+1) + cm*y(m+2) + 32768) >>> 16     (I and Q apart)
    yh = sat16((u * FB_SCALE + 2048) >>> 12)                            (I and Q apart)
 
-This is the modified Farrow structure with alpha = 0.5. ``FB_SCALE`` (4.12
-format) brings the feedback to the forward sample's scale.
+This is the modified Farrow structure with alpha = 0.5. ``FB_SCALE`` brings
+the feedback to the forward sample's scale.
 
 Fractional delay
 ~~~~~~~~~~~~~~~~
@@ -603,9 +605,9 @@ this margin as a goal in each mode, so a smaller one fails.
        estimate (run 15)
    * - ECO on the routed database
      - 0 ps
-     - 15 ps
-     - the repair can stop a few picoseconds short of its margin (run 15
-       ended at 3.2 ps against 5 ps)
+     - 18 ps
+     - at 15 ps, sign-off read 10.3, 10.2 and 9.6 ps of hold at FF in runs
+       20, 21 and 23, against the 10 ps goal
    * - sign-off
      - 0 ps at SS
      - 10 ps at FF
@@ -650,20 +652,27 @@ current mode, the block:
    * - ``s_axis_tready`` loaded with 1
      - *S + 32*, counting every ``clk_core`` edge of either source
 
-A capture or alignment that starts during the drain is abandoned at once.
+A block started by a START whose stage 8 edge is *e + 2* or later is abandoned
+at once (outcome 4), and the START is answered OK. An alignment whose result
+edge ``E + 1536`` is *e + 2* keeps its result.
 
 Every accepted sample therefore leaves at the fixed latency, no supply code is
 sent without its sample, and no response word is offered while ``clk_core`` is
-stopped. The mux stops ``clk_core`` low for two to four source cycles. Its high
-and low phases are never shorter than 452 ps, half the shorter period. The
-reference model skips the window between step 4 and the rise of
-``s_axis_tready``. Outputs on either side keep the 17-cycle latency.
+stopped. The mux stops ``clk_core`` low for two to four source cycles.
+Exactly one edge of the old source follows *S*, and it counts among the 32.
+The high and low phases of ``clk_core`` are never shorter than 452 ps, half
+the shorter period. The reference model skips the window between step 4 and
+the rise of ``s_axis_tready``. Outputs on either side keep the 17-cycle
+latency.
 
 ``mode_sel`` must be held for at least 64 cycles of the slower clock between
-changes and must not change within 8 cycles of ``rst_n`` rising. While
-``rst_n`` is low the functional mux takes ``mode_sel`` directly (design review
-R5 and the second review's case 2), so the block comes out of reset on the
-source that ``mode_sel`` names.
+changes and must not change within 8 cycles of ``rst_n`` rising. If
+``mode_sel`` returns to the current mode before *S*, the source is kept and
+``s_axis_tready`` still rises at *S + 32*. A change after *S* starts the next
+switchover at *S + 32*, and ``s_axis_tready`` stays low. While ``rst_n`` is
+low the functional mux takes ``mode_sel`` directly (design review R5 and the
+second review's case 2), so the block comes out of reset on the source that
+``mode_sel`` names.
 
 Reset
 -----
@@ -812,8 +821,9 @@ Scan and threshold voltages
 
 Every ``clk_core`` flop becomes a scan flop (SDFH, inverted output, so the
 chains invert). Thirty-two chains of at most 400 flops each are stitched by
-location, with lockups where a chain crosses a clock gate's domain. The port
-handshake flops keep their asynchronous reset behind a scan mux. The clock mux
-flops are on no chain. LVT and RVT serve the logic; SLVT is used for the clock
-muxes, the clock tree, the accumulate loop and timing repair, at most 32% of
-the cells in all.
+location. Each chain stays inside one scan domain, so no lockup latch is
+needed. In release 1.3 the chains cross the register clock gates, which are
+open in shift, without lockups. The port handshake flops keep their
+asynchronous reset behind a scan mux. The clock mux flops are on no chain.
+LVT and RVT serve the logic; SLVT is used for the clock muxes, the clock tree,
+the accumulate loop and timing repair, at most 32% of the cells in all.
