@@ -14,7 +14,7 @@ in time, and adapts the table by direct-learning LMS.
 The block is one flat hard macro, ``taranaki_dpd``, in ASAP7, timed at SS
 (0.63 V, 100 C). It runs at 1105.92 MHz in mode W and at 737.28 MHz in mode N,
 and the transceiver places two copies. Ports, packets and registers are
-specified in the interface specification (``interface.rst``).
+specified in the interface specification.
 
 Units
 -----
