@@ -131,6 +131,7 @@ include mk/power.mk
 include mk/power_mode.mk
 include mk/breakdown.mk
 include mk/trace.mk
+include mk/status.mk
 include mk/gated.mk
 include mk/gating_budget.mk
 

@@ -92,7 +92,7 @@ index 8a017d0..bcf5776 100644
      .feedback_sample   (feedback_sample),
      .fraction          (tau[7:0]),
 diff --git a/rtl/block_control.sv b/rtl/block_control.sv
-index 5d23a52..7e9d19f 100644
+index 2776f4c..96a818a 100644
 --- a/rtl/block_control.sv
 +++ b/rtl/block_control.sv
 @@ -4,6 +4,8 @@ module block_control #(
@@ -122,10 +122,10 @@ index 5d23a52..7e9d19f 100644
    logic        rejecting;
    logic        abandoning;
 +  logic        replay_end;
+   logic        start_abandoned;
+   logic        status_idle;
  
-   // Decode the phase
-   assign capturing = phase == CAPTURE;
-@@ -100,29 +109,68 @@ module block_control #(
+@@ -102,29 +111,68 @@ module block_control #(
    assign pass_begin = aligning && align_done && align_accept;
    assign rejecting = aligning && align_done && !align_accept;
    assign abandoning = abandon_request && (capturing || (aligning && !align_done));
@@ -209,7 +209,7 @@ index 5d23a52..7e9d19f 100644
      if (reset) begin
        running <= 1'b0;
        phase <= IDLE;
-@@ -185,7 +233,7 @@ module block_control #(
+@@ -187,7 +235,7 @@ module block_control #(
          busy_window <= 1'b0;
        end
  
@@ -218,7 +218,7 @@ index 5d23a52..7e9d19f 100644
          running <= 1'b0;
          phase <= IDLE;
          reads_enabled <= 1'b0;
-@@ -196,26 +244,41 @@ module block_control #(
+@@ -198,26 +246,41 @@ module block_control #(
    end
  
    // Report the block result

@@ -11,7 +11,12 @@ every build keeps, and net names do not matter. A difference on any pattern
 marks a change. Equal inputs on every pattern are not a proof: the sign-off
 equivalence check gives that.
 
-Usage: eco_cone.py OLD_JSON NEW_JSON OUTPUT_JSON LIBERTY...
+Random patterns rarely meet a condition on many bits at once, such as an
+address decode and a command, so a patch may also name the registers whose
+inputs it changes (--force, a regular expression on instance names). Their
+cones are copied whether or not a pattern tells the netlists apart.
+
+Usage: eco_cone.py [--force REGEX] OLD_JSON NEW_JSON OUTPUT_JSON LIBERTY...
 """
 
 import gzip
@@ -225,7 +230,12 @@ class Netlist:
 
 
 def main():
-    old_path, new_path, output_path, liberty = sys.argv[1], sys.argv[2], sys.argv[3], sys.argv[4:]
+    arguments = sys.argv[1:]
+    forced = None
+    if arguments[:1] == ["--force"]:
+        forced = re.compile(arguments[1])
+        arguments = arguments[2:]
+    old_path, new_path, output_path, liberty = arguments[0], arguments[1], arguments[2], arguments[3:]
     functions = read_functions(liberty)
     print(f"[eco] functions of {len(functions)} cells read")
     old = Netlist(old_path, functions)
@@ -247,6 +257,8 @@ def main():
             reason = "reads a new register"
         elif new.value(bit) != old.value(old_sinks[key]):
             reason = "changed"
+        elif forced and key[0] != "port" and forced.fullmatch(key[0]):
+            reason = "named by the patch"
         else:
             continue
         changed.setdefault(key[0], []).append(f"{key[1]} {reason}")
@@ -256,6 +268,8 @@ def main():
           f"{len(changed)} instances changed or new, {len(removed)} removed")
     for name in sorted(changed):
         print(f"[eco] {name}: {', '.join(changed[name][:4])}{' ...' if len(changed[name]) > 4 else ''}")
+    if forced and not any(forced.fullmatch(name) for name in changed):
+        sys.exit(f"eco_cone: --force {forced.pattern} names no register")
     if "port" in changed:
         sys.exit("eco_cone: an output port changed function; the ECO handles registers only")
     if removed:

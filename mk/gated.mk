@@ -10,19 +10,19 @@ GATED_CONFIG    := signoff/taranaki_dpd_gated.toml
 GATED_PATCH     := eco/clock_gating.patch
 GATED_SETTINGS  := flow/gated.mk
 
-# Release 1.1's patched copy with the clock gating patch on its RTL. The copy
-# keeps release 1.1's model, bench and cases, so the patch may touch rtl/ only.
-$(GATED_DIR)/source.hash: $(ECO_DIR)/source.hash FORCE
+# Release 1.4's patched copy with the clock gating patch on its RTL. The copy
+# keeps release 1.4's model, bench and cases, so the patch may touch rtl/ only.
+$(GATED_DIR)/source.hash: $(STATUS_DIR)/source.hash FORCE
 	$(call stage_hash,$< $(GATED_PATCH),$(GATED_PATCH))
 
-$(GATED_SOURCE)/design.json: $(GATED_DIR)/source.hash $(ECO_SOURCE)/design.json
+$(GATED_SOURCE)/design.json: $(GATED_DIR)/source.hash $(STATUS_SOURCE)/design.json
 	rm -rf $(GATED_SOURCE)
 	mkdir -p $(GATED_SOURCE)
-	cp -r $(addprefix $(ECO_SOURCE)/,$(ECO_COPIED)) $(GATED_SOURCE)/
+	cp -r $(addprefix $(STATUS_SOURCE)/,$(ECO_COPIED)) $(GATED_SOURCE)/
 	rm -rf $(GATED_SOURCE)/model/__pycache__
 	@echo "[gated] checking $(GATED_PATCH)"
 	@trial=$$(patch -d $(GATED_SOURCE) -p1 --dry-run --forward --batch < $(GATED_PATCH) 2>&1) \
-	  || { echo "$$trial"; echo "[gated] $(GATED_PATCH) does not apply to release 1.1's copy"; exit 1; }; \
+	  || { echo "$$trial"; echo "[gated] $(GATED_PATCH) does not apply to release 1.4's copy"; exit 1; }; \
 	files=$$(echo "$$trial" | sed -n 's/^checking file //p'); \
 	test -n "$$files" || { echo "$$trial"; echo "[gated] $(GATED_PATCH) changes no file"; exit 1; }; \
 	for file in $$files; do \
@@ -32,7 +32,7 @@ $(GATED_SOURCE)/design.json: $(GATED_DIR)/source.hash $(ECO_SOURCE)/design.json
 	  esac; \
 	done
 	patch -d $(GATED_SOURCE) -p1 --forward --batch --no-backup-if-mismatch < $(GATED_PATCH)
-	cp $(ECO_SOURCE)/design.json $@
+	cp $(STATUS_SOURCE)/design.json $@
 
 # Design description of the copy for sign-off
 $(GATED_DIR)/design.json: $(GATED_SOURCE)/design.json flow/eco_design.py
