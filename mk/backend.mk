@@ -174,5 +174,5 @@ signoff-chain: $(BUILD_DIR)/final.gds
 	$(MAKE) port-timings || { echo "[signoff] the port timing reports failed"; status=1; }; \
 	exit $$status
 
-# Release 1.3, built from its own RTL and signed off (mk/gated.mk)
-signoff: gated-signoff
+# Release 1.4, built on releases 1.0 and 1.1 and signed off (mk/status.mk)
+signoff: status-signoff

@@ -98,4 +98,4 @@ formal-proofs: eco-source
 
 # Everything that CI runs. scan-shift needs the detailed-placed database, so
 # it stays outside CI, which stops at global placement.
-ci: test-model cases-check function eco-bench clock-mux switchover reset-x formal-proofs ci-flow early latency gated-function gated-reset-x gated-place
+ci: test-model cases-check function eco-bench status-function status-case-check clock-mux switchover reset-x formal-proofs ci-flow early latency gated-function gated-reset-x gated-place
