@@ -1,21 +1,22 @@
 Release 1.4: STATUS and the START check at the specification's edges
 
 diff --git a/design.json b/design.json
-index 4ffa08c..f74792b 100644
+index 4ffa08c..eb05ce2 100644
 --- a/design.json
 +++ b/design.json
-@@ -80,7 +80,8 @@
+@@ -79,8 +79,8 @@
+       "+test=rsp_backpressure",
        "+test=swap_boundary",
        "+test=credit_stall",
-       "+test=reset_last_beat",
+-      "+test=reset_last_beat",
 -      "+test=switch_last_beat"
-+      "+test=switch_last_beat",
++      "+test=last_beat",
 +      "+test=status_timing"
      ]
    },
    "spec": "doc/spec.rst",
 diff --git a/model/generate_cases.py b/model/generate_cases.py
-index 04932f1..8876dad 100644
+index 04932f1..246d4c7 100644
 --- a/model/generate_cases.py
 +++ b/model/generate_cases.py
 @@ -9,11 +9,11 @@ from collections import deque
@@ -34,7 +35,56 @@ index 04932f1..8876dad 100644
  )
  
  CORR_LAGS = 8
-@@ -1098,6 +1098,237 @@ def case_switch_last_beat():
+@@ -324,6 +324,8 @@ class Case:
+ def bring_up(case, table_seed, settings=()):
+     case.reset()
+     case.load_table(initial_table(table_seed))
++    if not settings:
++        return
+     for response in case.transact(*[case.reg_write(address, value) for address, value in settings]):
+         case.expect_status(response, OK)
+ 
+@@ -914,10 +916,20 @@ def case_credit_stall():
+     return case
+ 
+ 
+-def case_reset_last_beat():
+-    case = Case("reset_last_beat", "reads offered from the first cycle after release with rsp_axis_tready low, "
++# Last beats at reset and at a switchover
++RESET_LAST_BEAT = ("reads offered from the first cycle after release with rsp_axis_tready low, "
+                 "the first accepted at the fourth edge, then a reset between the two beats of a REG_WRITE whose "
+-                "data beat, offered after the release, is taken as a packet of its own", seed=23)
++                "data beat, offered after the release, is taken as a packet of its own")
++SWITCH_LAST_BEAT = ("a REG_WRITE and a TABLE_READ whose last beats are accepted at the edge at "
++                "which a switchover drops s_axis_tready, and a REG_WRITE whose header is accepted there and whose "
++                "data beat follows the switch, with rsp_axis_tready low for part of each drain; then with "
++                "rsp_axis_tready high and the stream stopped before the switch, a REG_WRITE and a failing REG_READ "
++                "at that edge, whose one-word answers leave before they pass stage 16, a switch with nothing "
++                "in flight, and a REG_WRITE whose header alone is in flight at that edge, which holds the switch "
++                "only while it is in stage 0")
++
++
++def reset_last_beat(case):
+     bring_up(case, 13, [(SHAPE0 + 4, 55)])
+     case.streaming = True
+     case.run(100)
+@@ -984,14 +996,7 @@ def expect_switch(case, edge, text):
+         raise RuntimeError(f"{case.name}: clock switched at edge {switched}, {edge} planned ({text})")
+ 
+ 
+-def case_switch_last_beat():
+-    case = Case("switch_last_beat", "a REG_WRITE and a TABLE_READ whose last beats are accepted at the edge at "
+-                "which a switchover drops s_axis_tready, and a REG_WRITE whose header is accepted there and whose "
+-                "data beat follows the switch, with rsp_axis_tready low for part of each drain; then with "
+-                "rsp_axis_tready high and the stream stopped before the switch, a REG_WRITE and a failing REG_READ "
+-                "at that edge, whose one-word answers leave before they pass stage 16, a switch with nothing "
+-                "in flight, and a REG_WRITE whose header alone is in flight at that edge, which holds the switch "
+-                "only while it is in stage 0", seed=24)
++def switch_last_beat(case):
+     bring_up(case, 14)
+     case.streaming = True
+     case.run(200)
+@@ -1098,6 +1103,244 @@ def case_switch_last_beat():
      case.settle()
      return case
  
@@ -261,6 +311,13 @@ index 04932f1..8876dad 100644
 +    return case
 +
 +
++def case_last_beat():
++    """Both last-beat sequences in one bench run, so that the bench keeps to twelve runs."""
++    case = Case("last_beat", "first " + RESET_LAST_BEAT + "; then " + SWITCH_LAST_BEAT, seed=23)
++    reset_last_beat(case)
++    return switch_last_beat(case)
++
++
 +def case_status_timing():
 +    return status_timing("status_timing", CORR_LAGS)
 +
@@ -272,10 +329,13 @@ index 04932f1..8876dad 100644
  CASES = (
      case_workload,
      case_mode_n,
-@@ -1113,6 +1344,8 @@ CASES = (
+@@ -1111,8 +1354,9 @@ CASES = (
+     case_shift_clock,
+     case_reset_access,
      case_credit_stall,
-     case_reset_last_beat,
-     case_switch_last_beat,
+-    case_reset_last_beat,
+-    case_switch_last_beat,
++    case_last_beat,
 +    case_status_timing,
 +    case_status_timing_lags32,
  )

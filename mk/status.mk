@@ -34,6 +34,7 @@ $(STATUS_SOURCE)/design.json: $(STATUS_DIR)/source.hash $(ECO_SOURCE)/design.jso
 	  esac; \
 	done
 	patch -d $(STATUS_SOURCE) -p1 --forward --batch --no-backup-if-mismatch < $(STATUS_PATCH)
+	rm -f $(STATUS_SOURCE)/tests/cases/*.hex
 	cd $(STATUS_SOURCE) && python3 model/generate_cases.py
 
 $(STATUS_DIR)/design.json: $(STATUS_SOURCE)/design.json flow/eco_design.py
