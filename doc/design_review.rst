@@ -368,6 +368,41 @@ finding and what is still open.
      - run 34's hold at FF in every mode at sign-off, against the ECO
        stage's last figure
 
+Release 1.4
+-----------
+
+Release 1.4 is a functional ECO of release 1.1 that mends one defect found
+after release 1.1 was delivered (D1). No design review preceded it; the
+case below is the defect as reported, with the test that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - D1
+     - STATUS and the BUSY check of ``COMMAND.start`` see the block one edge
+       late. The block controller loads its running flag, phase and outcome
+       one edge after a START's stage 8 edge, the capture end *E*, the
+       accepted lag at *E + 1536* and a switchover's abandon at *e + 2*, and
+       STATUS and the start check read those registers directly. A STATUS
+       read one slot after a START returns idle, and a START at *e + 3*
+       after an abandon at *e + 2* is refused with BUSY. Releases 1.0 to 1.2
+       and the release 1.3 trial of run 34 have it.
+     - serious
+     - The controller's sequencing is unchanged. Its status outputs, and so
+       the start check, also count the events still in flight: the start
+       pulse, a start that meets the drain (abandoned at once), the capture
+       end, the accepted lag and the abandon (``eco/status_timing.patch``;
+       release 1.3's patch carries the same change).
+     - bench run ``status_timing`` (cases 1 to 7 in modes W and N) and
+       ``make status-case-check``, which also plays the case at
+       ``CORR_LAGS`` = 32 and fails on release 1.1's RTL
+
 Surviving mutants
 -----------------
 
