@@ -188,3 +188,12 @@ input, as listed. CI runs every one marked "CI".
        197.800 um)", FAIL
      - CI
 
+   * - ``make status-case-check`` (``scripts/run_status_case.py``)
+     - release 1.4's ``status_timing`` case, and the same case at
+       ``CORR_LAGS`` = 32, fail on a bench mismatch with release 1.1's RTL
+       and pass with release 1.4's
+     - release 1.1's copy on both sides: "design.json does not list
+       +test=status_timing among the bench runs", exit 1; release 1.4's copy
+       on both sides: both runs before the mend pass, "2 passed, 2 failed",
+       exit 1; a run time-out of 0: all four runs "simulation killed", exit 1
+     - CI
