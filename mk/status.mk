@@ -122,16 +122,19 @@ status-port-timing:
 	grep '^\[ports\]' $(STATUS_BUILD_DIR)/reports/port_timing.log
 
 # Sign-off of release 1.4, recorded in runs/signoff.csv and then at the
-# release bars, then its own checks and port paths. The command refuses
-# --record and --release in one run.
+# release bars, with the own checks and port paths beside it in a log of
+# their own. The command refuses --record and --release in one run.
+STATUS_CHECK_LOG := $(STATUS_DIR)/status_checks.log
 status-signoff: $(STATUS_BUILD_DIR)/final.gds status-source
 	status=0; \
+	echo "[status] own checks and port paths beside the sign-off, log $(STATUS_CHECK_LOG)"; \
+	{ result=0; $(MAKE) --no-print-directory status-checks || result=1; \
+	  $(MAKE) --no-print-directory status-port-timing || result=1; exit $$result; } \
+	  > $(STATUS_CHECK_LOG) 2>&1 & checks=$$!; \
 	echo "[status] sign-off, recorded"; \
 	signoff run $(STATUS_CONFIG) --out build/signoff_status --record -j $(THREADS) || status=1; \
 	echo "[status] sign-off at the release bars"; \
 	signoff run $(STATUS_CONFIG) --out build/signoff_status_release --release -j $(THREADS) || status=1; \
-	echo "[status] own checks"; \
-	$(MAKE) --no-print-directory status-checks || { echo "[status] own checks failed"; status=1; }; \
-	echo "[status] port paths"; \
-	$(MAKE) --no-print-directory status-port-timing || { echo "[status] port paths failed"; status=1; }; \
+	if wait $$checks; then echo "[status] own checks passed"; else echo "[status] own checks failed, see $(STATUS_CHECK_LOG)"; status=1; fi; \
+	grep -E '^\[status\]|^\[ports\]|PASS|FAIL|failed' $(STATUS_CHECK_LOG) | tail -n 60; \
 	exit $$status
