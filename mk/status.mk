@@ -6,9 +6,11 @@
 STATUS_DIR       := build/status
 STATUS_SOURCE    := $(STATUS_DIR)/source
 STATUS_SYNTH_DIR := $(STATUS_DIR)/synth
-STATUS_BUILD_DIR := $(STATUS_DIR)/flow
+STATUS_ROUTE_DIR := $(STATUS_DIR)/flow
+STATUS_BUILD_DIR := $(STATUS_DIR)/final
 STATUS_CONFIG    := signoff/taranaki_dpd_status.toml
 STATUS_PATCH     := eco/status_timing.patch
+STATUS_ROUTE_TIMED = /usr/bin/time -a -o $(STATUS_ROUTE_DIR)/logs/stage_times.log -f '$(notdir $@) %e s %M kB'
 STATUS_TIMED = /usr/bin/time -a -o $(STATUS_BUILD_DIR)/logs/stage_times.log -f '$(notdir $@) %e s %M kB'
 
 # The ECO's cell names differ from release 1.1's, whose cells it keeps. The
@@ -40,11 +42,11 @@ $(STATUS_SOURCE)/design.json: $(STATUS_DIR)/source.hash $(ECO_SOURCE)/design.jso
 $(STATUS_DIR)/design.json: $(STATUS_SOURCE)/design.json flow/eco_design.py
 	python3 flow/eco_design.py $(STATUS_SOURCE) $@
 
-$(STATUS_BUILD_DIR)/eco_frozen.toml:
-	@mkdir -p $(STATUS_BUILD_DIR)
+$(STATUS_ROUTE_DIR)/eco_frozen.toml:
+	@mkdir -p $(STATUS_ROUTE_DIR)
 	echo "# Written by the ECO stage (mk/status.mk); empty until then" > $@
 
-status-source: $(STATUS_DIR)/design.json $(STATUS_BUILD_DIR)/eco_frozen.toml
+status-source: $(STATUS_DIR)/design.json $(STATUS_ROUTE_DIR)/eco_frozen.toml
 
 # Synthesis of the patched RTL by the release flow, in a make of its own
 # whose synthesis rule builds this same file
@@ -60,31 +62,51 @@ status-synth: $(STATUS_SYNTH_DIR)/synth.v
 # address and opcode match, so the registers behind them are named: the start
 # pulse, the stage 8 status code and bits 7:0 of the stage 8 read data.
 STATUS_CONE_FORCE := u_config\.(start|slot_status\[(18|19|20)\]|slot_data\[19[2-9]\])_reg
-$(STATUS_BUILD_DIR)/cone.json: $(STATUS_SYNTH_DIR)/synth.v $(ECO_SYNTH_DIR)/synth.v flow/eco_cone.py
-	@mkdir -p $(STATUS_BUILD_DIR)
-	$(call ECO_JSON,$(ECO_SYNTH_DIR)/synth.v,$(STATUS_BUILD_DIR)/released.json)
-	$(call ECO_JSON,$(STATUS_SYNTH_DIR)/synth.v,$(STATUS_BUILD_DIR)/patched.json)
-	set -o pipefail; python3 flow/eco_cone.py --force '$(STATUS_CONE_FORCE)' $(STATUS_BUILD_DIR)/released.json \
-	  $(STATUS_BUILD_DIR)/patched.json $@ $(ECO_LIBERTY) | tee $(STATUS_BUILD_DIR)/cone.log
+$(STATUS_ROUTE_DIR)/cone.json: $(STATUS_SYNTH_DIR)/synth.v $(ECO_SYNTH_DIR)/synth.v flow/eco_cone.py
+	@mkdir -p $(STATUS_ROUTE_DIR)
+	$(call ECO_JSON,$(ECO_SYNTH_DIR)/synth.v,$(STATUS_ROUTE_DIR)/released.json)
+	$(call ECO_JSON,$(STATUS_SYNTH_DIR)/synth.v,$(STATUS_ROUTE_DIR)/patched.json)
+	set -o pipefail; python3 flow/eco_cone.py --force '$(STATUS_CONE_FORCE)' $(STATUS_ROUTE_DIR)/released.json \
+	  $(STATUS_ROUTE_DIR)/patched.json $@ $(ECO_LIBERTY) | tee $(STATUS_ROUTE_DIR)/cone.log
 
 # Edit and route stages of the functional ECO on release 1.1's database
-$(STATUS_BUILD_DIR)/eco.hash: $(ECO_BUILD_DIR)/eco_route.hash $(STATUS_BUILD_DIR)/cone.json FORCE
-	$(call stage_hash,$< $(STATUS_BUILD_DIR)/cone.json flow/functional_eco.tcl flow/eco_spef_filter.py flow/eco_common.tcl flow/backend.tcl flow/common.tcl,$(call settings,STATUS_PREFIX $(ECO_LAYOUT_SETTINGS)))
+$(STATUS_ROUTE_DIR)/eco.hash: $(ECO_BUILD_DIR)/eco_route.hash $(STATUS_ROUTE_DIR)/cone.json FORCE
+	$(call stage_hash,$< $(STATUS_ROUTE_DIR)/cone.json flow/functional_eco.tcl flow/eco_spef_filter.py flow/eco_common.tcl flow/backend.tcl flow/common.tcl,$(call settings,STATUS_PREFIX $(ECO_LAYOUT_SETTINGS)))
 
-$(STATUS_BUILD_DIR)/eco_route.hash: $(STATUS_BUILD_DIR)/eco.hash FORCE
+$(STATUS_ROUTE_DIR)/eco_route.hash: $(STATUS_ROUTE_DIR)/eco.hash FORCE
 	$(call stage_hash,$< flow/functional_eco_route.tcl flow/eco_common.tcl flow/backend.tcl flow/common.tcl,$(call settings,$(ECO_ROUTE_SETTINGS)))
 
-$(STATUS_BUILD_DIR)/eco_placed.odb: $(STATUS_BUILD_DIR)/eco.hash | $(ECO_BUILD_DIR)/final.odb
-	@mkdir -p $(STATUS_BUILD_DIR)/reports $(STATUS_BUILD_DIR)/logs
-	BUILD_DIR=$(STATUS_BUILD_DIR) REPORT_DIR=$(STATUS_BUILD_DIR)/reports LOG_DIR=$(STATUS_BUILD_DIR)/logs \
-	  ECO_START=$(ECO_BUILD_DIR)/final.odb ECO_START_SPEF=$(ECO_BUILD_DIR)/final.spef ECO_CONE=$(STATUS_BUILD_DIR)/cone.json \
+$(STATUS_ROUTE_DIR)/eco_placed.odb: $(STATUS_ROUTE_DIR)/eco.hash | $(ECO_BUILD_DIR)/final.odb
+	@mkdir -p $(STATUS_ROUTE_DIR)/reports $(STATUS_ROUTE_DIR)/logs
+	BUILD_DIR=$(STATUS_ROUTE_DIR) REPORT_DIR=$(STATUS_ROUTE_DIR)/reports LOG_DIR=$(STATUS_ROUTE_DIR)/logs \
+	  ECO_START=$(ECO_BUILD_DIR)/final.odb ECO_START_SPEF=$(ECO_BUILD_DIR)/final.spef ECO_CONE=$(STATUS_ROUTE_DIR)/cone.json \
 	  ECO_START_CHAINS=$(ECO_BUILD_DIR)/reports/scan_chains.rpt ECO_PREFIX=$(STATUS_PREFIX) \
 	  ECO_SETUP_MARGIN=$(ECO_FIX_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_FIX_HOLD_MARGIN) \
-	  $(STATUS_TIMED) $(OPENROAD_RUN) -log $(STATUS_BUILD_DIR)/logs/eco.log flow/functional_eco.tcl
+	  $(STATUS_ROUTE_TIMED) $(OPENROAD_RUN) -log $(STATUS_ROUTE_DIR)/logs/eco.log flow/functional_eco.tcl
 
-$(STATUS_BUILD_DIR)/final.odb: $(STATUS_BUILD_DIR)/eco_route.hash $(STATUS_BUILD_DIR)/eco_placed.odb
+$(STATUS_ROUTE_DIR)/final.odb: $(STATUS_ROUTE_DIR)/eco_route.hash $(STATUS_ROUTE_DIR)/eco_placed.odb
+	BUILD_DIR=$(STATUS_ROUTE_DIR) REPORT_DIR=$(STATUS_ROUTE_DIR)/reports LOG_DIR=$(STATUS_ROUTE_DIR)/logs \
+	  $(STATUS_ROUTE_TIMED) $(OPENROAD_RUN) -log $(STATUS_ROUTE_DIR)/logs/eco_route.log flow/functional_eco_route.tcl
+
+# Setup fix of the routed ECO by threshold voltage. In run 35 the routed ECO
+# read -6.0 ps in mode W at SS, on the copied read decode and on released
+# register file writes, since the copied decode loads the stage 7 address
+# flops' outputs (slot_address[53] drove 12 pins, 187 ps of slew); the edit
+# stage had read +16.6 ps on placement estimates. Logic cells on the failing
+# paths move to faster twins of the same outline, so no cell moves and the
+# wires and extraction stay.
+STATUS_VT_MARGIN := 10
+$(STATUS_BUILD_DIR)/vt_fix.hash: $(STATUS_ROUTE_DIR)/eco_route.hash FORCE
+	$(call stage_hash,$< flow/eco_vt_fix.tcl flow/backend.tcl flow/common.tcl,$(call settings,STATUS_VT_MARGIN))
+
+$(STATUS_BUILD_DIR)/final.odb: $(STATUS_BUILD_DIR)/vt_fix.hash $(STATUS_ROUTE_DIR)/final.odb
+	@mkdir -p $(STATUS_BUILD_DIR)/reports $(STATUS_BUILD_DIR)/logs
 	BUILD_DIR=$(STATUS_BUILD_DIR) REPORT_DIR=$(STATUS_BUILD_DIR)/reports LOG_DIR=$(STATUS_BUILD_DIR)/logs \
-	  $(STATUS_TIMED) $(OPENROAD_RUN) -log $(STATUS_BUILD_DIR)/logs/eco_route.log flow/functional_eco_route.tcl
+	  VT_FIX_START=$(STATUS_ROUTE_DIR)/final.odb VT_FIX_SPEF=$(STATUS_ROUTE_DIR)/final.spef \
+	  VT_FIX_SETUP_MARGIN=$(STATUS_VT_MARGIN) \
+	  $(STATUS_TIMED) $(OPENROAD_RUN) -log $(STATUS_BUILD_DIR)/logs/vt_fix.log flow/eco_vt_fix.tcl
+	cp $(STATUS_ROUTE_DIR)/final.spef $(STATUS_BUILD_DIR)/final.spef
+	cp $(STATUS_ROUTE_DIR)/reports/scan_chains.rpt $(STATUS_BUILD_DIR)/reports/scan_chains.rpt
 
 $(STATUS_BUILD_DIR)/final.gds: $(STATUS_BUILD_DIR)/final.odb
 	$(call stream_gds,$(STATUS_BUILD_DIR))

@@ -8,8 +8,8 @@ design = "build/status/design.json"
 
 [files]
 synth = "build/status/synth/synth.v"
-odb = "build/status/flow/final.odb"
-gds = "build/status/flow/final.gds"
+odb = "build/status/final/final.odb"
+gds = "build/status/final/final.gds"
 
 # Release 1.1's routed database is the start. The ECO adds, removes and
 # places cells only where the block status reaches STATUS and the START check.
