@@ -14,8 +14,11 @@ rebuild of release 1.0. It keeps the outline, pins, clock tree and power
 grid, and changes the port timing, the credit count and the hold margin
 below, which name run 28. Release 1.2, a power recovery ECO of release 1.1
 with the same function, ports, pins, clock tree and placement, was built in
-run 32, and section Release 1.2 gives what changes for the top. Where a figure
-comes from another run, the text says which run and why.
+run 32, and section Release 1.2 gives what changes for the top. Release 1.4,
+a functional ECO of release 1.1 that shows the block's state in STATUS and
+the START check at the specified edges, is the release to integrate, and
+section Release 1.4 gives its figures. Where a figure comes from another
+run, the text says which run and why.
 
 Outline and pins
 ----------------
@@ -560,6 +563,56 @@ These checks were not run for this release:
   mode W.
 - Power at SS or FF.
 - Flat timing of two copies in a top.
+
+Release 1.4
+-----------
+
+Release 1.4 is a functional ECO of release 1.1 and the release to integrate.
+It changes STATUS and the answer to ``COMMAND.start`` (release notes,
+section Release 1.4), and keeps release 1.1's outline, pins, abstract, clock
+tree, power grid and placement of every cell that the change leaves. Its
+figures from run 35:
+
+.. list-table:: Release 1.4 against release 1.1, run 35
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4
+     - Release 1.1 (run 32)
+   * - power of one copy in mode W at TT, SRAMs at their stated power
+       (sign-off)
+     - 86.37 mW
+     - 86.26 mW
+   * - logic power in mode W (the SRAMs apart)
+     - 28.72 mW
+     - 28.60 mW
+   * - setup inside the block at SS, mode W
+     - +11.8 ps
+     - +12.3 ps
+   * - hold inside the block at FF, every mode
+     - +11.5 ps
+     - +11.4 ps
+   * - setup from the inputs at SS, mode W (``make port-timing``)
+     - +26.3 ps, ``rsp_axis_tready``
+     - +28.4 ps
+   * - hold from the inputs at FF, mode W
+     - +14.5 ps, ``rsp_axis_tready``
+     - +14.4 ps
+   * - hold to the outputs at FF, mode W
+     - +50.7 ps, ``m_axis_tdata[5]``
+     - +50.7 ps
+   * - insertion and skew at SS, modes W and N
+     - 305.1 and 47.6 ps, 295.2 and 47.6 ps
+     - 305.2 and 47.8 ps in mode W (run 28)
+   * - static IR drop
+     - 1.58%
+     - 1.58%
+
+Budget two copies at 172.7 mW in mode W at TT. Power in mode N was not
+measured on release 1.4; release 1.1's 59.4 mW a copy (run 28) stands. The hand-off views and
+timing models of release 1.4 are written by ``make status-checks`` into
+``build/status/final/handoff/``, and the model check and the abstract check
+against release 1.1's pins passed on them in run 35.
 
 Release 1.2
 -----------

@@ -7,14 +7,107 @@ chain of a 5G handset transceiver, one flat hard block in ASAP7 clocked at
 figures with the run and commit they come from, and how you rebuild it,
 newest release first.
 
+Release 1.4
+-----------
+
+Release 1.4 is a functional ECO of release 1.1, the delivered release. It
+mends one defect: STATUS and the BUSY check of ``COMMAND.start`` saw the
+block one edge late (design review D1). The block controller loads its
+running flag, phase and outcome one edge after a START's stage 8 edge, the
+capture end *E*, the accepted lag at *E + 1536* and a switchover's abandon at
+*e + 2*. Its status outputs now also count those events while they are in
+flight, and a START taken in the drain shows as abandoned from its own stage
+8 edge. The sequencing of the block, the samples and the table are as in
+release 1.1.
+
+What you see at the ports:
+
+- A STATUS read whose stage 8 edge follows an event by one edge shows that
+  event: running and phase 1 one edge after a START, phase 2 at *E + 1*,
+  phase 3 at *E + 1537*, and idle with outcome 4 at *e + 3*.
+- A START whose stage 8 edge comes one edge after an abandon, or falls in a
+  switchover's drain, is answered OK, and its block is abandoned at once.
+  A START at the edge at which a block ends still gets BUSY.
+
+Everything else is release 1.1's: the ports, pins, outline, clock tree and
+placement of every cell that the change leaves, the timing budgets and the
+bench cases, but that release 1.1's two last-beat cases run as one
+(``last_beat``), since the sign-off bench allows twelve runs and
+``status_timing`` is the twelfth.
+
+How it is built
+~~~~~~~~~~~~~~~
+
+The patch ``eco/status_timing.patch`` is applied by ``make status-source`` to
+a copy of release 1.1's source under ``build/status/source``. It changes
+``rtl/block_control.sv``, the case generator and the list of bench runs, and
+the copy's model writes its cases. The release flow synthesizes the copy, and
+release 1.1's two ECO stages (``flow/functional_eco.tcl``,
+``flow/functional_eco_route.tcl``) run on release 1.1's routed database with
+the cell prefix ``eco_1_4_``. Random patterns seldom meet a START or a STATUS
+read, which need a full address and opcode match, so the patch's changed
+registers are also named to the cone finder (``--force``): the start pulse,
+the stage 8 status code and bits 7:0 of the stage 8 read data. Sign-off's
+equivalence check then proves the netlist against the RTL.
+
+``make signoff`` builds release 1.0 and release 1.1 as ``make
+signoff-chain`` does, builds release 1.4 on release 1.1's database, signs it
+off with ``signoff/taranaki_dpd_status.toml`` (recorded, then at the release
+bars), runs release 1.1's own checks on it with the copy's benches and cases,
+the abstract against release 1.1's pins and the status case check, and
+reports the port paths. It does not sign off releases 1.0 and 1.1 again; for
+that, use ``make signoff-chain``. ``make status-gds`` builds release 1.4 on an
+existing release 1.1 build.
+
+Sign-off
+~~~~~~~~
+
+Release 1.4 is signed off. Run 35 (Run 35: release 1.4) rebuilt releases 1.0
+and 1.1 from an empty build folder and built release 1.4 on them, and ``make
+signoff`` on commit 2fad98a gave ``SIGNOFF PASS taranaki_dpd_status: 29
+passed``, and 30 at the release bars. Every own check passed.
+
+The routed ECO first read -6.0 ps of setup in mode W at SS. The copied read
+decode loads the stage 7 address flops' outputs, so its own paths and the
+released register file writes from those flops lost 22.6 ps against the edit
+stage's placement estimates. The last stage, ``flow/eco_vt_fix.tcl``, moves
+logic cells on the paths under 10 ps to faster twins of the same outline (58
+from RVT to LVT and 8 from LVT to SLVT), so no cell moves and no wire changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4 (run 35)
+     - Release 1.1 (run 32)
+   * - Setup at SS, modes W, N and ``shift``
+     - +11.8, +109.2 and +160.4 ps
+     - +12.3, +108.5 and +159.4 ps
+   * - Hold at FF, every mode
+     - +11.5 ps
+     - +11.4 ps
+   * - Power, mode W at TT (logic alone)
+     - 86.37 mW (28.72 mW)
+     - 86.26 mW (28.60 mW)
+   * - Placed cells and cell area
+     - 83,002 and 10,357.6 um2
+     - 82,146 and 10,310.7 um2
+   * - Changes against the start
+     - 1,365 cells added, 509 removed, 41 resized; 5,103 nets rerouted
+     - 2,563 added, 1,669 removed, 5 resized; 7,911 nets rerouted
+
+Release 1.4 from an empty build folder took 2 h 25 min to release 1.1's GDS
+and about 55 minutes more, at 12 threads, with a peak of 15.9 GB.
+
 Release 1.3
 -----------
 
-Release 1.3 adds register clock gating to release 1.1's RTL, to meet the
-power goal that release 1.2 could not reach by an ECO. The patch
-``eco/clock_gating.patch`` on the copy of release 1.1 puts 63 register clock
-gates on the root clock (commit 109f947) and may change only ``rtl/``; the
-copy keeps release 1.1's model, bench and cases. Release 1.3 is built by the
+Release 1.3 adds register clock gating to the RTL of release 1.4, to meet
+the power goal that release 1.2 could not reach by an ECO. The patch
+``eco/clock_gating.patch`` on the copy of release 1.4 puts 63 register clock
+gates on the root clock (commit 109f947, rebased onto release 1.4's source
+with its status mend) and may change only ``rtl/``; the copy keeps release
+1.4's model, bench and cases. Release 1.3 is built by the
 whole flow from synthesis, with the settings of ``flow/gated.mk`` read last,
 and signed off with ``signoff/taranaki_dpd_gated.toml``. Its goals:
 
@@ -45,8 +138,8 @@ without ``--record``: every check and goal passed, with 24.01 mW of logic
 power, 79,896 cells, 10,128.4 um2, setup +22.0 ps in mode W at SS and hold
 +11.3 ps at FF. The own clock report failed on four register clock pins at
 57.5 ps of slew at TT, against the project's target of 50 ps. Release 1.3 has
-no release record yet. ``make signoff`` builds and signs it off from an empty
-build folder.
+no release record yet, and run 34 had release 1.1's status defect.
+``make gated-signoff`` builds and signs it off from an empty build folder.
 
 Release 1.2
 -----------

@@ -50,3 +50,5 @@ run,date,tree,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cells,n
 32_release_1_2,2026-12-23,(same run),eco signoff --record and --release,12.3,0.0,11.4,0,0,10310.7,82146,release 1.1 SIGNOFF PASS (29) and at the release bars (30); every own check passed
 32_release_1_2,2026-12-23,(same run),power signoff --record and --release,9.8,0.0,12.0,0,0,10250.0,81467,release 1.2 SIGNOFF OPEN (28 passed; open: goals) and FAIL at the release bars (29 passed; goals): only the pending logic power goal (28.15 mW against 26.60); 11144 swaps to RVT 378 smaller 679 buffers removed; worst slew 0.2916 ns; every own check passed; 3 h 36 min 49 s and 16.1 GB
 34_release_1_3_trial,2026-12-23,RTL patch of 109f947 with the flow of b737444,signoff (not recorded),22.0,0.0,11.3,0,0,10128.4,79896,release 1.3 trial: every check and goal passed and only record failed; logic power 24.007 mW against 26.60; clock pin slew 57.5 ps at 4 pins over the own 50 ps target; timing ECO stopped on DRT-1231 and routed again whole; 111.6 min from CTS to GDS at 8 threads
+35_release_1_4,2026-12-24,28b7264,status signoff --record (before the setup fix),-6.0,-14.7,11.5,0,0,10357.6,83002,release 1.4 SIGNOFF FAIL (28 passed; failed: slack): the copied read decode loads the stage 7 address flops; run stopped and its record row dropped
+35_release_1_4,2026-12-24,2fad98a,status signoff --record and --release,11.8,0.0,11.5,0,0,10357.6,83002,release 1.4 SIGNOFF PASS (29) and at the release bars (30); 66 cells to faster twins by flow/eco_vt_fix.tcl; every own check passed; 2 h 25 min to release 1.1 and about 55 min for release 1.4 at 12 threads; 15.9 GB peak

@@ -57,3 +57,22 @@ taranaki_dpd_power,setup_slack_ns,0.009815
 taranaki_dpd_power,synth_cells,73555
 taranaki_dpd_power,timed_endpoints,58122
 taranaki_dpd_power,wire_length_um,352342
+taranaki_dpd_status,bench_latency_cycles,17
+taranaki_dpd_status,bench_stream_cycles,4183
+taranaki_dpd_status,bench_stream_samples,4183
+taranaki_dpd_status,bench_update_cycles,2010
+taranaki_dpd_status,cell_area_um2,10357.6
+taranaki_dpd_status,core_area_um2,26283.2
+taranaki_dpd_status,core_aspect,1.48943
+taranaki_dpd_status,die_area_um2,27730.5
+taranaki_dpd_status,excepted_endpoints,130
+taranaki_dpd_status,exceptions,23
+taranaki_dpd_status,hold_slack_ns,0.011471
+taranaki_dpd_status,max_delays_ns,0.452
+taranaki_dpd_status,period_ns,0.904224
+taranaki_dpd_status,power_mw,86.3734
+taranaki_dpd_status,samples_per_cycle,1
+taranaki_dpd_status,setup_slack_ns,0.011841
+taranaki_dpd_status,synth_cells,73566
+taranaki_dpd_status,timed_endpoints,58122
+taranaki_dpd_status,wire_length_um,361573
