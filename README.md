@@ -108,7 +108,7 @@ Only a `SIGNOFF PASS` signs a release off, from `signoff run` with
 | `make gating-budget` | release 1.1's register groups by RTL enable, their idle cycles on the locked bench and the net saving of a clock gate on each |
 | `make lef-check LEF=...` | an abstract's outline and pins against release 1.1's table, each difference named |
 | `make reset-x RESET_X_SOURCE=...` | the four-state reset check on a copy's RTL, such as `build/gated/source`; on `rtl/` without it |
-| `make ci` | what CI runs, release 1.4's function checks and status case check, and release 1.3's function checks, reset check and flow to global placement among them; 35 minutes at 3 threads beside a layout run (commit a1996fb) |
+| `make ci` | what CI runs, release 1.4's function checks and status case check, and release 1.3's function checks, reset check and flow to global placement among them; 26 minutes at 8 threads on an idle machine (commit 1e1f571) |
 | `make place`, `make gds` | release 1.0 to the placed database, and on to the GDS |
 | `make eco-gds`, `make eco-signoff` | release 1.1 on a release 1.0 build, and its sign-off and own checks |
 | `make power-gds`, `make power-signoff` | release 1.2 on a release 1.1 build, and its sign-off and own checks |
